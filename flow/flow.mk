@@ -91,18 +91,26 @@ place-baitfish_rx: global-place-baitfish_rx
 
 .PHONY: cts-baitfish_rx grt-baitfish_rx route-baitfish_rx eco-baitfish_rx final-baitfish_rx
 
+# The flow's tree and repair see the functional mode. A session of the shift
+# mode's constraints then repairs hold on the chain's links between domains.
+BAITFISH_RX_CTS_SCRIPTS = $(foreach hook,pre_cts post_cts clock_balance shift_hold,flow/baitfish_rx/$(hook).tcl)
+
 cts-baitfish_rx: place-baitfish_rx
 	@$(STAGE) $(BAITFISH_RX_BUILD)/cts.stamp $(BAITFISH_RX_BUILD)/place.stamp \
-	  flow/baitfish_rx/route.mk flow/baitfish_rx/pre_cts.tcl -- \
-	  $(BAITFISH_RX_ORFS) do-cts
+	  flow/baitfish_rx/route.mk $(BAITFISH_RX_CTS_SCRIPTS) flow/constraints/baitfish_rx_shift.sdc -- \
+	  sh -c '$(BAITFISH_RX_ORFS) do-cts && mkdir -p $(BAITFISH_RX_BUILD)/shift && \
+	    SHIFT_INPUT=$(BAITFISH_RX_RESULTS)/4_cts.odb SHIFT_OUTPUT=$(BAITFISH_RX_RESULTS)/4_cts.odb \
+	    SHIFT_SDC=flow/constraints/baitfish_rx_shift.sdc VITERBI_ACS_VIEWS=$(CURDIR)/$(VITERBI_ACS_RESULTS) \
+	    CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0 openroad -no_splash -threads 8 -exit flow/baitfish_rx/shift_hold.tcl \
+	    > $(BAITFISH_RX_BUILD)/shift/shift_hold.log 2>&1 || { tail -20 $(BAITFISH_RX_BUILD)/shift/shift_hold.log; exit 1; }'
 
 # Global routing is judged on its own before the detailed router starts.
 BAITFISH_RX_OVERFLOW_LIMIT = 10
 
 grt-baitfish_rx: cts-baitfish_rx
 	@$(STAGE) $(BAITFISH_RX_BUILD)/grt.stamp $(BAITFISH_RX_BUILD)/cts.stamp \
-	  flow/baitfish_rx/partition_antennas.tcl flow/baitfish_rx/route.mk -- \
-	  sh -c '$(BAITFISH_RX_ORFS) do-5_1_grt && flow/check_overflow.sh \
+	  flow/baitfish_rx/partition_antennas.tcl flow/baitfish_rx/post_grt.tcl flow/baitfish_rx/route.mk -- \
+	  sh -c '$(BAITFISH_RX_ORFS) do-5_1_grt SKIP_INCREMENTAL_REPAIR=1 MAX_REPAIR_ANTENNAS_ITER_GRT= && flow/check_overflow.sh \
 	    $(BAITFISH_RX_BUILD)/logs/ihp-sg13g2/baitfish_rx/base/5_1_grt.log $(BAITFISH_RX_OVERFLOW_LIMIT)'
 
 route-baitfish_rx: grt-baitfish_rx

@@ -68,3 +68,13 @@ puts "Added $diode_count diodes at the edge of viterbi_acs"
 global_connect
 detailed_placement
 check_placement
+
+# ROUTING RESOURCES
+# The flow's incremental routes after repair stop on any overflow that the
+# first route leaves (GRT-0116), and with the common adjustments that route
+# ended with 3 or 4 single-track overflows on Metal3 to Metal5. The chip keeps
+# a little more of those layers' tracks.
+set_global_routing_layer_adjustment Metal2 0.6
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1

@@ -4,12 +4,13 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(FLOW_DIR)/baitfish_rx/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/baitfish_rx/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/baitfish_rx/partition_antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/baitfish_rx/post_grt.tcl
 # The last overflows were single tracks in tiles that a bank's east edge covers
 # for two thirds, which the detailed router resolves. The flow's grt stage
 # still fails above ten.

@@ -28,7 +28,7 @@ set_case_analysis 0 [get_ports test_mode]
 # are cut here as well.
 set_disable_timing -from A1 -to X [get_cells {*u_smp_mux.u_cell *u_spi_mux.u_cell *u_div4_mux.u_cell}]
 
-# The flow leaves scan_en free so that shift paths get hold repair.
+# The flow leaves scan_en free, so that placement buffers its fan-out.
 if {![info exists scan_enable_free]} {
   # Functional mode holds scan shift off
   set_case_analysis 0 [get_ports scan_en]

@@ -1,0 +1,217 @@
+# CLOCK BRANCH BALANCE
+# The tree builder gives each clock gate's branch a tree of its own and balances
+# no branch against another, so shallow branches clock up to 2 ns before deep
+# ones. Each early branch gets a chain of buffers at its root pin until the mean
+# arrival at its registers comes within half a buffer of the target.
+set balance_buffer sg13g2_buf_2
+set balance_limit 24
+
+proc arrival_clock {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL" || ![regexp {^\S+ \S+ \S+ (\S+) [v^] \(clock} [$path tag] -> clock]} {
+    return ""
+  }
+  return $clock
+}
+
+proc clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [$path arrival]
+}
+
+# Rising-edge registers below a net, through the tree's buffers. Falling-edge
+# registers, behind an inverter, are left out.
+proc branch_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      lappend registers [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      continue
+    }
+    if {[string match sg13g2_buf* [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend registers {*}[branch_registers [$output getNet]]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# BRANCHES
+# A branch of clk_core is rooted at a clock gate's CLK pin. A test clock multiplexer's
+# branch is rooted at its A1 pin, which carries clk_core only in test mode: its
+# depth is taken from the functional clock at A0.
+set block [ord::get_db_block]
+sta::worst_slack_cmd max
+set branches {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {[string match sg13g2_*lgcp* $master]} {
+    set root [sta::find_pin "$name/CLK"]
+    set reference $root
+  } elseif {[string match *_mux.u_cell $name] && [string match *u_clock_reset* $name]} {
+    set root [sta::find_pin "$name/A1"]
+    set reference [sta::find_pin "$name/A0"]
+  } else {
+    continue
+  }
+  set registers [branch_registers [output_net $inst]]
+  if {![llength $registers] || [arrival_clock $root] ne "clk_core"} {
+    continue
+  }
+  set mean [mean_arrival $registers]
+  set start [clock_arrival $reference]
+  if {$mean eq "" || $start eq "" || [clock_arrival $root] eq ""} {
+    puts "Clock branch $name left out: no arrival at its root or registers"
+    continue
+  }
+  dict set branches $name [list $root $registers [expr {$mean - $start}]]
+}
+
+# Registers on the root net
+# The synchronizers and reset registers that the root tree drives directly
+# clock about 1.7 ns before the branches. Each gets a chain at its clock pin,
+# except the divider's output register, whose output starts clk_div4.
+proc root_registers {net} {
+  set registers {}
+  if {$net eq "NULL"} {
+    return $registers
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match sg13g2_buf* [$master getName]]} {
+      lappend registers {*}[root_registers [output_net $inst]]
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match sg13g2_*lgcp* [$master getName]]} {
+      lappend registers $iterm
+    }
+  }
+  return $registers
+}
+
+# A register whose output reaches a generated clock's source pin
+proc starts_clock {inst} {
+  set net [output_net $inst]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst} {
+      continue
+    }
+    foreach load_iterm [$load getITerms] {
+      if {[$load_iterm isOutputSignal]} {
+        set pin [sta::find_pin "[$load getName]/[[$load_iterm getMTerm] getName]"]
+        if {$pin ne "NULL" && [sta::is_clock_src $pin]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set clock_pad_net NULL
+foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
+  if {[[[$iterm getInst] getMaster] isPad]} {
+    set clock_pad_net [[[$iterm getInst] findITerm p2c] getNet]
+  }
+}
+foreach iterm [root_registers $clock_pad_net] {
+  set inst [$iterm getInst]
+  if {[starts_clock $inst]} {
+    continue
+  }
+  set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+  if {[clock_arrival $pin] ne ""} {
+    dict set branches [$inst getName] [list $pin [list $pin] 0.0]
+  }
+}
+
+proc branch_arrival {name} {
+  lassign [dict get $::branches $name] root registers depth
+  return [expr {[clock_arrival $root] + $depth}]
+}
+
+# TARGET
+# The second-deepest gated branch sets the target. The deepest, viterbi_control's,
+# lies about 0.8 ns further and is left as it is.
+set arrivals {}
+dict for {name branch} $branches {
+  lappend arrivals [branch_arrival $name]
+  puts [format "Clock branch %-50s %.3f ns" $name [expr {[branch_arrival $name] * 1e9}]]
+}
+set arrivals [lsort -real -decreasing $arrivals]
+set target [lindex $arrivals 1]
+puts [format "Clock balance target %.3f ns" [expr {$target * 1e9}]]
+
+# CHAINS
+# One buffer a round for each branch still early by more than half a buffer
+set step 0.0
+for {set round 0} {$round < $balance_limit} {incr round} {
+  set added {}
+  dict for {name branch} $branches {
+    set root [lindex $branch 0]
+    set early [expr {$target - [branch_arrival $name]}]
+    if {$early < 0.6 * $step || $early < 0.05e-9} {
+      continue
+    }
+    lassign [[sta::sta_to_db_inst [$root instance]] getLocation] x y
+    lappend added [list $root [clock_arrival $root]]
+    insert_buffer -buffer_cell $balance_buffer -load_pins [list $root] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_balance
+  }
+  if {![llength $added]} {
+    break
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  foreach item $added {
+    lassign $item root before
+    set step [expr {max($step, [clock_arrival $root] - $before)}]
+  }
+  puts [format "Clock balance round %d: %d buffers, %.3f ns a buffer" $round [llength $added] [expr {$step * 1e9}]]
+}
+
+dict for {name branch} $branches {
+  puts [format "Clock branch %-50s %.3f ns" $name [expr {[branch_arrival $name] * 1e9}]]
+}

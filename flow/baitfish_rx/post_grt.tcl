@@ -1,0 +1,36 @@
+# REPAIR AFTER GLOBAL ROUTING
+# The flow's own repair at this stage is skipped (SKIP_INCREMENTAL_REPAIR),
+# because its incremental routes stop on the first overflow (GRT-0116). The
+# same repairs run here, each followed by an incremental route that allows the
+# congestion which the detailed router resolves. The flow's antenna repair is
+# moved here too (MAX_REPAIR_ANTENNAS_ITER_GRT empty): once its jumpers are in,
+# the estimator stops every later repair with EST-0104.
+proc incremental_route {name} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_$name.rpt
+  estimate_parasitics -global_routing
+}
+
+# Design rules, with 30% to spare for the detailed router's detours, which
+# added 27% to a net that the flow's repair had left at 577 fF.
+repair_design -slew_margin 30 -cap_margin 30 -verbose
+incremental_route rules
+
+repair_timing_helper
+incremental_route timing
+
+# Hold buffers and resized cells can break the rules again.
+repair_design -slew_margin 30 -cap_margin 30 -verbose
+incremental_route rules_after_timing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# ANTENNAS
+# The estimator has no route for the parasitics once jumpers are in (EST-0005),
+# so the reports come first.
+repair_antennas -iterations 5
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

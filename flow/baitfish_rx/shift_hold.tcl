@@ -1,0 +1,52 @@
+# SCAN SHIFT REPAIR
+# The flow repairs the functional mode, where the test clock multiplexers pass
+# their own clocks and the links between clock domains have no hold check. In
+# scan shift every register runs on clk_core, so the chain's links across those
+# domains are repaired here, in a session of the shift mode's constraints. The
+# mode has no generated clock, so both corners can be loaded at once.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set partition_views $::env(VITERBI_ACS_VIEWS)
+
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+read_liberty -corner slow $partition_views/viterbi_acs_slow.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+read_liberty -corner fast $partition_views/viterbi_acs_fast.lib
+foreach size {512x32 512x64 64x64} {
+  read_liberty -corner slow $sram_libs/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
+  read_liberty -corner fast $sram_libs/RM_IHPSG13_1P_${size}_c2_bm_bist_fast_1p32V_m55C.lib
+}
+
+read_db $::env(SHIFT_INPUT)
+source $platform/setRC.tcl
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use {sg13g2_IOPad*}
+estimate_parasitics -placement
+
+puts "Before the repair:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# REPAIR
+# test_mode and scan_en are constants in both modes, so their wires are
+# repaired for slew, capacitance and fanout with the case analysis lifted.
+set test_ports [get_ports {test_mode scan_en}]
+unset_case_analysis $test_ports
+repair_design -verbose
+set_case_analysis 1 $test_ports
+repair_timing -hold -hold_margin 0.05 -verbose
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement
+
+puts "After the repair:"
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_db $::env(SHIFT_OUTPUT)
