@@ -122,7 +122,12 @@ check_level() {
   # REPORTED LENGTHS
   # The flush runs past the longest reported chain. The marker may take as many cycles as
   # there are scan flops.
-  sed -n 's/^chain \([0-9]*\) length \([0-9]*\).*/\1 \2/p' $report > $work/reported.txt
+  # The stitch puts a chain's falling-edge flops first. With scan_in moving a quarter period
+  # after the rising edge, the first of them takes each bit half a period later, and the
+  # first rising-edge flop behind them half a period after that, so a chain that mixes both
+  # edges shifts in one cycle fewer than it has flops.
+  sed -n 's/^chain \([0-9]*\) length \([0-9]*\).*falling_edge \([0-9]*\).*/\1 \2 \3/p' $report \
+    > $work/reported.txt
   test "$(wc -l < $work/reported.txt)" -eq "$chains" \
     || { cannot_run "$report lists $(wc -l < $work/reported.txt) chains, the netlist has $chains"; return; }
   flush=$(awk '$2 > longest { longest = $2 } END { print longest + 8 }' $work/reported.txt)
@@ -161,14 +166,18 @@ check_level() {
 
   # MEASURED AGAINST REPORTED
   lengths=
-  while read chain reported; do
+  while read chain reported falling; do
+    expected=$reported
+    if [ "$falling" -gt 0 ] && [ "$falling" -lt "$reported" ]; then
+      expected=$((reported - 1))
+    fi
     measured=$(sed -n "s/^chain $chain length \([0-9]*\)$/\1/p" $work/run.log)
     if [ -z "$measured" ]; then
       status=1
       continue
     fi
-    if [ "$measured" != "$reported" ]; then
-      echo "SCAN-SHIFT FAIL $level chain $chain: $measured shift cycles, $reported flops reported"
+    if [ "$measured" != "$expected" ]; then
+      echo "SCAN-SHIFT FAIL $level chain $chain: $measured shift cycles, $expected expected ($reported flops, $falling on the falling edge)"
       status=1
     fi
     lengths="$lengths, chain $chain length $measured"
