@@ -112,10 +112,14 @@ foreach line [split $annotation "\n"] {
     if {!$with_top_spef && ($section eq "partial" || ![string match $partition_path/* $name])} {
       continue
     }
-    # A chip port's net joins the bond pad to its pad cell, which abut with no
-    # wire, so it has no parasitics to annotate.
     set pin [get_pins -quiet $name]
     if {$pin eq "" || [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+      continue
+    }
+    # A chip port's net joins the bond pad to its pad cell, which abut with no
+    # wire, so it has no parasitics to annotate.
+    if {[get_property $pin lib_pin_name] eq "pad"
+        && [string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
     }
     lappend missing "$section $name"
