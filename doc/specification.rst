@@ -398,6 +398,15 @@ scan_en are high, every register is clocked from clk_core at 25 MHz through cloc
 divider is bypassed, the synchronizers are bypassed for resets, and the soft reset is held off.
 Full scan has four balanced chains. Every unit has its own clock gate (sg13g2_slgcp_1) whose
 test enable is scan_en. scan_out is gated by test_mode, so it is constant in functional mode.
+scan_en is gated with test_mode behind its pad, ahead of its buffer tree, so a scan_en that
+moves in functional mode leaves every scan flop on its functional input.
+
+The stitch takes the flops along 60 um bands and puts each chain's falling-edge flops (the
+output port's and the SPI shifter's) at its head. The tester moves scan_in a quarter period
+after the rising edge, so the falling-edge run and the first rising-edge flop behind it take
+each bit within one cycle. A chain that mixes both edges therefore shifts in one cycle fewer
+than it has flops, and the tester's shift count per chain is the flop count less one for
+such a chain.
 
 Levels
 ------
@@ -476,6 +485,36 @@ straps over every macro and the standard-cell rows, and Metal1 rails. viterbi_ac
 rails, Metal5 straps and TopMetal1 pins. The top keeps its own TopMetal1 off the partition and
 its halo and joins the partition's pins from TopMetal2. The static IR-drop limit of 3% per
 rail is split into 2.0% for the top and 1.0% inside the partition, since the drops add.
+
+Clock tree
+----------
+
+clk_core enters at its south pad, and the tree builder gives the pad's net an H-tree of
+sg13g2_buf_16 down to the unit clock gates, the test clock multiplexers, the partition's
+clock pin and the synchronizers. Below each gate it builds one more tree, with the unit's
+SRAM clock pins on a tree of their own. The builder balances no branch against another, so
+branches of 9 to 1,076 registers clocked from 1.4 to 4.0 ns after the pad at the slow
+corner.
+
+- Every gated branch is delayed at its gate's clock input by a chain of sg13g2_buf_2 until
+  the mean arrival at its registers lies within about 0.1 ns of the second-deepest branch
+  (the tracker's, about 3.2 ns). The registers on the root net get a chain at their own
+  clock pins. viterbi_control's branch is deeper still and is left as it is. The
+  script is ``flow/baitfish_rx/clock_balance.tcl``, run before the tree's timing repair.
+- The divider's output register is left on the root net, since clk_div4 starts from it.
+  clk_div4 is defined on the buffer after the register and drives the out_* registers and
+  the out_clk pad.
+- The test clock multiplexers' clk_core inputs are delayed the same way, so that in scan
+  shift the sample, SPI and divided-clock registers clock with the rest.
+- The builder clocks each SRAM about 0.9 ns ahead of its unit's registers. The 6.45 ns read
+  path and the 0.85 ns input hold both gain from this, so it is kept.
+- The partition's clock pin is on the root net. Its own tree adds its internal latency,
+  which its timing views carry to the top.
+
+The flow times the functional mode, with scan_en left free so that placement buffers its
+fan-out, and with no hold check on scan links. Scan shift is repaired in a session of its own
+after the tree (``flow/baitfish_rx/shift_hold.tcl``), where every register runs on clk_core:
+it repairs hold on every chain link and buffers the test_mode wire.
 
 Timing budgets
 --------------

@@ -24,8 +24,18 @@ incremental_route timing
 # Hold buffers and resized cells can break the rules again.
 repair_design -slew_margin 30 -cap_margin 30 -verbose
 incremental_route rules_after_timing
+
+# FINAL ROUTE
+# An incremental route that ends with overflow marks its guides congested, and
+# the detailed router then refuses the database. The whole chip is routed again
+# from the repaired placement.
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_after_repair.rpt
+estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout
 
 # ANTENNAS
