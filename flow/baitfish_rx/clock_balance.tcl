@@ -173,16 +173,15 @@ proc branch_arrival {name} {
 }
 
 # TARGET
-# The deepest gated branch, viterbi_control's, sets the target. Balanced to the
-# next one instead, it stayed 0.8 to 1.0 ns late, and the hold buffers on paths
-# into it cost 1.0 ns of setup on paths out of it at global routing.
+# The second-deepest gated branch sets the target. The deepest, viterbi_control's,
+# lies about 0.8 ns further and is left as it is.
 set arrivals {}
 dict for {name branch} $branches {
   lappend arrivals [branch_arrival $name]
   puts [format "Clock branch %-50s %.3f ns" $name [expr {[branch_arrival $name] * 1e9}]]
 }
 set arrivals [lsort -real -decreasing $arrivals]
-set target [lindex $arrivals 0]
+set target [lindex $arrivals 1]
 puts [format "Clock balance target %.3f ns" [expr {$target * 1e9}]]
 
 # CHAINS

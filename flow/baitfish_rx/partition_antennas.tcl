@@ -75,6 +75,6 @@ check_placement
 # ended with 3 or 4 single-track overflows on Metal3 to Metal5. The chip keeps
 # a little more of those layers' tracks.
 set_global_routing_layer_adjustment Metal2 0.6
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
