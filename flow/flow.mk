@@ -120,8 +120,9 @@ route-baitfish_rx: grt-baitfish_rx
 # The repair on the routed database reads the detailed router's result. A
 # session of the functional mode on the extracted layout and one of the shift
 # mode repair it, and the chip is routed again into the database that the
-# final stage starts from.
-BAITFISH_RX_ECO ?= 1
+# final stage starts from. It is off by default: routing the whole chip again
+# lengthened other long nets, and setup at sign-off went from -1.64 to -3.78 ns.
+BAITFISH_RX_ECO ?= 0
 BAITFISH_RX_ECO_WORK = $(BAITFISH_RX_BUILD)/eco
 BAITFISH_RX_BEFORE_FINAL = $(if $(filter 1,$(BAITFISH_RX_ECO)),eco,route)
 BAITFISH_RX_ECO_SCRIPTS = $(foreach script,eco shift_hold eco_route,flow/baitfish_rx/$(script).tcl)
@@ -235,6 +236,15 @@ pictures: place-viterbi_acs place-baitfish_rx
 	  PICTURE_PNG=runs/viterbi_acs_place.png $(PYTHON_EXE) flow/layout_picture.py
 	PICTURE_LEFS="$(CHIP_LEFS)" PICTURE_DEF=build/pictures/baitfish_rx_place.def \
 	  PICTURE_PNG=runs/baitfish_rx_place.png $(PYTHON_EXE) flow/layout_picture.py
+
+# The routed chip's picture for the README and the run records
+.PHONY: route-picture
+route-picture: final-baitfish_rx
+	mkdir -p build/pictures
+	echo 'read_db $(BAITFISH_RX_RESULTS)/6_final.odb; write_def build/pictures/baitfish_rx_route.def' | \
+	  openroad -no_splash -exit > build/pictures/baitfish_rx_route.log 2>&1
+	PICTURE_LEFS="$(CHIP_LEFS)" PICTURE_DEF=build/pictures/baitfish_rx_route.def \
+	  PICTURE_PNG=runs/baitfish_rx_route.png $(PYTHON_EXE) flow/layout_picture.py
 
 # The chip's GDS gets the seal ring and the fill after the flow's merge.
 .PHONY: gds-baitfish_rx
