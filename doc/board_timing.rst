@@ -243,7 +243,7 @@ Measured at the pins
      - not yet measured
      - not yet measured
 
-The first full sign-off run of the routed chip (recorded in the run records, chip sign-off) held
-every port to these budgets at its three corners. Only the shift-mode hold of scan links and
-the functional setup at the slow corner missed, and neither is a port path. The per-pin
-figures in the table have not yet been taken from its reports.
+The sign-off run of the balanced chip (recorded in the run records, chip closure) held every
+port to these budgets at its three corners. Only the functional setup at the slow corner and
+the shift-mode hold of scan links missed, and neither is a port path. The per-pin figures in
+the table have not yet been taken from its reports.

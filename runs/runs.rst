@@ -172,6 +172,46 @@ reach is left empty.
      - 0 (141 markers inside the partition, not counted)
      - 952,810 (cells)
      - c081cad
+   * - baitfish_rx
+     - chip_closure, branches to the tracker's
+     - final, full sign-off (SIGNOFF OPEN)
+     - -1.636
+     - -28.07
+     - -0.157 (shift)
+     - 0 (routed)
+     - 0 (141 markers inside the partition, not counted)
+     - 947,487 (cells)
+     - ea6ba04
+   * - baitfish_rx
+     - chip_closure, branches to viterbi_control's
+     - detailed routing
+     - -3.348 (extracted)
+     - -205.7
+     - -0.015
+     - 0 (routed)
+     - 0 router
+     -
+     - 0fae5db
+   * - baitfish_rx
+     - chip_closure, ECO on the tracker's layout
+     - final, slack, clocks and electrical only
+     - -3.780
+     - -179.7
+     - -0.337
+     - 0 (routed)
+     - 0 router
+     -
+     - 27da570
+   * - baitfish_rx
+     - chip_closure, ECO on viterbi_control's layout
+     - final, slack, clocks and electrical only
+     - -4.212
+     - -886.0
+     - -0.449 (shift)
+     - 0 (routed)
+     - 0 router
+     -
+     - 27da570
 
 A WNS of 0 is followed by the worst slack in parentheses. The partition's hold
 after the tree is the tree step's report, read before the hook that repairs it
@@ -182,6 +222,7 @@ those that each record describes.
 
 Pictures of the placed levels: ``baitfish_rx_place.png`` and
 ``viterbi_acs_place.png`` (``make pictures``); of the routed levels:
-``baitfish_rx_route.png`` and ``viterbi_acs_route.png``. ``signoff.csv`` is
+``baitfish_rx_route.png`` (``make route-picture``, from the chip closure run) and
+``viterbi_acs_route.png``. ``signoff.csv`` is
 written by ``signoff run --record`` and holds the figures that the record check
 compares.

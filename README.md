@@ -18,9 +18,10 @@ are in [doc/interface.rst](doc/interface.rst), and the review findings with thei
 gives SIGNOFF PASS. The chip is routed to a finished GDS with the kit's seal ring and fill,
 and its full sign-off run gives SIGNOFF OPEN: every miss stands in
 [signoff/pending](signoff/pending) with its figure, and the run is recorded in
-[runs/chip_signoff.rst](runs/chip_signoff.rst). The misses come from clock-gate branches
-that the tree builder leaves 1.4 to 4.0 ns apart. Balancing them fixed them at the tree step,
-but no such trial got through global routing, so the flow is that of the routed run.
+[runs/chip_closure.rst](runs/chip_closure.rst). The clock-gate branches are now balanced to
+within about 0.9 ns (they were 1.4 to 4.0 ns apart), which took the setup miss from 2.29 to
+1.64 ns and the shift hold miss from 1.34 to 0.16 ns, and the gate-level runs now all pass.
+The remaining setup miss comes from viterbi_control's branch, about 1 ns later than the rest.
 
 ## RTL freeze
 
@@ -30,12 +31,13 @@ review finding or a failing test, and its commit names it.
 ## Targets and measured results
 
 Figures at 8.333 ns and the slow corner (1.08 V, 125 C) with 5% derates and 250 ps of setup
-uncertainty. The chip's figures come from the full sign-off run of commit c081cad
-(`signoff run signoff/baitfish_rx.toml -j 10 --record`) on the layout that the flow of commit
-e374766 built, whose GDS was filled again by commit c081cad; the own checks ran on the same
-files. Bench and mutant figures are from that run too. Placement figures are from the runs in
-[runs/runs.rst](runs/runs.rst) on commit 47efb57, the partition's from its sign-off run. `make ci`
-in a clean clone of commit 2e41ba9 passed 10 of 10 steps in 21 minutes.
+uncertainty. The chip's figures come from the full sign-off run
+(`signoff run signoff/baitfish_rx.toml -j 8 --record`) on the layout that the flow of commit
+ea6ba04 built, which is the flow of this commit with BAITFISH_RX_ECO at its default of 0. The
+own checks ran on the same files. Bench and mutant figures are from that run too. Placement
+figures are from the runs in [runs/runs.rst](runs/runs.rst) on commit 47efb57, the
+partition's from its sign-off run. `make ci` in a clean clone of commit d18fe94 passed 10 of 10
+steps in 22 minutes.
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -49,20 +51,20 @@ in a clean clone of commit 2e41ba9 passed 10 of 10 steps in 21 minutes.
 | synthesized cells, viterbi_acs | at most 1.5 x 15,000 | 9,430 at ACS_UNITS 32 | met (size check) |
 | core utilization at floorplan | 53% | 52.7% (core 1,905 um, die 2,633 um) | met |
 | northeast 300 x 300 um keep-out | free of cells, macros, Metal1 to Metal5 | free in the routed database and the finished GDS (`scripts/chip_targets.sh`) | met |
-| scan chains | four, balanced, every chain shifts | four of 1,879 to 1,880 flops; chains 1 and 2 of the final netlist shift in 1,878 cycles (`scripts/scan_shift_check.sh`) | open |
+| scan chains | four, balanced, every chain shifts | four of 1,879 to 1,880 flops, each shifting through the final netlist; chains 1 and 2 lead with falling-edge flops and shift in 1,878 cycles, as the stitch report gives (`scripts/scan_shift_check.sh`) | met |
 | no control output unknown after reset | four-state check | passes on both final netlists | met |
-| viterbi_acs full sign-off on its routed GDS | SIGNOFF PASS | PASS, 28 checks (setup +0.837 ns, hold +0.138 ns, 0.734 mW), commit fa526cb and again this session | met |
-| chip setup, func, slow corner, extracted | slack at least 0 | -2.29 ns, 439 of 14,283 endpoints | open |
-| chip hold, func, fast corner | slack at least 0 | -0.006 ns, 2 endpoints | open |
-| chip hold, shift, all corners | slack at least 0 | -1.34 ns (slow), 37 chain links | open |
+| viterbi_acs full sign-off on its routed GDS | SIGNOFF PASS | PASS, 28 checks (setup +0.837 ns, hold +0.138 ns, 0.734 mW), commit fa526cb; the chip run reads its views and layout unchanged | met |
+| chip setup, func, slow corner, extracted | slack at least 0 | -1.64 ns, 93 of 14,287 endpoints (viterbi_control's reader to the banks and the FFT) | open |
+| chip hold, func, fast corner | slack at least 0 | +0.050 ns (flat timing, both netlists) | met |
+| chip hold, shift, all corners | slack at least 0 | -0.157 ns (fast), 23 scan links; -0.047 ns (slow), 6 | open |
 | chip shift outputs | scan_out in 5% to 40% of 40 ns, others within the period | met at all corners | met |
-| port register skew, shift | 1.2 ns | 1.67 ns | open |
-| clock pin slew, typical | 150 ps | 1,289 ps at 15 pins | open |
-| slew and capacitance | Liberty limits | 282 pins over in slew, 162 in capacitance (slow) | open |
+| port register skew, shift | 1.2 ns | 1.85 ns at one register, the divider's output register on the root net | open |
+| clock pin slew, typical | 150 ps | 167 ps at 8 smp_clk register pins | open |
+| slew and capacitance | Liberty limits | 52 pins over in slew, 45 in capacitance (slow) | open |
 | signal layers | Metal1 to Metal5 | no signal wire above Metal5; sign-off counts the 52 bond-pad ports on TopMetal2 (tool row) | open |
-| chip static IR drop, power | 2.0% top | ir check passes; 26.7 mW | met |
-| chip DRC, LVS, antennas | clean | pass (DRC 3 of 3 items, LVS 26 of 26, antennas); 141 minimum-area markers (M2.d, M3.d, M4.d) lie inside viterbi_acs, where the fill now enters it, and sign-off does not count them there | met, with that weakness listed |
-| chip gate-level simulation | all runs, four starts | all but scan_idle, which fails on 4 of 5 starts | open |
+| chip static IR drop, power | 2.0% top | 0.32% on VDD, 0.31% on VSS; 28.0 mW | met |
+| chip DRC, LVS, antennas | clean | pass (DRC 3 of 3 items, LVS 26 of 26, antennas); 141 minimum-area markers (M2.d, M3.d, M4.d) lie inside viterbi_acs, where the top's fill enters it, and sign-off does not count them there | met, with that weakness listed |
+| chip gate-level simulation | all runs, four starts | all 24 items pass, scan_idle included | met |
 | chip equivalence, crossings, structure, levels | pass | pass | met |
 
 ACS_UNITS is 32, the nearest to the 32,000-cell estimate after trial synthesis. Both levels
@@ -95,6 +97,8 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in
 | `make ci` | the landing checks, as `.ci/run` runs them (test command) |
 | `make place-baitfish_rx` | synthesis and placement of the partition, its views, then the chip |
 | `make gds-baitfish_rx` | both levels to the chip's finished GDS with seal ring and fill |
+| `make eco-baitfish_rx BAITFISH_RX_ECO=1` | the ECO on the routed chip (opt-in, see the chip closure record) |
+| `make route-picture` | the routed chip's picture in runs/ |
 | `make signoff` | every level to GDS, the sign-off command on each, and the own checks (hours) |
 | `make early` | `signoff run --early` on both placed levels |
 | `signoff run signoff/baitfish_rx.toml --only lock,design,bench` | the bench under sign-off |
