@@ -1,8 +1,9 @@
 # CLOCK BRANCH BALANCE
 # The tree builder gives each clock gate's branch a tree of its own and balances
-# no branch against another, so shallow branches clock up to 2 ns before deep
-# ones. Each early branch gets a chain of buffers at its root pin until the mean
-# arrival at its registers comes within half a buffer of the target.
+# no branch against another. With the gates cloned, the branches still differ by
+# about 0.6 ns, and the root's own registers lie 1.5 ns early. Each early branch
+# gets a chain of buffers at its root pin until the mean arrival at its
+# registers comes within half a buffer of the target.
 set balance_buffer sg13g2_buf_2
 set balance_limit 24
 
@@ -103,10 +104,11 @@ foreach inst [$block getInsts] {
   dict set branches $name [list $root $registers [expr {$mean - $start}]]
 }
 
-# Registers on the root net
-# The synchronizers and reset registers that the root tree drives directly
-# clock about 1.7 ns before the branches. Each gets a chain at its clock pin,
-# except the divider's output register, whose output starts clk_div4.
+# REGISTERS ON THE ROOT NET
+# The synchronizers, the reset registers and the divider's output register,
+# which the root tree drives directly, clock before the branches. Each gets a
+# chain at its clock pin. The divider's register starts clk_div4 and out_clk,
+# whose registers and forwarded clock then move with it.
 proc root_registers {net} {
   set registers {}
   if {$net eq "NULL"} {
@@ -127,29 +129,6 @@ proc root_registers {net} {
   return $registers
 }
 
-# A register whose output reaches a generated clock's source pin
-proc starts_clock {inst} {
-  set net [output_net $inst]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    set load [$iterm getInst]
-    if {$load eq $inst} {
-      continue
-    }
-    foreach load_iterm [$load getITerms] {
-      if {[$load_iterm isOutputSignal]} {
-        set pin [sta::find_pin "[$load getName]/[[$load_iterm getMTerm] getName]"]
-        if {$pin ne "NULL" && [sta::is_clock_src $pin]} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
 set clock_pad_net NULL
 foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
   if {[[[$iterm getInst] getMaster] isPad]} {
@@ -158,9 +137,6 @@ foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
 }
 foreach iterm [root_registers $clock_pad_net] {
   set inst [$iterm getInst]
-  if {[starts_clock $inst]} {
-    continue
-  }
   set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
   if {[clock_arrival $pin] ne ""} {
     dict set branches [$inst getName] [list $pin [list $pin] 0.0]
@@ -173,16 +149,15 @@ proc branch_arrival {name} {
 }
 
 # TARGET
-# The second-deepest gated branch sets the target. The deepest, viterbi_control's,
-# lies about 0.8 ns further and is left as it is.
+# Cloned gates keep every branch short, so the latest branch sets the target.
 set arrivals {}
 dict for {name branch} $branches {
   lappend arrivals [branch_arrival $name]
-  puts [format "Clock branch %-50s %.3f ns" $name [expr {[branch_arrival $name] * 1e9}]]
 }
 set arrivals [lsort -real -decreasing $arrivals]
-set target [lindex $arrivals 1]
-puts [format "Clock balance target %.3f ns" [expr {$target * 1e9}]]
+set target [lindex $arrivals 0]
+puts [format "Clock branches: %d, latest %.3f ns, median %.3f ns, earliest %.3f ns" [llength $arrivals] \
+  [expr {$target * 1e9}] [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] * 1e9}] [expr {[lindex $arrivals end] * 1e9}]]
 
 # CHAINS
 # One buffer a round for each branch still early by more than half a buffer

@@ -42,3 +42,18 @@ lassign [[[lindex $loads 0] getInst] getLocation] x y
 $scan_gate setLocation $x $y
 $scan_gate setPlacementStatus PLACED
 puts "Gated scan_en with test_mode ahead of [llength $loads] loads"
+
+# NORTH OF THE LADDER
+# Placement is done, so the blockage that kept the datapath east of the bank
+# ladder is lifted. Clock and repair buffers on the long nets across it can
+# then sit on their route instead of being legalized around it.
+set core [$block getCoreArea]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] == [$core xMin] && [$box yMax] == [$core yMax]} {
+    puts "Released the placement blockage north of the ladder"
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+uplevel #0 [list source $::env(FLOW_DIR)/baitfish_rx/clock_gate_clones.tcl]
