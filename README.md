@@ -11,8 +11,10 @@ SRAMs and 80 pads.
 ![baitfish_rx routed](runs/baitfish_rx_route.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the pins and registers
-are in [doc/interface.rst](doc/interface.rst), and the review findings with their tests are in
-[doc/design_review.rst](doc/design_review.rst). Runs are recorded in [runs/](runs/runs.rst).
+are in [doc/interface.rst](doc/interface.rst), the review findings with their tests are in
+[doc/design_review.rst](doc/design_review.rst), and the notes for putting the chip on its
+board and testing it are in [doc/integration.rst](doc/integration.rst). Runs are recorded in
+[runs/](runs/runs.rst).
 
 **The chip is not signed off.** The hardened partition `viterbi_acs` is routed to GDS and
 gives SIGNOFF PASS. The chip is routed to a finished GDS with the kit's seal ring and fill,
@@ -82,7 +84,7 @@ equalizer and the tracker.
 | flow/ | constraints by mode, ORFS configuration, floorplan, pad ring, grid, scan and check scripts |
 | signoff/ | sign-off configuration per level, the locked limits and the pending list |
 | scripts/ | own checks that sign-off does not make |
-| doc/ | specification, interface, review table, model results |
+| doc/ | specification, interface, integration notes, review table, model results |
 | runs/ | run table, run records and layout pictures |
 
 ## Tools and use
