@@ -58,6 +58,9 @@ signoff:
 	  PARTITION_SPEF=build/signoff/viterbi_acs/parasitics scripts/flat_timing.sh; test $$? -eq 1'
 	@$(SIGNOFF_STEP) bank_slack scripts/bank_slack.sh
 	@$(SIGNOFF_STEP) bank_slack_short_clock sh -c 'CLOCK_SCALE=0.5 scripts/bank_slack.sh; test $$? -eq 1'
+	@$(SIGNOFF_STEP) board_timing scripts/board_timing.sh
+	@$(SIGNOFF_STEP) board_timing_short_clock sh -c 'CLOCK_SCALE=0.5 BOARD_RESULTS=build/board_timing/short_clock \
+	  scripts/board_timing.sh; test $$? -eq 1 && grep -q "^MISS func smp_data" build/board_timing/short_clock/board_timing.txt'
 	@$(SIGNOFF_STEP) chip_targets scripts/chip_targets.sh
 	@$(SIGNOFF_STEP) chip_targets_keepout_intruder sh -c 'KEEPOUT_INTRUDER=$(KEEPOUT_INTRUDER) \
 	  scripts/chip_targets.sh; test $$? -eq 1'

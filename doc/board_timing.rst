@@ -151,99 +151,63 @@ The constraints also assume the following.
 - out_clk is a generated clock on its own pin, so out_* are timed against out_clk as it leaves
   the chip, and the skew between the two pads is part of the measured window. The out_*
   registers change on the falling edge of the divided clock, half an output period (16.7 ns)
-  from out_clk's rising edge, which leaves about 6.7 ns of margin on each side of the 10 ns
-  window.
+  from out_clk's rising edge, which leaves about 6.7 ns on each side of the 10 ns window before
+  the pads and the clock skew take their share.
 - spi_cs_n also reaches a clk_core synchronizer, bounded by 28.333 ns from SCLK falling (the
   host's 20 ns and one core period).
 - scan_en is held constant in both modes, so its switch between shift and capture is not timed
   at sign-off. Only the constraints that the flow uses (baitfish_rx_flow.sdc) bound it, to 24 ns.
 
-Measured at the pins
---------------------
+How the margins are measured
+----------------------------
 
-.. list-table::
-   :header-rows: 1
+We measure every signal pin with scripts/board_timing.sh, which ``make signoff`` runs after
+the sign-off command. It times the routed chip flat from the final netlists of both levels
+and their extracted parasitics, in one OpenSTA session per mode and corner (slow 1.08 V
+125 C, typical 1.20 V 25 C, fast 1.32 V -40 C). Each session loads a single corner, because
+with several corners loaded the generated clocks' latencies mix corners. viterbi_acs is read
+from its own netlist and parasitics instead of its Liberty view, so a path that enters it,
+such as a scan chain that starts inside it, is timed through its cells and wires. Clocks
+are propagated, cells and nets carry the constraints' 5% derates, clock reconvergence
+pessimism is removed, and recovery, removal and clock-gating checks are on.
 
-   * - interface
-     - figure at the pins
-     - requirement
-     - slow, 1.08 V, 125 C
-     - typical, 1.20 V, 25 C
-     - fast, 1.32 V, -40 C
-   * - sample bus in
-     - setup to smp_clk rising
-     - 6 ns at most
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - sample bus in
-     - hold after smp_clk rising
-     - 2 ns at most
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - decoded data out
-     - out_* settled before out_clk rises
-     - 10 ns at least
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - decoded data out
-     - out_* held after out_clk rises
-     - 10 ns at least
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - SPI in
-     - spi_cs_n, spi_mosi setup to SCLK rising
-     - 30 ns at most at 10 MHz
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - SPI out
-     - spi_miso valid after SCLK falls
-     - 35 ns at most
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - core clock
-     - worst setup and hold slack on clk_core, functional mode at 8.333 ns
-     - 0 ns at least
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - core clock
-     - worst setup and hold slack on clk_core, shift mode at 40 ns
-     - 0 ns at least
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - reset
-     - rst_n to the last register reset pin
-     - 8.333 ns at most
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - status out
-     - irq, ovf from their registers to the pins
-     - 8.333 ns at most
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - scan, shift mode
-     - scan_in setup and hold to clk_core rising
-     - 24 ns setup, 2 ns hold at most
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - scan, shift mode
-     - scan_out change after clk_core rising
-     - 2 ns to 24 ns
-     - not yet measured
-     - not yet measured
-     - not yet measured
+Each pin gets one row for each check that its mode's constraints make on it:
 
-The sign-off run of the balanced chip (recorded in the run records, chip closure) held every
-port to these budgets at its three corners. Only the functional setup at the slow corner and
-the shift-mode hold of scan links missed, and neither is a port path. The per-pin figures in
-the table have not yet been taken from its reports.
+- setup and hold are the worst path from an input pin to the registers that take it, or
+  from the registers to an output pin, against the input or output delay that holds the
+  board requirement. The margin is how far the pin's timing can move before the check
+  fails.
+- bound is the worst path under a ``set_max_delay`` that replaces the clock relation.
+- internal setup and internal hold, on a clock pin, are the worst register-to-register
+  paths that its clock captures. A negative margin there means that the chip does not run
+  at the required frequency at that corner, though no board figure is at fault.
+- no hold check, held at 0 or 1, not timed and reference name a pin or a side that the
+  constraints leave untimed, with the reason in the requirement column.
+
+The constraints leave these pins or sides untimed:
+
+- rst_n is asserted asynchronously and released through a synchronizer in each domain, so
+  it keeps only a bound of one core period to every reset pin, and removal is not checked.
+- irq and ovf are levels that the host reads as asynchronous, so they keep a bound of one
+  core period from their registers and no hold check.
+- test_mode and scan_en are held at 0 in functional mode and at 1 in scan shift by case
+  analysis, and scan_out is gated low by test_mode in functional mode. Their switch between
+  shift and capture is not timed.
+- In functional mode scan data is ignored while scan_en is low, so the scan inputs keep a
+  bound of one core period to the first flop of each chain and no hold check. The
+  constraint reaches only the chip's own flops, so a chain that starts inside viterbi_acs
+  is timed against the scan inputs' delays of 3.3 ns and 0.4 ns instead, hold included.
+- In scan shift smp_clk and spi_sclk reach only their clock multiplexers, where test_mode
+  selects clk_core.
+- out_clk is the reference of out_* in functional mode, so its own timing is part of their
+  margins.
+
+The script fails where a margin is negative, where a signal pin of the pad list has no row
+in a mode or at a corner, where a path meets a check or a clock that its pin's list does not
+name, where a held pin is not constant, where a driver on a measured path has no
+parasitics, where reading the constraints or the parasitics warns, where a listed SDC
+command is not found on exactly one line, or where a session ends early. ``make signoff`` also runs it once with every
+clock period halved (``CLOCK_SCALE=0.5``), where it must fail on the sample bus.
+
+.. Generated by scripts/board_timing.sh from here to the end of the file (make signoff).
+   Change the script, not the text below.
