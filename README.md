@@ -58,6 +58,7 @@ steps in 22 minutes.
 | chip hold, func, fast corner | slack at least 0 | +0.050 ns (flat timing, both netlists) | met |
 | chip hold, shift, all corners | slack at least 0 | -0.157 ns (fast), 23 scan links; -0.047 ns (slow), 6 | open |
 | chip shift outputs | scan_out in 5% to 40% of 40 ns, others within the period | met at all corners | met |
+| board timing sheet, every signal pin, both modes, three corners ([doc/board_timing.rst](doc/board_timing.rst), `scripts/board_timing.sh`, commit 068b7ed) | margin at least 0 | every pin's own check met, worst +0.126 ns (rst_n, shift hold, slow); sample bus +3.87 ns setup, +1.64 ns hold; output bus +5.17 ns, +6.32 ns; clk_core's register paths miss as above | open |
 | port register skew, shift | 1.2 ns | 1.85 ns at one register, the divider's output register on the root net | open |
 | clock pin slew, typical | 150 ps | 167 ps at 8 smp_clk register pins | open |
 | slew and capacitance | Liberty limits | 52 pins over in slew, 45 in capacitance (slow) | open |
@@ -104,5 +105,6 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in
 | `signoff run signoff/baitfish_rx.toml --only lock,design,bench` | the bench under sign-off |
 | `python3 model/baitfish_model.py check` | the model on every committed case |
 | `scripts/four_state_check.sh` | four-state reset check of the synthesized chip |
+| `scripts/board_timing.sh` | every pin's board margins at three corners, and the tables of doc/board_timing.rst |
 
 `build/` holds every generated file and is never committed.
