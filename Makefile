@@ -58,6 +58,9 @@ signoff:
 	  PARTITION_SPEF=build/signoff/viterbi_acs/parasitics scripts/flat_timing.sh; test $$? -eq 1'
 	@$(SIGNOFF_STEP) bank_slack scripts/bank_slack.sh
 	@$(SIGNOFF_STEP) bank_slack_short_clock sh -c 'CLOCK_SCALE=0.5 scripts/bank_slack.sh; test $$? -eq 1'
+	@$(SIGNOFF_STEP) clock_tree scripts/clock_tree_check.sh
+	@$(SIGNOFF_STEP) clock_tree_narrow_targets sh -c 'TARGET_SCALE=0.1 CLOCK_TREE_REPORTS=build/clock_tree_narrow \
+	  scripts/clock_tree_check.sh; test $$? -eq 1'
 	@$(SIGNOFF_STEP) chip_targets scripts/chip_targets.sh
 	@$(SIGNOFF_STEP) chip_targets_keepout_intruder sh -c 'KEEPOUT_INTRUDER=$(KEEPOUT_INTRUDER) \
 	  scripts/chip_targets.sh; test $$? -eq 1'

@@ -516,6 +516,70 @@ fan-out, and with no hold check on scan links. Scan shift is repaired in a sessi
 after the tree (``flow/baitfish_rx/shift_hold.tcl``), where every register runs on clk_core:
 it repairs hold on every chain link and buffers the test_mode wire.
 
+Tree targets
+~~~~~~~~~~~~
+
+The next tree is built to the targets below. They are provisional until a
+tree has been built to them, and the balanced tree of the chip closure run
+misses them. ``scripts/clock_tree_check.sh`` reads this table and measures
+the final layout with its extracted parasitics, one corner and mode at a time,
+without the timing runs' 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - insertion at the slow corner (ns)
+     - skew between communicating registers (ns)
+     - SRAM lead (ns)
+   * - clk_core
+     - func
+     - 2.5
+     - 0.3
+     - 0 to 0.5
+   * - clk_core
+     - shift
+     - 2.5
+     - 0.3
+     - 0 to 0.5
+   * - clk_div4
+     - func
+     - 1.5
+     - 0.3
+     - none
+   * - smp_clk
+     - func
+     - 2.5
+     - 0.3
+     - none
+   * - spi_sclk
+     - func
+     - 2.5
+     - 0.3
+     - none
+
+- Insertion is the latest clock arrival at a register's clock pin after the
+  clock's edge at its source, the port or, for clk_div4, the divider's
+  buffer. That buffer clocks about 1 ns after the clk_core pad, so clk_div4's
+  own 1.5 ns keeps its registers within clk_core's 2.5 ns. Insertion is judged
+  at the slow corner alone.
+- A pair of registers communicates when a data path joins one's output to the
+  other's D input (SCD in scan shift), both on one clock or on clocks timed
+  against each other (clk_core and clk_div4). The pair's skew is the capture
+  register's arrival less the launch register's, and its size is judged at
+  every corner.
+- The SRAM lead is how much earlier an SRAM's clock pin clocks than each
+  register that captures its read data or launches its request. Every lead
+  must lie in the window at every corner. A lead adds to the read path's
+  margin and the macro inputs' hold, and takes as much from the request's
+  setup.
+- Registers on a falling edge (the out_* registers and the SPI shifter) and
+  pairs across edges are not counted, since their arrivals include the clock
+  pads' rise to fall difference of about 1.1 ns, and they have half a period
+  of margin.
+- out_clk clocks no register, so it has no row.
+
 Timing budgets
 --------------
 

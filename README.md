@@ -59,6 +59,7 @@ steps in 22 minutes.
 | chip hold, shift, all corners | slack at least 0 | -0.157 ns (fast), 23 scan links; -0.047 ns (slow), 6 | open |
 | chip shift outputs | scan_out in 5% to 40% of 40 ns, others within the period | met at all corners | met |
 | port register skew, shift | 1.2 ns | 1.85 ns at one register, the divider's output register on the root net | open |
+| clock tree, provisional targets (`scripts/clock_tree_check.sh`, same layout, no derates) | clk_core insertion 2.5 ns at the slow corner, 0.3 ns skew between communicating registers, SRAM lead 0 to 0.5 ns | insertion 3.91 ns, skew 1.87 ns (viterbi_acs to viterbi_control), 1.68 ns in shift, smp_clk skew 0.65 ns, SRAM lead 0.63 to 1.28 ns | open |
 | clock pin slew, typical | 150 ps | 167 ps at 8 smp_clk register pins | open |
 | slew and capacitance | Liberty limits | 52 pins over in slew, 45 in capacitance (slow) | open |
 | signal layers | Metal1 to Metal5 | no signal wire above Metal5; sign-off counts the 52 bond-pad ports on TopMetal2 (tool row) | open |
