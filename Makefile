@@ -61,6 +61,9 @@ signoff:
 	@$(SIGNOFF_STEP) board_timing scripts/board_timing.sh
 	@$(SIGNOFF_STEP) board_timing_short_clock sh -c 'CLOCK_SCALE=0.5 BOARD_RESULTS=build/board_timing/short_clock \
 	  scripts/board_timing.sh; test $$? -eq 1 && grep -q "^MISS func smp_data" build/board_timing/short_clock/board_timing.txt'
+	@$(SIGNOFF_STEP) clock_tree scripts/clock_tree_check.sh
+	@$(SIGNOFF_STEP) clock_tree_narrow_targets sh -c 'TARGET_SCALE=0.1 CLOCK_TREE_REPORTS=build/clock_tree_narrow \
+	  scripts/clock_tree_check.sh; test $$? -eq 1'
 	@$(SIGNOFF_STEP) chip_targets scripts/chip_targets.sh
 	@$(SIGNOFF_STEP) chip_targets_keepout_intruder sh -c 'KEEPOUT_INTRUDER=$(KEEPOUT_INTRUDER) \
 	  scripts/chip_targets.sh; test $$? -eq 1'
