@@ -64,6 +64,9 @@ signoff:
 	@$(SIGNOFF_STEP) chip_targets_top_layer_intruder sh -c 'TOP_LAYER_INTRUDER=$(TOP_LAYER_INTRUDER) \
 	  scripts/chip_targets.sh; test $$? -eq 1'
 	@$(SIGNOFF_STEP) handoff $(MAKE) --no-print-directory handoff
+	@$(SIGNOFF_STEP) handoff_check $(MAKE) --no-print-directory handoff-check
+	@$(SIGNOFF_STEP) handoff_check_flow_liberty $(MAKE) --no-print-directory handoff-check-flow-liberty
+	@$(SIGNOFF_STEP) handoff_check_moved_pin $(MAKE) --no-print-directory handoff-check-moved-pin
 	@passed=$$(grep -c '^PASS' build/signoff/steps/steps.txt); \
 	  failed=$$(grep -c '^FAIL' build/signoff/steps/steps.txt); \
 	  echo "$$passed passed, $$failed failed"; \
