@@ -100,9 +100,14 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in
 | `make eco-baitfish_rx BAITFISH_RX_ECO=1` | the ECO on the routed chip (opt-in, see the chip closure record) |
 | `make route-picture` | the routed chip's picture in runs/ |
 | `make signoff` | every level to GDS, the sign-off command on each, and the own checks (hours) |
+| `make handoff` | the hand-off views of both levels in build/handoff with their SHA-256 manifest, after a sign-off run (two minutes) |
+| `make handoff-check` | the read-back check of the hand-off: the partition's Liberty against its flat netlist and SPEF, each LEF against its GDS (one minute) |
 | `make early` | `signoff run --early` on both placed levels |
 | `signoff run signoff/baitfish_rx.toml --only lock,design,bench` | the bench under sign-off |
 | `python3 model/baitfish_model.py check` | the model on every committed case |
 | `scripts/four_state_check.sh` | four-state reset check of the synthesized chip |
+
+The hand-off views, their sources and how each is checked are listed in
+[doc/handoff.rst](doc/handoff.rst).
 
 `build/` holds every generated file and is never committed.
