@@ -93,7 +93,7 @@ place-baitfish_rx: global-place-baitfish_rx
 
 # The flow's tree and repair see the functional mode. A session of the shift
 # mode's constraints then repairs hold on the chain's links between domains.
-BAITFISH_RX_CTS_SCRIPTS = $(foreach hook,pre_cts post_cts clock_balance clock_leaves shift_hold,flow/baitfish_rx/$(hook).tcl)
+BAITFISH_RX_CTS_SCRIPTS = $(foreach hook,pre_cts post_cts clock_balance clock_leaves clock_gate_clones layer_rc shift_hold,flow/baitfish_rx/$(hook).tcl)
 
 cts-baitfish_rx: place-baitfish_rx
 	@$(STAGE) $(BAITFISH_RX_BUILD)/cts.stamp $(BAITFISH_RX_BUILD)/place.stamp \
@@ -109,7 +109,7 @@ BAITFISH_RX_OVERFLOW_LIMIT = 10
 
 grt-baitfish_rx: cts-baitfish_rx
 	@$(STAGE) $(BAITFISH_RX_BUILD)/grt.stamp $(BAITFISH_RX_BUILD)/cts.stamp \
-	  flow/baitfish_rx/partition_antennas.tcl flow/baitfish_rx/post_grt.tcl flow/baitfish_rx/route.mk -- \
+	  flow/baitfish_rx/partition_antennas.tcl flow/baitfish_rx/post_grt.tcl flow/baitfish_rx/layer_rc.tcl flow/baitfish_rx/route.mk -- \
 	  sh -c '$(BAITFISH_RX_ORFS) do-5_1_grt SKIP_INCREMENTAL_REPAIR=1 MAX_REPAIR_ANTENNAS_ITER_GRT= && flow/check_overflow.sh \
 	    $(BAITFISH_RX_BUILD)/logs/ihp-sg13g2/baitfish_rx/base/5_1_grt.log $(BAITFISH_RX_OVERFLOW_LIMIT)'
 
@@ -125,7 +125,7 @@ route-baitfish_rx: grt-baitfish_rx
 BAITFISH_RX_ECO ?= 0
 BAITFISH_RX_ECO_WORK = $(BAITFISH_RX_BUILD)/eco
 BAITFISH_RX_BEFORE_FINAL = $(if $(filter 1,$(BAITFISH_RX_ECO)),eco,route)
-BAITFISH_RX_ECO_SCRIPTS = $(foreach script,eco shift_hold eco_route,flow/baitfish_rx/$(script).tcl)
+BAITFISH_RX_ECO_SCRIPTS = $(foreach script,eco eco_nets shift_hold eco_route,flow/baitfish_rx/$(script).tcl)
 
 eco-baitfish_rx: route-baitfish_rx
 	@$(STAGE) $(BAITFISH_RX_BUILD)/eco.stamp $(BAITFISH_RX_BUILD)/route.stamp $(BAITFISH_RX_ECO_SCRIPTS) \
@@ -137,7 +137,7 @@ eco-baitfish_rx: route-baitfish_rx
 	    ECO_OUTPUT=$(BAITFISH_RX_ECO_WORK)/func.odb openroad -no_splash -threads 8 -exit flow/baitfish_rx/eco.tcl \
 	    > $(BAITFISH_RX_ECO_WORK)/eco.log 2>&1 && \
 	    SHIFT_INPUT=$(BAITFISH_RX_ECO_WORK)/func.odb SHIFT_OUTPUT=$(BAITFISH_RX_ECO_WORK)/shift.odb \
-	    SHIFT_SDC=flow/constraints/baitfish_rx_shift.sdc CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0 \
+	    SHIFT_SDC=flow/constraints/baitfish_rx_shift.sdc CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0 SHIFT_ECO=1 \
 	    openroad -no_splash -threads 8 -exit flow/baitfish_rx/shift_hold.tcl > $(BAITFISH_RX_ECO_WORK)/shift.log 2>&1 && \
 	    ECO_INPUT=$(BAITFISH_RX_ECO_WORK)/shift.odb ECO_OUTPUT=$(BAITFISH_RX_RESULTS)/5_route.odb \
 	    openroad -no_splash -threads 8 -exit flow/baitfish_rx/eco_route.tcl > $(BAITFISH_RX_ECO_WORK)/route.log 2>&1 \

@@ -143,6 +143,22 @@ foreach iterm [root_registers $clock_pad_net] {
   }
 }
 
+# PARTITION
+# viterbi_acs's own tree clocks its registers 0.88 to 1.13 ns after its clock
+# pin at the slow corner (its sign-off netlist and parasitics), so its pin
+# counts as a branch 1.0 ns deep.
+set partition_depth 1.0e-9
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "viterbi_acs"} {
+    set pin [sta::find_pin "[$inst getName]/clk"]
+    if {$pin ne "NULL" && [clock_arrival $pin] ne ""} {
+      dict set branches [$inst getName] [list $pin [list $pin] $partition_depth]
+    } else {
+      puts "Clock branch [$inst getName] left out: no arrival at its clock pin"
+    }
+  }
+}
+
 proc branch_arrival {name} {
   lassign [dict get $::branches $name] root registers depth
   return [expr {[clock_arrival $root] + $depth}]

@@ -5,6 +5,8 @@
 # congestion which the detailed router resolves. The flow's antenna repair is
 # moved here too (MAX_REPAIR_ANTENNAS_ITER_GRT empty): once its jumpers are in,
 # the estimator stops every later repair with EST-0104.
+uplevel #0 [list source $::env(FLOW_DIR)/baitfish_rx/layer_rc.tcl]
+
 proc incremental_route {name} {
   global_route -start_incremental
   detailed_placement
@@ -32,6 +34,12 @@ incremental_route rules_after_timing
 global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_after_repair.rpt
 estimate_parasitics -global_routing
+
+# Nets that the full route lengthened are repaired once more, and routed
+# incrementally. With no overflow left, their guides stay usable.
+repair_design -slew_margin 30 -cap_margin 30 -verbose
+repair_timing_helper
+incremental_route final
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_checks -path_delay max -group_path_count 20 -format end
