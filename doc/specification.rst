@@ -489,27 +489,31 @@ rail is split into 2.0% for the top and 1.0% inside the partition, since the dro
 Clock tree
 ----------
 
-clk_core enters at its south pad, and the tree builder gives the pad's net an H-tree of
-sg13g2_buf_16 down to the unit clock gates, the test clock multiplexers, the partition's
-clock pin and the synchronizers. Below each gate it builds one more tree, with the unit's
-SRAM clock pins on a tree of their own. The builder balances no branch against another, so
-branches of 9 to 1,076 registers clocked from 1.4 to 4.0 ns after the pad at the slow
-corner.
+clk_core enters at its south pad. A unit's registers spread over much of the core (the
+tracker's over 1.5 mm), so one clock gate per unit would drive a tree across the core and
+arrive up to 2.5 ns after the root's own registers. The tree is built in three steps.
 
-- Every gated branch is delayed at its gate's clock input by a chain of sg13g2_buf_2 until
-  the mean arrival at its registers lies within about 0.1 ns of the second-deepest branch
-  (the tracker's, about 3.2 ns). The registers on the root net get a chain at their own
-  clock pins. viterbi_control's branch is deeper still and is left as it is. The
-  script is ``flow/baitfish_rx/clock_balance.tcl``, run before the tree's timing repair.
-- The divider's output register is left on the root net, since clk_div4 starts from it.
-  clk_div4 is defined on the buffer after the register and drives the out_* registers and
-  the out_clk pad.
-- The test clock multiplexers' clk_core inputs are delayed the same way, so that in scan
-  shift the sample, SPI and divided-clock registers clock with the rest.
-- The builder clocks each SRAM about 0.9 ns ahead of its unit's registers. The 6.45 ns read
-  path and the 0.85 ns input hold both gain from this, so it is kept.
-- The partition's clock pin is on the root net. Its own tree adds its internal latency,
-  which its timing views carry to the top.
+- Every clock gate with 160 or more registers is cloned, once for each group of at most 128
+  of its registers. The groups come from halving the registers along the longer side of their
+  box at the median, so each is compact and about as large as the next, and each clone is
+  placed at its group's centre (``flow/baitfish_rx/clock_gate_clones.tcl``). The nine large
+  gates become 66, with the same enable and scan enable.
+- The tree builder gives the pad's net an H-tree of sg13g2_buf_16, one buffer every 200 um,
+  down to the gates and clones, the test clock multiplexers, the synchronizers, the
+  divider's register and the partition's clock pin. Below each gate it builds a short tree,
+  with the unit's SRAM clock pins on a tree of their own. The branches then arrive within
+  about 0.6 ns of each other, and the root's registers about 1.5 ns early.
+- Every branch that is still early is delayed at its root pin by a chain of sg13g2_buf_2
+  until the mean arrival at its registers lies within about 0.1 ns of the latest branch
+  (``flow/baitfish_rx/clock_balance.tcl``, run before the tree's timing repair). The root's
+  registers, the divider's output register and the test clock multiplexers' clk_core inputs
+  are branches of their own. The partition's clock pin counts as a branch 1.0 ns deep, its
+  own tree's latency at the slow corner (0.88 to 1.13 ns).
+
+clk_div4 is defined on the buffer after the divider's register and drives the out_*
+registers and the out_clk pad, so it moves with that register's chain. The builder clocks each
+SRAM ahead of its unit's registers, which the 6.45 ns read path and the 0.85 ns input hold
+both gain from, so it is kept.
 
 The flow times the functional mode, with scan_en left free so that placement buffers its
 fan-out, and with no hold check on scan links. Scan shift is repaired in a session of its own

@@ -100,7 +100,7 @@ cts-baitfish_rx: place-baitfish_rx
 	  flow/baitfish_rx/route.mk $(BAITFISH_RX_CTS_SCRIPTS) flow/constraints/baitfish_rx_shift.sdc -- \
 	  sh -c '$(BAITFISH_RX_ORFS) do-cts && mkdir -p $(BAITFISH_RX_BUILD)/shift && \
 	    SHIFT_INPUT=$(BAITFISH_RX_RESULTS)/4_cts.odb SHIFT_OUTPUT=$(BAITFISH_RX_RESULTS)/4_cts.odb \
-	    SHIFT_SDC=flow/constraints/baitfish_rx_shift.sdc VITERBI_ACS_VIEWS=$(CURDIR)/$(VITERBI_ACS_RESULTS) \
+	    SHIFT_SDC=flow/constraints/baitfish_rx_shift.sdc VITERBI_ACS_VIEWS=$(CURDIR)/$(VITERBI_ACS_RESULTS) FLOW_DIR=$(CURDIR)/flow \
 	    CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0 openroad -no_splash -threads 8 -exit flow/baitfish_rx/shift_hold.tcl \
 	    > $(BAITFISH_RX_BUILD)/shift/shift_hold.log 2>&1 || { tail -20 $(BAITFISH_RX_BUILD)/shift/shift_hold.log; exit 1; }'
 
