@@ -7,6 +7,8 @@ include flow/handoff.mk
 # LANDING CHECKS
 # Each step prints one line, and the last line counts them.
 CI_STEP = flow/ci_step.sh
+# The workload's symbol window must fail with a slot below its STAGE_MAX of 1,287 cycles.
+CI_BENCH = build/signoff/ci_baitfish_rx/bench/obj/bench
 
 .PHONY: ci
 ci: export VITERBI_ACS_ABSTRACT_SOURCE = 4_cts
@@ -19,6 +21,8 @@ ci:
 	  -j 8 --out build/signoff/ci_viterbi_acs
 	@$(CI_STEP) baitfish_rx_bench signoff run signoff/baitfish_rx.toml --only lock,design,bench,mutants,coverage \
 	  -j 8 --out build/signoff/ci_baitfish_rx
+	@$(CI_STEP) symbol_window_low_slot sh -c '$(CI_BENCH) +test=workload +slot_limit=1200 +period_ns=8.333 \
+	  | grep "in the symbol window exceeds the 1200-cycle slot"'
 	@$(CI_STEP) ci_flow $(MAKE) --no-print-directory ci-flow
 	@$(CI_STEP) four_state scripts/four_state_check.sh
 	@$(CI_STEP) four_state_without_reset sh -c '! scripts/four_state_check.sh +reset=0'

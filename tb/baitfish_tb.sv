@@ -32,6 +32,11 @@ module baitfish_tb;
   localparam realtime SymbolPeriod = 120_000.0;
   localparam int SlotLimit = 1800;
   localparam int StageLimit = 1600;
+  localparam int BlockSamples = 160;
+  localparam int FirstPsduBlock = 5;  // two LTF and three PHR symbols ahead
+  localparam int PsduSteps = 96;      // trellis steps of an MCS3 symbol
+  localparam int WindowFirstBlock = 5;
+  localparam int WindowBlocks = 3;
   localparam int LatencyLimit = 6;
 
   // PINS
@@ -158,9 +163,14 @@ module baitfish_tb;
   realtime watchdog_limit;
   bit pins_checked;
   string test;
+  int slot_limit;                   // +slot_limit lowers it for the negative run
+  longint unsigned core_cycles;
 
   initial begin
     errors = 0;
+    slot_limit = SlotLimit;
+    void'($value$plusargs("slot_limit=%d", slot_limit));
+    core_cycles = 0;
     pins_checked = 1'b0;
     watchdog_limit = 20_000_000.0;
     test_mode = 1'b0;
@@ -193,6 +203,8 @@ module baitfish_tb;
     end
   end
 
+  always @(posedge clk_core) core_cycles++;
+
   // PIN ASSERTIONS
   int unsigned valid_rises;
 
@@ -206,6 +218,18 @@ module baitfish_tb;
         else fail("spi_miso unknown inside a frame");
       assert (test_mode || scan_out == 4'd0)
         else fail($sformatf("scan_out is %h with test_mode low", scan_out));
+    end
+  end
+
+  // Every interrupt is enabled in the symbol window, and the sequencer raises
+  // OVERRUN for any stage past 1,600 cycles and for any slot still held
+  bit window_open;
+  bit window_irq_seen;
+
+  always @(posedge clk_core) begin
+    if (window_open && irq !== 1'b0 && !window_irq_seen) begin
+      window_irq_seen = 1'b1;
+      fail("irq rose inside the symbol window");
     end
   end
 
@@ -516,11 +540,92 @@ module baitfish_tb;
     end
   endtask
 
+  // SYMBOL WINDOW
+  // Blocks complete in the same bus period on all eight channels, so the three
+  // symbol periods from block 5 hold the 24 channel-symbols of blocks 5 to 7,
+  // every frame open. The pipeline is idle at the end of each period, where
+  // STAGE_MAX is cleared, so the value read at the window's end bounds every
+  // stage of those 24 channel-symbols. The read may take in the first cycles
+  // of block 8's first stage.
+  task automatic check_symbol_window(input int unsigned frame_start, output int stage_max_before);
+    int unsigned block_done;
+    int unsigned symbol;
+    int unsigned bytes_due;
+    int checked;
+    int stage_max;
+    logic [7:0] overruns;
+    logic [7:0] status;
+    realtime start_time;
+    realtime end_time;
+    longint unsigned start_cycle;
+    longint unsigned cycles;
+
+    // Idle end of the period before
+    block_done = frame_start + BlockSamples * (WindowFirstBlock + 1);
+    wait_samples(0, block_done - 40);
+    read_stage_max(stage_max_before);
+    write_register(RegStageMaxLow, 8'h00);
+    read_stage_max(stage_max);
+    if (stage_max != 0) fail($sformatf("STAGE_MAX reads %0d after its clear before the symbol window, a stage is still running", stage_max));
+
+    // The window starts with the bus period that carries block 5's last sample
+    wait_samples(0, block_done - 1);
+    start_time = $realtime;
+    start_cycle = core_cycles;
+    window_irq_seen = 1'b0;
+    window_open = 1'b1;
+    checked = 0;
+    for (int chan = 0; chan < 8; chan++) begin
+      read_register(RegChannelStatus + 7'(chan), status);
+      if (status[2:0] != 3'd4) fail($sformatf("CHANNEL_STATUS%0d reads state %0d at the start of the symbol window, expected 4", chan, status[2:0]));
+    end
+
+    // Bits older than the last 48 trellis steps are out once a symbol is decoded
+    for (int block = 1; block <= WindowBlocks; block++) begin
+      wait_samples(0, block_done + BlockSamples * block - 1);
+      symbol = WindowFirstBlock + block - 1 - FirstPsduBlock;
+      bytes_due = (PsduSteps * (symbol + 1) - 48) / 8;
+      for (int chan = 0; chan < 8; chan++) begin
+        if (monitor.received[chan] < bytes_due) begin
+          fail($sformatf("channel %0d: %0d bytes out after PSDU symbol %0d, expected %0d before the next block", chan, monitor.received[chan], symbol, bytes_due));
+        end else begin
+          checked++;
+        end
+      end
+    end
+
+    // Three symbol periods of the bus are 43,197 cycles of the bench's 8.334 ns
+    // clk_core, so the window runs on to 43,200
+    while (core_cycles - start_cycle < WindowBlocks * 14_400) @(posedge clk_core);
+    cycles = core_cycles - start_cycle;
+    end_time = $realtime;
+    read_stage_max(stage_max);
+    window_open = 1'b0;
+    read_register(RegOverrunCount, overruns);
+    for (int chan = 0; chan < 8; chan++) begin
+      read_register(RegChannelStatus + 7'(chan), status);
+      if (status[2:0] != 3'd4) fail($sformatf("CHANNEL_STATUS%0d reads state %0d after the symbol window, expected 4", chan, status[2:0]));
+    end
+
+    $display("bench: symbol window %0.1f to %0.1f us, %0d symbol periods, %0d clk_core cycles, all eight channels in the PSDU",
+             start_time / 1000.0, end_time / 1000.0, WindowBlocks, cycles);
+    $display("bench: symbol window %0d of %0d channel-symbols checked, every stage at most STAGE_MAX %0d of the %0d-cycle slot, OVERRUN_COUNT %0d",
+             checked, 8 * WindowBlocks, stage_max, slot_limit, overruns);
+    $display("FIGURE window_cycles %0d", cycles);
+    $display("FIGURE window_symbols %0d", checked);
+    $display("FIGURE window_slot_cycles %0d", stage_max);
+    if (checked != 8 * WindowBlocks) fail($sformatf("%0d of %0d channel-symbols decoded in the symbol window", checked, 8 * WindowBlocks));
+    if (stage_max == 0) fail("STAGE_MAX reads 0 after the symbol window");
+    if (stage_max > slot_limit) fail($sformatf("STAGE_MAX %0d cycles in the symbol window exceeds the %0d-cycle slot", stage_max, slot_limit));
+    if (overruns != 8'd0) fail($sformatf("OVERRUN_COUNT is %0d after the symbol window", overruns));
+  endtask
+
   // WORKLOAD
   // The eight MCS3 frames start in the same sample period, so every channel
   // completes its symbols together with the others.
   task automatic test_workload();
     int stage_max;
+    int stage_max_before;
     logic [7:0] overruns;
     int latency;
 
@@ -532,10 +637,15 @@ module baitfish_tb;
       push_noise(chan, 11);
       send_stream("workload", chan, chan, 1'b1, 1'b0);
     end
-    wait_outputs(20 * SymbolPeriod, "workload");
+    fork
+      check_symbol_window(11, stage_max_before);
+      wait_outputs(20 * SymbolPeriod, "workload");
+    join
 
     check_irq(8'h00, 8'h1F);
+    // STAGE_MAX of the whole run, across the window's clear
     read_stage_max(stage_max);
+    if (stage_max_before > stage_max) stage_max = stage_max_before;
     read_register(RegOverrunCount, overruns);
     expect_counters();
     memory_test(latency);
@@ -543,7 +653,7 @@ module baitfish_tb;
     $display("FIGURE slot_cycles %0d", stage_max);
     $display("FIGURE overruns %0d", overruns);
     $display("FIGURE read_latency %0d", latency);
-    if (stage_max > SlotLimit) fail($sformatf("STAGE_MAX %0d cycles exceeds the %0d-cycle slot", stage_max, SlotLimit));
+    if (stage_max > slot_limit) fail($sformatf("STAGE_MAX %0d cycles exceeds the %0d-cycle slot", stage_max, slot_limit));
     if (stage_max == 0) fail("STAGE_MAX reads 0 after the workload");
     if (overruns != 0) fail($sformatf("OVERRUN_COUNT is %0d", overruns));
 
