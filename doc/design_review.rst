@@ -73,7 +73,7 @@ First review
      - With 1,800-cycle stages the worst latency is 16,200 cycles, more than a symbol period.
      - minor
      - Hold each stage to 1,600 cycles.
-     - bench run workload (all channels completing together, overrun count)
+     - bench run workload (all channels completing together, overrun count, three-period symbol window)
    * - DR-10
      - A release every 32 steps is three per MCS3 symbol, not two.
      - minor

@@ -226,3 +226,6 @@ Pictures of the placed levels: ``baitfish_rx_place.png`` and
 ``viterbi_acs_route.png``. ``signoff.csv`` is
 written by ``signoff run --record`` and holds the figures that the record check
 compares.
+
+The bench's three-symbol-period window with all eight channels mid-frame is
+recorded in ``symbol_window.rst``.

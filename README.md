@@ -43,6 +43,7 @@ steps in 22 minutes.
 |---|---|---|---|
 | longest stage per channel-symbol (bench_slot_cycles) | at most 1,800 cycles | 1,288 (workload run) | met |
 | sequencer overruns (bench_overruns) | 0 | 0 | met |
+| three symbol periods, all eight channels mid-frame (bench_window_symbols, bench_window_slot_cycles) | 43,200 cycles, every channel-symbol's stages at most 1,800 cycles, no overrun | 24 of 24 channel-symbols checked in 43,200 cycles, STAGE_MAX 1,287 at RTL and at most 1,288 on both netlists, OVERRUN_COUNT 0 (workload run, commit 4ed085e, [runs/symbol_window.rst](runs/symbol_window.rst)) | met |
 | read latency, every bank (bench_read_latency) | at most 6 cycles, equal for all banks | 4 on all eight banks | met |
 | mutants caught, baitfish_rx | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | met |
 | mutants caught, viterbi_acs | 26 of 30, 14 of 20 in control | 29 of 30, 15 of 20 | met |
