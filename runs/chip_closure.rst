@@ -177,6 +177,7 @@ What is open
   bound, is the next step.
 - The ECO's route must keep the unchanged nets' wires, which needs the
   router to read its wires to off-grid macro and pad pins.
-- The 141 minimum-area markers (M2.d, M3.d, M4.d) that the top's fill leaves
-  inside the partition, as in the first pass. Sign-off does not count them
-  inside the black box.
+- The 142 minimum-area markers (M2.d, M3.d, M4.d) inside the partition, which
+  sign-off does not count inside the black box. They lie in sign-off's view of
+  the black box alone, and the finished GDS has none (run record, fill over
+  viterbi_acs).

@@ -175,12 +175,12 @@ Output setup in shift mode now passes at every corner. The misses stand in
     PASS  drc          3 of 3 items passed, 5543 s
     SIGNOFF OPEN baitfish_rx (not signed off): 25 passed; open: gatesim, routing, slack, clocks, electrical
 
-The refill fixed the Metal2 density (no density marker). The fill inside
-viterbi_acs left 141 minimum-area markers of the extra rules there (116 M2.d,
+The refill fixed the Metal2 density (no density marker). The extra rules found
+141 minimum-area markers inside viterbi_acs (116 M2.d,
 22 M3.d, 3 M4.d, between x = 1,957 and 2,090 um), which sign-off does not count
-inside the partition, a black box at the top. They are a weakness of the fill
-all the same: filling the partition in its own flow, or keeping the fill out
-of it and filling around the east banks denser, is the next change.
+inside the partition, a black box at the top. A later check on the balanced
+chip's layout found such markers in sign-off's view of the black box alone,
+not in the finished GDS (run record, fill over viterbi_acs).
 
 Static IR drop with the supply pads as sources: 0.31% on VDD and 0.30% on VSS
 (limit 2.0%), at 26.7 mW.

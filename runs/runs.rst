@@ -179,7 +179,7 @@ reach is left empty.
      - -28.07
      - -0.157 (shift)
      - 0 (routed)
-     - 0 (141 markers inside the partition, not counted)
+     - 0 (142 markers in sign-off's view of the partition, not counted)
      - 947,487 (cells)
      - ea6ba04
    * - baitfish_rx

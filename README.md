@@ -63,7 +63,7 @@ steps in 22 minutes.
 | slew and capacitance | Liberty limits | 52 pins over in slew, 45 in capacitance (slow) | open |
 | signal layers | Metal1 to Metal5 | no signal wire above Metal5; sign-off counts the 52 bond-pad ports on TopMetal2 (tool row) | open |
 | chip static IR drop, power | 2.0% top | 0.32% on VDD, 0.31% on VSS; 28.0 mW | met |
-| chip DRC, LVS, antennas | clean | pass (DRC 3 of 3 items, LVS 26 of 26, antennas); 141 minimum-area markers (M2.d, M3.d, M4.d) lie inside viterbi_acs, where the top's fill enters it, and sign-off does not count them there | met, with that weakness listed |
+| chip DRC, LVS, antennas | clean | pass (DRC 3 of 3 items, LVS 26 of 26, antennas); the 142 minimum-area markers inside viterbi_acs are in sign-off's view of the black box only, and the kit's decks find none there in the finished GDS (run record, fill over viterbi_acs) | met |
 | chip gate-level simulation | all runs, four starts | all 24 items pass, scan_idle included | met |
 | chip equivalence, crossings, structure, levels | pass | pass | met |
 
