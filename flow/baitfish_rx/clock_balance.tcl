@@ -101,7 +101,7 @@ foreach inst [$block getInsts] {
     puts "Clock branch $name left out: no arrival at its root or registers"
     continue
   }
-  dict set branches $name [list $root $registers [expr {$mean - $start}]]
+  dict set branches $name [list [list $root] $registers [expr {$mean - $start}]]
 }
 
 # REGISTERS ON THE ROOT NET
@@ -135,12 +135,17 @@ foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
     set clock_pad_net [[[$iterm getInst] findITerm p2c] getNet]
   }
 }
+# Registers that share a leaf net of the root tree share one chain.
+set root_groups [dict create]
 foreach iterm [root_registers $clock_pad_net] {
   set inst [$iterm getInst]
   set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
   if {[clock_arrival $pin] ne ""} {
-    dict set branches [$inst getName] [list $pin [list $pin] 0.0]
+    dict lappend root_groups [[$iterm getNet] getName] $pin
   }
+}
+dict for {net pins} $root_groups {
+  dict set branches "root registers on $net" [list $pins $pins 0.0]
 }
 
 # PARTITION
@@ -152,7 +157,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "viterbi_acs"} {
     set pin [sta::find_pin "[$inst getName]/clk"]
     if {$pin ne "NULL" && [clock_arrival $pin] ne ""} {
-      dict set branches [$inst getName] [list $pin [list $pin] $partition_depth]
+      dict set branches [$inst getName] [list [list $pin] [list $pin] $partition_depth]
     } else {
       puts "Clock branch [$inst getName] left out: no arrival at its clock pin"
     }
@@ -160,8 +165,8 @@ foreach inst [$block getInsts] {
 }
 
 proc branch_arrival {name} {
-  lassign [dict get $::branches $name] root registers depth
-  return [expr {[clock_arrival $root] + $depth}]
+  lassign [dict get $::branches $name] load_pins registers depth
+  return [expr {[mean_arrival $load_pins] + $depth}]
 }
 
 # TARGET
@@ -181,25 +186,34 @@ set step 0.0
 for {set round 0} {$round < $balance_limit} {incr round} {
   set added {}
   dict for {name branch} $branches {
-    set root [lindex $branch 0]
+    set load_pins [lindex $branch 0]
     set early [expr {$target - [branch_arrival $name]}]
     if {$early < 0.6 * $step || $early < 0.05e-9} {
       continue
     }
-    lassign [[sta::sta_to_db_inst [$root instance]] getLocation] x y
-    lappend added [list $root [clock_arrival $root]]
-    insert_buffer -buffer_cell $balance_buffer -load_pins [list $root] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_balance
+    set x 0
+    set y 0
+    foreach pin $load_pins {
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set count [llength $load_pins]
+    lappend added [list $load_pins [mean_arrival $load_pins]]
+    insert_buffer -buffer_cell $balance_buffer -load_pins $load_pins -buffer_name clock_balance \
+      -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
   }
   if {![llength $added]} {
     break
   }
   estimate_parasitics -placement
   sta::worst_slack_cmd max
+  set increase 0.0
   foreach item $added {
-    lassign $item root before
-    set step [expr {max($step, [clock_arrival $root] - $before)}]
+    lassign $item load_pins before
+    set increase [expr {$increase + [mean_arrival $load_pins] - $before}]
   }
+  set step [expr {$increase / [llength $added]}]
   puts [format "Clock balance round %d: %d buffers, %.3f ns a buffer" $round [llength $added] [expr {$step * 1e9}]]
 }
 
