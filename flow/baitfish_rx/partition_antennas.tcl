@@ -78,3 +78,14 @@ set_global_routing_layer_adjustment Metal2 0.6
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
+
+# CLOCK NET RULES
+# The tree's root nets carry double width and spacing. The root from the south
+# pad crosses the core on Metal2 and Metal3 through placed logic, where the
+# detailed router left 20 spacing and short markers that it could not clear.
+# The root's few nets take the default rule.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
