@@ -125,7 +125,7 @@ route-baitfish_rx: grt-baitfish_rx
 BAITFISH_RX_ECO ?= 0
 BAITFISH_RX_ECO_WORK = $(BAITFISH_RX_BUILD)/eco
 BAITFISH_RX_BEFORE_FINAL = $(if $(filter 1,$(BAITFISH_RX_ECO)),eco,route)
-BAITFISH_RX_ECO_SCRIPTS = $(foreach script,eco eco_nets shift_hold eco_route,flow/baitfish_rx/$(script).tcl)
+BAITFISH_RX_ECO_SCRIPTS = $(foreach script,eco shift_hold eco_route,flow/baitfish_rx/$(script).tcl)
 
 eco-baitfish_rx: route-baitfish_rx
 	@$(STAGE) $(BAITFISH_RX_BUILD)/eco.stamp $(BAITFISH_RX_BUILD)/route.stamp $(BAITFISH_RX_ECO_SCRIPTS) \
@@ -137,7 +137,7 @@ eco-baitfish_rx: route-baitfish_rx
 	    ECO_OUTPUT=$(BAITFISH_RX_ECO_WORK)/func.odb openroad -no_splash -threads 8 -exit flow/baitfish_rx/eco.tcl \
 	    > $(BAITFISH_RX_ECO_WORK)/eco.log 2>&1 && \
 	    SHIFT_INPUT=$(BAITFISH_RX_ECO_WORK)/func.odb SHIFT_OUTPUT=$(BAITFISH_RX_ECO_WORK)/shift.odb \
-	    SHIFT_SDC=flow/constraints/baitfish_rx_shift.sdc CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0 SHIFT_ECO=1 \
+	    SHIFT_SDC=flow/constraints/baitfish_rx_shift.sdc CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0 \
 	    openroad -no_splash -threads 8 -exit flow/baitfish_rx/shift_hold.tcl > $(BAITFISH_RX_ECO_WORK)/shift.log 2>&1 && \
 	    ECO_INPUT=$(BAITFISH_RX_ECO_WORK)/shift.odb ECO_OUTPUT=$(BAITFISH_RX_RESULTS)/5_route.odb \
 	    openroad -no_splash -threads 8 -exit flow/baitfish_rx/eco_route.tcl > $(BAITFISH_RX_ECO_WORK)/route.log 2>&1 \

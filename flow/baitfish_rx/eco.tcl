@@ -1,8 +1,8 @@
 # ROUTED DATABASE
 # The flow repairs timing last at global routing. This session repairs the
-# functional mode on the extracted layout. A session of the shift constraints
-# follows (shift_hold.tcl), and eco_route.tcl then routes the nets that either
-# changed, keeping every other wire.
+# functional mode on the extracted layout.
+# A session of the shift constraints follows (shift_hold.tcl), and then
+# eco_route.tcl routes the chip again.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set partition_views $::env(VITERBI_ACS_VIEWS)
@@ -25,8 +25,6 @@ source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_IOPad*}
 set block [ord::get_db_block]
-source $::env(FLOW_DIR)/baitfish_rx/eco_nets.tcl
-eco_snapshot
 
 proc report_state {title} {
   puts $title
@@ -54,8 +52,11 @@ proc clock_arrival {pin} {
 }
 
 # CLOCK PINS
-# A clk_core register that clocks over 1 ns before the mean gets a chain of the
-# balance's buffers at its clock pin, one for each 0.2 ns that it lies early.
+# The balance leaves the divider's output register on the root net, about 2 ns
+# before the other clk_core registers, and in scan shift it is a port register
+# (out_clk). It gets a chain of the balance's buffers at its clock pin, one for
+# each 0.2 ns that it lies early. Delaying it delays clk_div4 alike, which the
+# out_* registers and out_clk share.
 set buffer_delay 0.195
 set arrivals {}
 set clock_pins {}
@@ -129,12 +130,9 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.03 -repair_tns 100 -verbose
 
-# Only new and resized cells move in legalization.
-set locked [eco_lock_unchanged]
+# The chip is routed again from scratch, so the legalizer may move any cell.
 detailed_placement
-eco_unlock $locked
 check_placement
-eco_release_changed_wires
 
 # New and resized cells have no extracted wires, so these figures are rough.
 report_state "After the repair:"

@@ -1,49 +1,26 @@
 # ROUTING AFTER THE REPAIR
-# The repair sessions removed the wires of the nets that they changed. Global
-# routing gives every net a guide, and the detailed router keeps the wires that
-# are still there and routes the rest.
+# The detailed router can't take up the flow's wires around changed nets. It
+# read back its own wires to the off-grid pins of SRAMs and pads as
+# non-orthogonal (DRT-1010), and, with those removed, routed every net again on
+# top of the rest (576,849 shorts and spacing markers). Every signal wire is
+# therefore removed and the chip is routed again.
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
-
-# OFF-GRID PINS
-# Read back, the router's own wires to the off-grid pins of the SRAMs, the
-# partition and the pads stop it with DRT-1010 (non-orthogonal wire) as soon
-# as a worker meets them. Those nets are routed again too.
-set released 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isPad] && ![$master isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr released
-    }
-  }
-}
-puts "ECO: released the wires of $released nets on macro and pad pins"
-# GLOBAL ROUTING
-# A full global route gives every net a new guide, and the detailed router then
-# routes every net again over its old wires. Only the nets without wires are
-# routed here: their pins are connected again inside an incremental route,
-# which marks them, and the other nets keep their stored guides.
-source $::env(FLOW_DIR)/common/fastroute.tcl
-global_route -start_incremental
-set unrouted 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  incr unrouted
 }
-puts "ECO: $unrouted nets to route"
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(ECO_WORK)/congestion.rpt
+
+# GLOBAL ROUTING
+# The chip's own adjustments, as in its global routing stage
+source $::env(FLOW_DIR)/common/fastroute.tcl
+set_global_routing_layer_adjustment Metal2 0.6
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $::env(ECO_WORK)/congestion.rpt
 
 # DETAILED ROUTING
 set route_arguments [list -output_drc $::env(ECO_WORK)/route_drc.rpt -or_seed $::env(OR_SEED) \

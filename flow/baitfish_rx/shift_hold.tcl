@@ -28,13 +28,6 @@ set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_IOPad*}
 estimate_parasitics -placement
 
-# On the routed chip, only the nets that the repair changes lose their wires.
-set routed [expr {[info exists ::env(SHIFT_ECO)] && $::env(SHIFT_ECO)}]
-if {$routed} {
-  source $::env(FLOW_DIR)/baitfish_rx/eco_nets.tcl
-  eco_snapshot
-}
-
 puts "Before the repair:"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -49,14 +42,7 @@ set_case_analysis 1 $test_ports
 repair_timing -hold -hold_margin 0.05 -verbose
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-if {$routed} {
-  set locked [eco_lock_unchanged]
-}
 detailed_placement
-if {$routed} {
-  eco_unlock $locked
-  eco_release_changed_wires
-}
 check_placement
 
 puts "After the repair:"
