@@ -43,7 +43,7 @@ KEEPOUT_INTRUDER = u_core.u_registers.u_clock_gate.u_cell
 TOP_LAYER_INTRUDER = pad_south_spi_miso
 FINAL_NETLISTS = TOP_NETLIST=$(BAITFISH_RX_RESULTS)/6_final.v BLOCK_NETLIST=$(VITERBI_ACS_RESULTS)/6_final.v
 
-.PHONY: signoff
+.PHONY: signoff signoff-checks
 signoff:
 	@mkdir -p build/signoff/steps
 	@rm -f build/signoff/steps/steps.txt
@@ -51,6 +51,15 @@ signoff:
 	@$(SIGNOFF_STEP) baitfish_rx_layout $(MAKE) --no-print-directory gds-baitfish_rx
 	@$(SIGNOFF_STEP) viterbi_acs_signoff signoff run signoff/viterbi_acs.toml -j 8 --out build/signoff/viterbi_acs
 	@$(SIGNOFF_STEP) baitfish_rx_signoff signoff run signoff/baitfish_rx.toml -j 8 --out build/signoff/baitfish_rx
+	@$(MAKE) --no-print-directory signoff-checks
+	@passed=$$(grep -c '^PASS' build/signoff/steps/steps.txt); \
+	  failed=$$(grep -c '^FAIL' build/signoff/steps/steps.txt); \
+	  echo "$$passed passed, $$failed failed"; \
+	  test "$$failed" -eq 0
+
+# The own checks alone, on the files of the last sign-off run
+signoff-checks:
+	@mkdir -p build/signoff/steps
 	@$(SIGNOFF_STEP) scan_shift scripts/scan_shift_check.sh
 	@$(SIGNOFF_STEP) scan_shift_broken_chain sh -c 'scripts/scan_shift_check.sh viterbi_acs broken; test $$? -eq 1'
 	@$(SIGNOFF_STEP) four_state env $(FINAL_NETLISTS) scripts/four_state_check.sh
@@ -77,7 +86,3 @@ signoff:
 	@$(SIGNOFF_STEP) handoff_check $(MAKE) --no-print-directory handoff-check
 	@$(SIGNOFF_STEP) handoff_check_flow_liberty $(MAKE) --no-print-directory handoff-check-flow-liberty
 	@$(SIGNOFF_STEP) handoff_check_moved_pin $(MAKE) --no-print-directory handoff-check-moved-pin
-	@passed=$$(grep -c '^PASS' build/signoff/steps/steps.txt); \
-	  failed=$$(grep -c '^FAIL' build/signoff/steps/steps.txt); \
-	  echo "$$passed passed, $$failed failed"; \
-	  test "$$failed" -eq 0
