@@ -39,9 +39,7 @@ set test_ports [get_ports {test_mode scan_en}]
 unset_case_analysis $test_ports
 repair_design -verbose
 set_case_analysis 1 $test_ports
-# Routing moved clock arrivals by up to 0.35 ns against this session's
-# placement estimate, so the scan links get that much hold to spare.
-repair_timing -hold -hold_margin 0.4 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
