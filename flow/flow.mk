@@ -93,7 +93,7 @@ place-baitfish_rx: global-place-baitfish_rx
 
 # The flow's tree and repair see the functional mode. A session of the shift
 # mode's constraints then repairs hold on the chain's links between domains.
-BAITFISH_RX_CTS_SCRIPTS = $(foreach hook,pre_cts post_cts clock_balance clock_leaves clock_gate_clones layer_rc shift_hold,flow/baitfish_rx/$(hook).tcl)
+BAITFISH_RX_CTS_SCRIPTS = $(foreach hook,pre_cts post_cts clock_balance clock_fanout clock_leaves clock_gate_clones layer_rc shift_hold,flow/baitfish_rx/$(hook).tcl)
 
 cts-baitfish_rx: place-baitfish_rx
 	@$(STAGE) $(BAITFISH_RX_BUILD)/cts.stamp $(BAITFISH_RX_BUILD)/place.stamp \
@@ -109,9 +109,15 @@ BAITFISH_RX_OVERFLOW_LIMIT = 10
 
 grt-baitfish_rx: cts-baitfish_rx
 	@$(STAGE) $(BAITFISH_RX_BUILD)/grt.stamp $(BAITFISH_RX_BUILD)/cts.stamp \
-	  flow/baitfish_rx/partition_antennas.tcl flow/baitfish_rx/post_grt.tcl flow/baitfish_rx/layer_rc.tcl flow/baitfish_rx/route.mk -- \
+	  flow/baitfish_rx/partition_antennas.tcl flow/baitfish_rx/post_grt.tcl flow/baitfish_rx/layer_rc.tcl flow/baitfish_rx/route.mk \
+	  flow/baitfish_rx/shift_hold.tcl flow/constraints/baitfish_rx_shift.sdc -- \
 	  sh -c '$(BAITFISH_RX_ORFS) do-5_1_grt SKIP_INCREMENTAL_REPAIR=1 MAX_REPAIR_ANTENNAS_ITER_GRT= && flow/check_overflow.sh \
-	    $(BAITFISH_RX_BUILD)/logs/ihp-sg13g2/baitfish_rx/base/5_1_grt.log $(BAITFISH_RX_OVERFLOW_LIMIT)'
+	    $(BAITFISH_RX_BUILD)/logs/ihp-sg13g2/baitfish_rx/base/5_1_grt.log $(BAITFISH_RX_OVERFLOW_LIMIT) && \
+	    SHIFT_INPUT=$(BAITFISH_RX_RESULTS)/5_1_grt.odb SHIFT_OUTPUT=$(BAITFISH_RX_RESULTS)/5_1_grt.odb \
+	    SHIFT_SDC=flow/constraints/baitfish_rx_shift.sdc VITERBI_ACS_VIEWS=$(CURDIR)/$(VITERBI_ACS_RESULTS) FLOW_DIR=$(CURDIR)/flow \
+	    SHIFT_GLOBAL_ROUTE=1 SHIFT_REPORTS=$(BAITFISH_RX_BUILD)/shift MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	    CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0 openroad -no_splash -threads 8 -exit flow/baitfish_rx/shift_hold.tcl \
+	    > $(BAITFISH_RX_BUILD)/shift/shift_hold_grt.log 2>&1 || { tail -20 $(BAITFISH_RX_BUILD)/shift/shift_hold_grt.log; exit 1; }'
 
 route-baitfish_rx: grt-baitfish_rx
 	@$(STAGE) $(BAITFISH_RX_BUILD)/route.stamp $(BAITFISH_RX_BUILD)/grt.stamp -- \

@@ -4,7 +4,7 @@
 # Every clock pin whose slew at the slow corner exceeds the bound gets a buffer
 # at the centre of the far pins of its net.
 set leaf_buffer sg13g2_buf_8
-set leaf_slew_bound 0.15
+set leaf_slew_bound 0.12
 
 set far_pins {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -6,6 +6,8 @@ set_propagated_clock [all_clocks]
 # chip's long nets, so the estimate uses values fitted to the chip's own layout.
 uplevel #0 [list source $::env(FLOW_DIR)/baitfish_rx/layer_rc.tcl]
 estimate_parasitics -placement
+uplevel #0 [list source $::env(FLOW_DIR)/baitfish_rx/clock_fanout.tcl]
+estimate_parasitics -placement
 uplevel #0 [list source $::env(FLOW_DIR)/baitfish_rx/clock_balance.tcl]
 uplevel #0 [list source $::env(FLOW_DIR)/baitfish_rx/clock_leaves.tcl]
 

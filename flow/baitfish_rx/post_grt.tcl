@@ -15,16 +15,18 @@ proc incremental_route {name} {
   estimate_parasitics -global_routing
 }
 
-# Design rules, with 30% to spare for the detailed router's detours, which
-# added 27% to a net that the flow's repair had left at 577 fF.
-repair_design -slew_margin 30 -cap_margin 30 -verbose
+# Design rules, with 30% of capacitance to spare for the detailed router's
+# detours, which added 27% to a net that the flow's repair had left at 577 fF.
+# Slew gets 50%: with 30%, long buffered nets of the test_mode tree extracted
+# at 3.3 ns against 2.5.
+repair_design -slew_margin 50 -cap_margin 30 -verbose
 incremental_route rules
 
 repair_timing_helper
 incremental_route timing
 
 # Hold buffers and resized cells can break the rules again.
-repair_design -slew_margin 30 -cap_margin 30 -verbose
+repair_design -slew_margin 50 -cap_margin 30 -verbose
 incremental_route rules_after_timing
 
 # FINAL ROUTE
@@ -37,7 +39,7 @@ estimate_parasitics -global_routing
 
 # Nets that the full route lengthened are repaired once more, and routed
 # incrementally. With no overflow left, their guides stay usable.
-repair_design -slew_margin 30 -cap_margin 30 -verbose
+repair_design -slew_margin 50 -cap_margin 30 -verbose
 repair_timing_helper
 incremental_route final
 report_worst_slack -max -digits 3

@@ -8,7 +8,7 @@ export PRE_CTS_TCL = $(FLOW_DIR)/baitfish_rx/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/baitfish_rx/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.1
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/baitfish_rx/partition_antennas.tcl

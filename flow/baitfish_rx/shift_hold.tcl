@@ -26,7 +26,26 @@ source $::env(FLOW_DIR)/baitfish_rx/layer_rc.tcl
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_IOPad*}
-estimate_parasitics -placement
+
+# AFTER GLOBAL ROUTING
+# Routing moved the branches' arrivals by up to 0.4 ns against the placement
+# estimate, and scan links between branches missed hold by 0.3 ns once
+# extracted. After global routing the session repairs them again on the
+# global routes, with the chip's own layer adjustments, and routes the new
+# buffers incrementally.
+set routed [expr {[info exists ::env(SHIFT_GLOBAL_ROUTE)] && $::env(SHIFT_GLOBAL_ROUTE)}]
+if {$routed} {
+  source $::env(FLOW_DIR)/common/fastroute.tcl
+  set_global_routing_layer_adjustment Metal2 0.6
+  set_global_routing_layer_adjustment Metal3 0.35
+  set_global_routing_layer_adjustment Metal4 0.1
+  set_global_routing_layer_adjustment Metal5 0.1
+  global_route -congestion_iterations 30 -allow_congestion
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+} else {
+  estimate_parasitics -placement
+}
 
 puts "Before the repair:"
 report_worst_slack -max -digits 3
@@ -46,7 +65,13 @@ detailed_placement
 check_placement
 
 puts "After the repair:"
-estimate_parasitics -placement
+if {$routed} {
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(SHIFT_REPORTS)/congestion_shift_hold.rpt
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
