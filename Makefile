@@ -41,6 +41,7 @@ SIGNOFF_STEP = STEP_DIR=build/signoff/steps flow/ci_step.sh
 # Each own check is also run once on a bad input, where it must fail.
 KEEPOUT_INTRUDER = u_core.u_registers.u_clock_gate.u_cell
 TOP_LAYER_INTRUDER = pad_south_spi_miso
+BANK_SPEF = BANK_SPEF=build/signoff/baitfish_rx/parasitics/slow_1p08V_125C.spef
 FINAL_NETLISTS = TOP_NETLIST=$(BAITFISH_RX_RESULTS)/6_final.v BLOCK_NETLIST=$(VITERBI_ACS_RESULTS)/6_final.v
 
 .PHONY: signoff signoff-checks
@@ -69,8 +70,8 @@ signoff-checks:
 	@$(SIGNOFF_STEP) flat_timing_short_clock sh -c 'CLOCK_SCALE=0.5 TOP_NETLIST=build/signoff/baitfish_rx/layout/final.v \
 	  PARTITION_NETLIST=build/signoff/viterbi_acs/layout/final.v TOP_SPEF=build/signoff/baitfish_rx/parasitics \
 	  PARTITION_SPEF=build/signoff/viterbi_acs/parasitics scripts/flat_timing.sh; test $$? -eq 1'
-	@$(SIGNOFF_STEP) bank_slack scripts/bank_slack.sh
-	@$(SIGNOFF_STEP) bank_slack_short_clock sh -c 'CLOCK_SCALE=0.5 scripts/bank_slack.sh; test $$? -eq 1'
+	@$(SIGNOFF_STEP) bank_slack env $(BANK_SPEF) scripts/bank_slack.sh
+	@$(SIGNOFF_STEP) bank_slack_short_clock sh -c 'CLOCK_SCALE=0.5 $(BANK_SPEF) scripts/bank_slack.sh; test $$? -eq 1'
 	@$(SIGNOFF_STEP) board_timing scripts/board_timing.sh
 	@$(SIGNOFF_STEP) board_timing_short_clock sh -c 'CLOCK_SCALE=0.5 BOARD_RESULTS=build/board_timing/short_clock \
 	  scripts/board_timing.sh; test $$? -eq 1 && grep -q "^MISS func smp_data" build/board_timing/short_clock/board_timing.txt'

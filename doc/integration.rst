@@ -238,91 +238,33 @@ requirements, and the delays that the constraints derive from them in its sectio
 Constraints. The record formats are in the Baitfish-RX interface, sections Sample bus and
 Output bus.
 
-The measured margins are not in the sheet yet. Every row of its section Measured at the pins
-reads "not yet measured" at all three corners. The sheet states that the chip's sign-off run
-held every port to these budgets at its three corners, but the per-pin figures have not been
-taken from its reports. The one margin we can quote is by design and not measured. The out_*
-registers change half an output period (16.7 ns) from out_clk's rising edge, which leaves
-about 6.7 ns on each side of the 10 ns window.
-
-Scan test
----------
-
-Full scan has four chains, clocked from clk_core through the clock multiplexers. The pins are
-scan_in[0] to scan_in[3] on pins 53 to 56, scan_out[0] to scan_out[3] on pins 48 down to 45,
-scan_en on pin 49 and test_mode on pin 52.
-
-- test_mode and scan_en are held low in functional use. scan_out is gated by test_mode, so it
-  is 0 in functional mode. scan_en is gated with test_mode behind its pad, so a scan_en that
-  moves in functional mode leaves every scan flop on its functional input.
-- For shift, test_mode and scan_en are high and clk_core runs at 25 MHz (40 ns period).
-- rst_n is the only asynchronous reset in test mode and must be high while shifting. Our scan
-  shift check (``scripts/scan_shift_check.sh``) holds rst_n low for four clock cycles and then
-  shifts with it high.
-- The tester drives every input and samples scan_out between 5% and 40% of the period, that
-  is 2 ns to 16 ns after clk_core rises. The functional outputs carry no test data in shift.
-  They settle within the period and the tester masks them.
-- scan_en is held constant in both modes at sign-off, so its switch between shift and capture
-  is not timed there. The flow's constraints bound it to 24 ns. Our documents give no capture
-  procedure.
-
-The chain lengths come from the scan stitch report, which the flow writes after global
-placement. The shift counts are those that the scan shift check measured through every chain
-of the final netlist in the sign-off run's files.
+The sheet's section Measured at the pins gives every pin's margin at the three corners, on the
+extracted layout of the last sign-off run (run i of the chip tree record). Every pin meets its
+requirement in both modes. The worst margins over the three corners in the functional mode
+are:
 
 .. list-table::
    :header-rows: 1
 
-   * - chain
-     - scan_in, scan_out pins
-     - flops
-     - falling-edge flops at the head
-     - shift cycles
-   * - 0
-     - 53, 48
-     - 1,880
-     - 0
-     - 1,880
-   * - 1
-     - 54, 47
-     - 1,879
-     - 15
-     - 1,878
-   * - 2
-     - 55, 46
-     - 1,879
-     - 8
-     - 1,878
-   * - 3
-     - 56, 45
-     - 1,879 (975 at the top and the 904 of viterbi_acs)
-     - 0
-     - 1,879
+   * - pins
+     - setup (ns)
+     - hold (ns)
+   * - smp_data, smp_valid, smp_sof, smp_chan against smp_clk
+     - +3.79
+     - +1.70
+   * - out_* against out_clk, into 10 pF
+     - +5.21
+     - +6.31
+   * - spi_miso against SCLK
+     - +26.0
+     - +53.1
+   * - spi_mosi and spi_cs_n against SCLK
+     - +26.4
+     - +0.27
 
-The stitch puts each chain's falling-edge flops (the output port's and the SPI shifter's) at
-its head. The tester moves scan_in a quarter period (10 ns) after the rising edge, so the
-falling-edge run and the first rising-edge flop behind it take each bit within one cycle.
-Chains 1 and 2 therefore shift in one cycle fewer than they have flops, and the tester's shift
-count for them is the flop count less one. A full load of all four chains takes 1,880 cycles,
-75.2 us at 40 ns.
+In scan shift, where the tester drives the inputs 2 ns after the clock edge, the closest is
+the sample bus at +0.16 ns of hold and rst_n at +0.11 ns.
 
-The scan shift check simulates the netlist without its timing. It does not see the shift hold
-misses listed below, and hold misses do not go away at a slower shift clock.
-
-Monitor keep-out
-----------------
-
-The northeast 300 x 300 um of the core is left for the process and temperature monitor, which
-is placed at tape-out. The core spans 363.36 to 2,268.48 um in x and 362.88 to 2,268.00 um in
-y of the 2,633 um die, so the keep-out runs from (1,968.48, 1,968.00) to (2,268.48, 2,268.00)
-um.
-
-- It is free of cells, macros and Metal1 to Metal5. The flow puts a placement blockage and
-  Metal1 to Metal5 obstructions over it and trims the cell rows there.
-- ``scripts/chip_targets.sh`` finds no cell, wire, fill or pin on Metal1 to Metal5 in it, in
-  the routed database and in the finished GDS.
-- The power grid's TopMetal1 and TopMetal2 run over the whole core, the keep-out included
-  (Baitfish-RX specification, section Power grid).
 - The east I/O supply pads (pins 37 to 40) face the keep-out.
 
 Power
@@ -331,19 +273,62 @@ Power
 The chip takes 28.0 mW on the activity of the testbench's sustained workload, with all eight
 channels decoding. The figure is from the final netlist with extracted parasitics, in the
 functional mode at 120 MHz and at the typical corner. Static IR drop with the supply pads as
-sources is 0.32% on VDD and 0.31% on VSS, against 2.0% for the top (3% per rail, less 1.0%
+sources is 0.39% on VDD and 0.31% on VSS, against 2.0% for the top (3% per rail, less 1.0%
 inside viterbi_acs).
 
 These figures, and those of the open items below, come from the full sign-off run
 (``signoff run signoff/baitfish_rx.toml -j 8 --record``) on the layout that the flow of commit
-ea6ba04 built, recorded in the run records, chip closure, section Sign-off of the chip.
+f70b8d8 built, recorded in the run records, chip tree, section Sign-off.
+
+Memory timing
+-------------
+
+Every bank answers a read in 4 cycles from the requester's address register to its data
+register, the same for all eight banks (bench run workload). The crossbar's worst setup slack
+per bank on the extracted layout at the slow corner, from ``scripts/bank_slack.sh`` on the
+files of the last sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - request (ns)
+     - return (ns)
+   * - 0
+     - 5.899
+     - 0.966
+   * - 1
+     - 6.180
+     - 1.258
+   * - 2
+     - 5.990
+     - 0.042
+   * - 3
+     - 6.006
+     - 0.817
+   * - 4
+     - 4.546
+     - 1.039
+   * - 5
+     - 4.129
+     - 1.216
+   * - 6
+     - 4.343
+     - 1.144
+   * - 7
+     - 5.778
+     - 1.259
+
+The request is the worst path into the SRAM's address, data, mask and enable pins, and the
+return the worst path through its read data to the register that takes it.
 
 Open items
 ----------
 
-The run's verdict is SIGNOFF OPEN. Each item below stands in the pending list of the sign-off
-configuration under the key given. When a later run changes a figure, we update its row and
-its run.
+The run had no verdict when these notes were written, because its last check, the kit's DRC
+deck on the finished GDS, had not finished. Every other check passed or stands below. Each item below stands in the pending list of the sign-off
+configuration under the key given, with the figure of the last sign-off run (run i of the chip
+tree record). When a later run changes a figure, we update its row.
 
 .. list-table::
    :header-rows: 1
@@ -352,55 +337,16 @@ its run.
      - figure
      - limit
      - pending key
-     - run
-   * - setup, func, slow corner
-     - -1.64 ns on 93 of 14,287 endpoints, from viterbi_control's reader to the bank
-       registers and the FFT
-     - 0 ns
-     - baitfish_rx:slack:setup/func/slow_1p08V_125C
-     - sign-off, ea6ba04
-   * - hold, shift
-     - -0.157 ns on 23 scan links at the fast corner, -0.047 ns on 6 at the slow corner
-     - 0 ns
-     - baitfish_rx:slack:hold/shift/*
-     - sign-off, ea6ba04
-   * - port register skew, shift, slow corner
-     - 1.85 ns at the divider's output register
-     - 1.2 ns
-     - baitfish_rx:clocks:port_skew/shift/*
-     - sign-off, ea6ba04
    * - clock pin slew, typical corner
-     - 167 ps on 8 clock pins of the sample FIFO's smp_clk registers
+     - 327 ps on 34 clock pins far from their leaf buffer
      - 150 ps
      - baitfish_rx:clocks:slew/*
-     - sign-off, ea6ba04
-   * - slew, slow corner
-     - 52 pins over, worst 3.52 ns, on long crossbar nets
-     - 2.51 ns (Liberty)
-     - baitfish_rx:electrical:slew/*
-     - sign-off, ea6ba04
-   * - capacitance, slow corner
-     - 45 pins over, worst 449 fF, on the same nets
-     - 300 fF (Liberty)
-     - baitfish_rx:electrical:capacitance/*
-     - sign-off, ea6ba04
-   * - signal layers
-     - 52 signal ports counted above Metal5, because the kit draws each bond pad's terminal
-       on TopMetal2. No signal wire lies above Metal5.
-     - Metal1 to Metal5
-     - baitfish_rx:routing:top_layer
-     - sign-off, ea6ba04
-   * - flat timing
-     - the same misses as sign-off's slack (setup -1.636 ns on 93 endpoints, shift hold
-       -0.157 ns on 23)
-     - 0 ns
-     - flat_timing
-     - ``scripts/flat_timing.sh`` on the same files
+   * - clock tree targets
+     - clk_core insertion 3.13 ns, skew between communicating registers 0.456 ns (0.534 ns in
+       scan shift), smp_clk skew 0.543 ns, SRAM leads -0.046 to 0.509 ns
+     - 3.0 ns, 0.3 ns, 0 to 0.5 ns
+     - clock_tree
 
-Two further gaps matter to the board and the tester.
+Every timing, electrical and board margin is met, in both modes and at every corner. The
+timing figures include the slow clock edges, which miss only their own slew limit.
 
-- The per-pin figures of the board timing sheet are not yet measured (see Sample bus and
-  output bus).
-- The fill that the top leaves inside viterbi_acs makes 141 minimum-area markers (M2.d, M3.d,
-  M4.d). Sign-off does not count them inside the partition, and they are listed as a weakness
-  rather than an open item.

@@ -212,6 +212,46 @@ reach is left empty.
      - 0 router
      -
      - 27da570
+   * - baitfish_rx
+     - chip_tree, run f (clones, 200 um, platform RC)
+     - detailed routing, stopped at 20 markers
+     -
+     -
+     -
+     - 0 (routed)
+     - 20 router
+     -
+     - 1f3d741
+   * - baitfish_rx
+     - chip_tree, run g (fitted RC, shared root chains, default rule)
+     - final, full sign-off (kit DRC deck not finished)
+     - -0.210
+     - -0.210
+     - -0.302 (shift)
+     - 0 (routed)
+     - 0 router (kit deck not finished)
+     -
+     - 8f2a5b6
+   * - baitfish_rx
+     - chip_tree, run h (0.4 ns shift hold margin)
+     - global routing, congestion (GRT-0116)
+     -
+     -
+     -
+     - failed
+     -
+     -
+     - d7cfbaf
+   * - baitfish_rx
+     - chip_tree, run i (shift repair on the global routes, split tree roots)
+     - final, full sign-off (kit DRC deck not finished)
+     - 0 (+0.006)
+     - 0
+     - 0 (+0.022, shift)
+     - 0 (routed)
+     - 0 router (kit deck not finished)
+     -
+     - f70b8d8
 
 A WNS of 0 is followed by the worst slack in parentheses. The partition's hold
 after the tree is the tree step's report, read before the hook that repairs it
@@ -222,7 +262,7 @@ those that each record describes.
 
 Pictures of the placed levels: ``baitfish_rx_place.png`` and
 ``viterbi_acs_place.png`` (``make pictures``); of the routed levels:
-``baitfish_rx_route.png`` (``make route-picture``, from the chip closure run) and
+``baitfish_rx_route.png`` (``make route-picture``, from run g of the chip tree record) and
 ``viterbi_acs_route.png``. ``signoff.csv`` is
 written by ``signoff run --record`` and holds the figures that the record check
 compares.

@@ -17,7 +17,10 @@ baitfish_rx,timed_endpoints,41832
 baitfish_rx,wire_length_um,3.82195e+06
 viterbi_acs,bench_overruns,0
 viterbi_acs,bench_read_latency,4
-viterbi_acs,bench_slot_cycles,1288
+viterbi_acs,bench_slot_cycles,1287
+viterbi_acs,bench_window_cycles,43200
+viterbi_acs,bench_window_slot_cycles,1287
+viterbi_acs,bench_window_symbols,24
 viterbi_acs,cell_area_um2,146716
 viterbi_acs,core_area_um2,225212
 viterbi_acs,die_area_um2,235220
@@ -25,7 +28,7 @@ viterbi_acs,excepted_endpoints,0
 viterbi_acs,exceptions,4
 viterbi_acs,hold_slack_ns,0.138457
 viterbi_acs,period_ns,8.333
-viterbi_acs,power_mw,0.733573
+viterbi_acs,power_mw,0.733559
 viterbi_acs,setup_slack_ns,0.837239
 viterbi_acs,synth_cells,9430
 viterbi_acs,timed_endpoints,5712

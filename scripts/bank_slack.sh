@@ -7,9 +7,14 @@ export BANK_DESIGN=${BANK_DESIGN:-$top_results/6_final.odb}
 export BANK_SPEF=${BANK_SPEF:-$top_results/6_final.spef}
 export PARTITION_LIB=${PARTITION_LIB:-build/viterbi_acs/results/ihp-sg13g2/viterbi_acs/base/viterbi_acs_slow.lib}
 export CLOCK_SCALE=${CLOCK_SCALE:-1}
-export BANK_TABLE=build/sta/bank_slack.rst
-export BANK_REPORT=build/sta/bank_slack.rpt
-log=build/sta/bank_slack.log
+# A run at another period keeps its reports apart from the real run's.
+results=build/sta/bank_slack
+if [ "$CLOCK_SCALE" != 1 ]; then
+  results=build/sta/bank_slack_scaled
+fi
+export BANK_TABLE=$results.rst
+export BANK_REPORT=$results.rpt
+log=$results.log
 
 # A placed database has no extracted wires, so its figures are estimates and never pass.
 if [ "${BANK_ESTIMATE:-0}" = 1 ]; then

@@ -9,8 +9,13 @@ export PARTITION_NETLIST=${PARTITION_NETLIST:-$partition_results/6_final.v}
 export TOP_SPEF=${TOP_SPEF:-$top_results/6_final.spef}
 export PARTITION_SPEF=${PARTITION_SPEF:-$partition_results/6_final.spef}
 export CLOCK_SCALE=${CLOCK_SCALE:-1}
-export FLAT_REPORTS=build/sta/flat_timing
-summary=build/sta/flat_timing.txt
+# A run at another period keeps its reports apart from the real run's.
+results=build/sta/flat_timing
+if [ "$CLOCK_SCALE" != 1 ]; then
+  results=build/sta/flat_timing_scaled
+fi
+export FLAT_REPORTS=$results
+summary=$results.txt
 
 # A run without the top's SPEF serves development alone and never passes.
 partial=${WITHOUT_TOP_SPEF:-0}

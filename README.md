@@ -17,13 +17,21 @@ board and testing it are in [doc/integration.rst](doc/integration.rst). Runs are
 [runs/](runs/runs.rst).
 
 **The chip is not signed off.** The hardened partition `viterbi_acs` is routed to GDS and
-gives SIGNOFF PASS. The chip is routed to a finished GDS with the kit's seal ring and fill,
-and its full sign-off run gives SIGNOFF OPEN: every miss stands in
-[signoff/pending](signoff/pending) with its figure, and the run is recorded in
-[runs/chip_closure.rst](runs/chip_closure.rst). The clock-gate branches are now balanced to
-within about 0.9 ns (they were 1.4 to 4.0 ns apart), which took the setup miss from 2.29 to
-1.64 ns and the shift hold miss from 1.34 to 0.16 ns, and the gate-level runs now all pass.
-The remaining setup miss comes from viterbi_control's branch, about 1 ns later than the rest.
+gives SIGNOFF PASS. The chip is routed to a finished GDS with the kit's seal ring and fill.
+Its sign-off run on that layout (run i in [runs/chip_tree.rst](runs/chip_tree.rst)) meets
+setup, hold, recovery and removal in both modes at every corner, and every slew,
+capacitance, fanout and port skew limit. One miss stands in [signoff/pending](signoff/pending):
+34 clock pins far from their leaf buffer have 327 ps of slew at the typical corner against
+150 ps. The clock tree also misses the specification's own tree targets by 0.13 ns of
+insertion and 0.16 ns of skew. The run's last check, the kit's DRC deck on the finished GDS, had not finished when this
+commit was made, so the run has no verdict yet. Every other check passed, or stands open as
+listed.
+
+The large clock gates are cloned for each compact group of their registers, so every branch
+of the tree is short, the flow's estimates use wire RC fitted to the chip's own extraction,
+and the shift mode's hold is repaired again on the global routes. Setup went from -1.64 ns
+on 93 endpoints to +0.006 ns, shift hold from -0.157 to +0.022 ns, and the clock skew between
+communicating registers from 1.87 to 0.46 ns.
 
 ## RTL freeze
 
@@ -34,43 +42,59 @@ review finding or a failing test, and its commit names it.
 
 Figures at 8.333 ns and the slow corner (1.08 V, 125 C) with 5% derates and 250 ps of setup
 uncertainty. The chip's figures come from the full sign-off run
-(`signoff run signoff/baitfish_rx.toml -j 8 --record`) on the layout that the flow of commit
-ea6ba04 built, which is the flow of this commit with BAITFISH_RX_ECO at its default of 0. The
-own checks ran on the same files. Bench and mutant figures are from that run too. Placement
-figures are from the runs in [runs/runs.rst](runs/runs.rst) on commit 47efb57, the
-partition's from its sign-off run. `make ci` in a clean clone of commit d18fe94 passed 10 of 10
-steps in 22 minutes.
+(`signoff run signoff/baitfish_rx.toml -j 8 --record`) on the layout of run i in
+[runs/chip_tree.rst](runs/chip_tree.rst), which the flow of commit f70b8d8 built, the flow of
+this commit. The own checks (`make signoff-checks`) ran on the same files. The partition's
+figures come from its own run (`signoff run signoff/viterbi_acs.toml --record`) in the same
+session, on its layout of commit fa526cb. Bench and mutant figures are from the chip's run.
+Placement figures are from the runs in [runs/runs.rst](runs/runs.rst) on commit 47efb57.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| longest stage per channel-symbol (bench_slot_cycles) | at most 1,800 cycles | 1,288 (workload run) | met |
+| longest stage per channel-symbol (bench_slot_cycles) | at most 1,800 cycles | 1,287 (workload run) | met |
 | sequencer overruns (bench_overruns) | 0 | 0 | met |
-| three symbol periods, all eight channels mid-frame (bench_window_symbols, bench_window_slot_cycles) | 43,200 cycles, every channel-symbol's stages at most 1,800 cycles, no overrun | 24 of 24 channel-symbols checked in 43,200 cycles, STAGE_MAX 1,287 at RTL and at most 1,288 on both netlists, OVERRUN_COUNT 0 (workload run, commit 4ed085e, [runs/symbol_window.rst](runs/symbol_window.rst)) | met |
+| three symbol periods, all eight channels mid-frame (bench_window_symbols, bench_window_slot_cycles) | 43,200 cycles, every channel-symbol's stages at most 1,800 cycles, no overrun | 24 of 24 channel-symbols checked in 43,200 cycles, STAGE_MAX 1,287, OVERRUN_COUNT 0, at RTL and on both netlists ([runs/symbol_window.rst](runs/symbol_window.rst)) | met |
 | read latency, every bank (bench_read_latency) | at most 6 cycles, equal for all banks | 4 on all eight banks | met |
 | mutants caught, baitfish_rx | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | met |
 | mutants caught, viterbi_acs | 26 of 30, 14 of 20 in control | 29 of 30, 15 of 20 | met |
 | coverage, both levels, in CI | 90% of lines and branches | chip 99.08% lines, 98.32% branches; partition 100% | met |
 | synthesized cells, baitfish_rx | at most 1.5 x 49,000 | 98,072 with Yosys buffers, about 46,000 without | met (size check) |
 | synthesized cells, viterbi_acs | at most 1.5 x 15,000 | 9,430 at ACS_UNITS 32 | met (size check) |
+| die outline (die_area_um2) | at most 6,932,700 um2 | 2,633 x 2,633 um | met |
 | core utilization at floorplan | 53% | 52.7% (core 1,905 um, die 2,633 um) | met |
 | northeast 300 x 300 um keep-out | free of cells, macros, Metal1 to Metal5 | free in the routed database and the finished GDS (`scripts/chip_targets.sh`) | met |
-| scan chains | four, balanced, every chain shifts | four of 1,879 to 1,880 flops, each shifting through the final netlist; chains 1 and 2 lead with falling-edge flops and shift in 1,878 cycles, as the stitch report gives (`scripts/scan_shift_check.sh`) | met |
+| signal layers | Metal1 to Metal5 | no signal wire above Metal5, every port shape above it on a bond pad (`scripts/chip_targets.sh`, which stands in for the chip) | met |
+| scan chains | four, balanced, every chain shifts | four of 1,879 to 1,880 flops, each shifting through the final netlist; chains 1 and 2 lead with falling-edge flops and shift in 1,878 cycles (`scripts/scan_shift_check.sh`) | met |
 | no control output unknown after reset | four-state check | passes on both final netlists | met |
-| viterbi_acs full sign-off on its routed GDS | SIGNOFF PASS | PASS, 28 checks (setup +0.837 ns, hold +0.138 ns, 0.734 mW), commit fa526cb; the chip run reads its views and layout unchanged | met |
-| chip setup, func, slow corner, extracted | slack at least 0 | -1.64 ns, 93 of 14,287 endpoints (viterbi_control's reader to the banks and the FFT) | open |
-| chip hold, func, fast corner | slack at least 0 | +0.050 ns (flat timing, both netlists) | met |
-| chip hold, shift, all corners | slack at least 0 | -0.157 ns (fast), 23 scan links; -0.047 ns (slow), 6 | open |
-| chip shift outputs | scan_out in 5% to 40% of 40 ns, others within the period | met at all corners | met |
-| board timing sheet, every signal pin, both modes, three corners ([doc/board_timing.rst](doc/board_timing.rst), `scripts/board_timing.sh`, commit 068b7ed) | margin at least 0 | every pin's own check met, worst +0.126 ns (rst_n, shift hold, slow); sample bus +3.87 ns setup, +1.64 ns hold; output bus +5.17 ns, +6.32 ns; clk_core's register paths miss as above | open |
-| port register skew, shift | 1.2 ns | 1.85 ns at one register, the divider's output register on the root net | open |
-| clock tree, provisional targets (`scripts/clock_tree_check.sh`, same layout, no derates) | clk_core insertion 2.5 ns at the slow corner, 0.3 ns skew between communicating registers, SRAM lead 0 to 0.5 ns | insertion 3.91 ns, skew 1.87 ns (viterbi_acs to viterbi_control), 1.68 ns in shift, smp_clk skew 0.65 ns, SRAM lead 0.63 to 1.28 ns | open |
-| clock pin slew, typical | 150 ps | 167 ps at 8 smp_clk register pins | open |
-| slew and capacitance | Liberty limits | 52 pins over in slew, 45 in capacitance (slow) | open |
-| signal layers | Metal1 to Metal5 | no signal wire above Metal5; sign-off counts the 52 bond-pad ports on TopMetal2 (tool row) | open |
-| chip static IR drop, power | 2.0% top | 0.32% on VDD, 0.31% on VSS; 28.0 mW | met |
-| chip DRC, LVS, antennas | clean | pass (DRC 3 of 3 items, LVS 26 of 26, antennas); the 142 minimum-area markers inside viterbi_acs are in sign-off's view of the black box only, and the kit's decks find none there in the finished GDS (run record, fill over viterbi_acs) | met |
-| chip gate-level simulation | all runs, four starts | all 24 items pass, scan_idle included | met |
-| chip equivalence, crossings, structure, levels | pass | pass | met |
+| viterbi_acs full sign-off on its routed GDS | SIGNOFF PASS | PASS, 27 checks (setup +0.837 ns, hold +0.138 ns, 0.734 mW) | met |
+| chip setup, func, slow corner, extracted | slack at least 0 | +0.006 ns (sign-off and flat timing) | met |
+| chip hold, func, all corners | slack at least 0 | +0.031 ns (fast) | met |
+| chip hold, shift, all corners | slack at least 0 | +0.022 ns (fast), +0.070 ns (typical), +0.113 ns (slow), recovery and removal met | met |
+| per-bank slack, slow corner, extracted (`scripts/bank_slack.sh`) | request and return at least 0 | request +4.13 to +6.18 ns, return +0.042 (bank 2) to +1.26 ns; table below | met |
+| board timing sheet, every signal pin, both modes, three corners ([doc/board_timing.rst](doc/board_timing.rst), `scripts/board_timing.sh`) | margin at least 0 | met at every pin: sample bus +3.79 ns setup, +1.70 ns hold; output bus +5.21 ns, +6.31 ns; spi_miso +26.0 ns; closest in scan shift rst_n +0.11 ns and the sample bus +0.16 ns of hold | met |
+| clock tree (`scripts/clock_tree_check.sh`, specification's tree targets, no derates) | clk_core insertion 3.0 ns (slow), 0.3 ns skew between communicating registers, SRAM lead 0 to 0.5 ns | insertion 3.13 ns (3.24 ns in shift), skew 0.456 ns (0.534 ns in shift), smp_clk skew 0.543 ns, SRAM leads -0.046 to 0.509 ns | open |
+| port register skew, shift | 1.2 ns | met | met |
+| clock pin slew, typical | 150 ps | 327 ps on 34 clock pins far from their leaf buffer | open |
+| slew, capacitance, fanout | Liberty limits | met (the output pads' bond-pad pins are held to the board's 10 pF instead, as listed) | met |
+| chip static IR drop, power | 2.0% top | 0.39% on VDD, 0.31% on VSS; 28.0 mW (the sum of sign-off's per-instance power report) | met |
+| chip DRC, LVS, antennas | clean | routing (the router's rules, no open or short), antennas and LVS (26 of 26) pass; the kit's DRC deck had not finished on this layout when this commit was made, and passed on the chip closure run's layout | open (not finished) |
+| chip gate-level simulation | all runs, four starts | all 24 items pass | met |
+| chip equivalence, RTL match, crossings, structure | pass | pass, with the cloned clock gates | met |
+
+Per-bank setup slack of the crossbar, slow corner, extracted layout of run i, from
+`scripts/bank_slack.sh` (request: the worst path into the SRAM's address, data, mask and
+enable pins; return: the worst path through its read data to the register that takes it):
+
+| bank | request (ns) | return (ns) |
+|---|---|---|
+| 0 | 5.899 | 0.966 |
+| 1 | 6.180 | 1.258 |
+| 2 | 5.990 | 0.042 |
+| 3 | 6.006 | 0.817 |
+| 4 | 4.546 | 1.039 |
+| 5 | 4.129 | 1.216 |
+| 6 | 4.343 | 1.144 |
+| 7 | 5.778 | 1.259 |
 
 ACS_UNITS is 32, the nearest to the 32,000-cell estimate after trial synthesis. Both levels
 together come to about 56,000 cells, 1.8 times the estimate, mostly in the FFT, the
@@ -102,9 +126,10 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in
 | `make ci` | the landing checks, as `.ci/run` runs them (test command) |
 | `make place-baitfish_rx` | synthesis and placement of the partition, its views, then the chip |
 | `make gds-baitfish_rx` | both levels to the chip's finished GDS with seal ring and fill |
-| `make eco-baitfish_rx BAITFISH_RX_ECO=1` | the ECO on the routed chip (opt-in, see the chip closure record) |
+| `make eco-baitfish_rx BAITFISH_RX_ECO=1` | the ECO on the routed chip, routed again whole (opt-in, see the chip tree record) |
 | `make route-picture` | the routed chip's picture in runs/ |
 | `make signoff` | every level to GDS, the sign-off command on each, and the own checks (hours) |
+| `make signoff-checks` | the own checks alone, on the files of the last sign-off run (ten minutes) |
 | `make handoff` | the hand-off views of both levels in build/handoff with their SHA-256 manifest, after a sign-off run (two minutes) |
 | `make handoff-check` | the read-back check of the hand-off: the partition's Liberty against its flat netlist and SPEF, each LEF against its GDS (one minute) |
 | `make early` | `signoff run --early` on both placed levels |
