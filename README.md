@@ -33,6 +33,10 @@ and the shift mode's hold is repaired again on the global routes. Setup went fro
 on 93 endpoints to +0.006 ns, shift hold from -0.157 to +0.022 ns, and the clock skew between
 communicating registers from 1.87 to 0.46 ns.
 
+Release 1.0 is not made yet. The chip's `signoff run --release` cannot pass while an item is
+open, and `make signoff` has not run as one command from a clean checkout of this commit; its
+steps ran one by one on the same files.
+
 ## RTL freeze
 
 The RTL is frozen at commit 43a1354. A later change to rtl/ needs a reason from a report, a
@@ -48,6 +52,8 @@ this commit. The own checks (`make signoff-checks`) ran on the same files. The p
 figures come from its own run (`signoff run signoff/viterbi_acs.toml --record`) in the same
 session, on its layout of commit fa526cb. Bench and mutant figures are from the chip's run.
 Placement figures are from the runs in [runs/runs.rst](runs/runs.rst) on commit 47efb57.
+`make ci` in a clean clone of commit e57eb1b, with an empty HOME, passed 11 of 11 steps in
+21 minutes.
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -66,7 +72,7 @@ Placement figures are from the runs in [runs/runs.rst](runs/runs.rst) on commit 
 | signal layers | Metal1 to Metal5 | no signal wire above Metal5, every port shape above it on a bond pad (`scripts/chip_targets.sh`, which stands in for the chip) | met |
 | scan chains | four, balanced, every chain shifts | four of 1,879 to 1,880 flops, each shifting through the final netlist; chains 1 and 2 lead with falling-edge flops and shift in 1,878 cycles (`scripts/scan_shift_check.sh`) | met |
 | no control output unknown after reset | four-state check | passes on both final netlists | met |
-| viterbi_acs full sign-off on its routed GDS | SIGNOFF PASS | PASS, 27 checks (setup +0.837 ns, hold +0.138 ns, 0.734 mW) | met |
+| viterbi_acs full sign-off on its routed GDS | SIGNOFF PASS | PASS, 27 checks (setup +0.837 ns, hold +0.138 ns, 0.734 mW), and `signoff run --release` PASS, 28 checks | met |
 | chip setup, func, slow corner, extracted | slack at least 0 | +0.006 ns (sign-off and flat timing) | met |
 | chip hold, func, all corners | slack at least 0 | +0.031 ns (fast) | met |
 | chip hold, shift, all corners | slack at least 0 | +0.022 ns (fast), +0.070 ns (typical), +0.113 ns (slow), recovery and removal met | met |
@@ -78,7 +84,7 @@ Placement figures are from the runs in [runs/runs.rst](runs/runs.rst) on commit 
 | slew, capacitance, fanout | Liberty limits | met (the output pads' bond-pad pins are held to the board's 10 pF instead, as listed) | met |
 | chip static IR drop, power | 2.0% top | 0.39% on VDD, 0.31% on VSS; 28.0 mW (the sum of sign-off's per-instance power report) | met |
 | chip DRC, LVS, antennas | clean | routing (the router's rules, no open or short), antennas and LVS (26 of 26) pass; the kit's DRC deck had not finished on this layout when this commit was made, and passed on the chip closure run's layout | open (not finished) |
-| chip gate-level simulation | all runs, four starts | all 24 items pass | met |
+| chip gate-level simulation | all runs, four starts | all 24 items pass, the three-symbol window included | met |
 | chip equivalence, RTL match, crossings, structure | pass | pass, with the cloned clock gates | met |
 
 Per-bank setup slack of the crossbar, slow corner, extracted layout of run i, from
