@@ -341,6 +341,10 @@ tree record). When a later run changes a figure, we update its row.
      - 327 ps on 34 clock pins far from their leaf buffer
      - 150 ps
      - baitfish_rx:clocks:slew/*
+   * - GatPoly density, whole die
+     - 14.95%
+     - 15.00% at least
+     - baitfish_rx:drc:rule/GFil.g
    * - clock tree targets
      - clk_core insertion 3.13 ns, skew between communicating registers 0.456 ns (0.534 ns in
        scan shift), smp_clk skew 0.543 ns, SRAM leads -0.046 to 0.509 ns
@@ -348,5 +352,6 @@ tree record). When a later run changes a figure, we update its row.
      - clock_tree
 
 Every timing, electrical and board margin is met, in both modes and at every corner. The
+density miss needs more GatPoly fill and changes no pin figure. The
 timing figures include the slow clock edges, which miss only their own slew limit.
 

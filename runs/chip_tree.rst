@@ -175,6 +175,10 @@ Not checked
 - A buffer every 100 um with the fitted RC was not routed (run h stopped in global
   routing for its hold margin).
 - The clock leaves were not judged on routed parasitics.
-- The kit's DRC deck on the finished GDS of runs g and i: its longest part
-  had run over two hours, against 71 minutes on the chip closure layout, and
-  neither had finished when this record was written.
+- The kit's DRC deck on the finished GDS of run i: its longest part ran 146
+  minutes on run g, against 71 on the chip closure layout, and had not
+  finished on run i when this record was written. On run g it found one
+  marker, the global GatPoly density (GFil.g, 14.97% against 15.00%), and
+  its density part reads 14.95% on run i. The fill's GatPoly shapes fell from
+  94,341 to 62,755, most likely because filler cells now take the rows north
+  of the ladder that the placement blockage used to leave empty.

@@ -22,10 +22,12 @@ Its sign-off run on that layout (run i in [runs/chip_tree.rst](runs/chip_tree.rs
 setup, hold, recovery and removal in both modes at every corner, and every slew,
 capacitance, fanout and port skew limit. One miss stands in [signoff/pending](signoff/pending):
 34 clock pins far from their leaf buffer have 327 ps of slew at the typical corner against
-150 ps. The clock tree also misses the specification's own tree targets by 0.13 ns of
-insertion and 0.16 ns of skew. The run's last check, the kit's DRC deck on the finished GDS, had not finished when this
-commit was made, so the run has no verdict yet. Every other check passed, or stands open as
-listed.
+150 ps. The kit's density rule for GatPoly reads 14.95% against 15.00%. The fill's GatPoly shapes
+fell from 94,341 to 62,755, most likely because filler cells now take the rows north of the
+ladder, where the fill used to go. The clock tree also
+misses the specification's own tree targets by 0.13 ns of insertion and 0.16 ns of skew. The
+run's last part, the kit's DRC deck on the finished GDS, had not finished when this commit
+was made, so the run has no verdict yet. Every other check passed, or stands open as listed.
 
 The large clock gates are cloned for each compact group of their registers, so every branch
 of the tree is short, the flow's estimates use wire RC fitted to the chip's own extraction,
@@ -83,7 +85,7 @@ Placement figures are from the runs in [runs/runs.rst](runs/runs.rst) on commit 
 | clock pin slew, typical | 150 ps | 327 ps on 34 clock pins far from their leaf buffer | open |
 | slew, capacitance, fanout | Liberty limits | met (the output pads' bond-pad pins are held to the board's 10 pF instead, as listed) | met |
 | chip static IR drop, power | 2.0% top | 0.39% on VDD, 0.31% on VSS; 28.0 mW (the sum of sign-off's per-instance power report) | met |
-| chip DRC, LVS, antennas | clean | routing (the router's rules, no open or short), antennas and LVS (26 of 26) pass; the kit's DRC deck had not finished on this layout when this commit was made, and passed on the chip closure run's layout | open (not finished) |
+| chip DRC, LVS, antennas | clean | routing (the router's rules, no open or short), antennas and LVS (26 of 26) pass; the kit's density deck finds global GatPoly at 14.95% against 15.00%; the rest of the kit's DRC deck had not finished on this layout when this commit was made (on run g's layout it found only the same density marker) | open |
 | chip gate-level simulation | all runs, four starts | all 24 items pass, the three-symbol window included | met |
 | chip equivalence, RTL match, crossings, structure | pass | pass, with the cloned clock gates | met |
 
