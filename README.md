@@ -20,14 +20,14 @@ board and testing it are in [doc/integration.rst](doc/integration.rst). Runs are
 gives SIGNOFF PASS. The chip is routed to a finished GDS with the kit's seal ring and fill.
 Its sign-off run on that layout (run i in [runs/chip_tree.rst](runs/chip_tree.rst)) meets
 setup, hold, recovery and removal in both modes at every corner, and every slew,
-capacitance, fanout and port skew limit. One miss stands in [signoff/pending](signoff/pending):
+capacitance, fanout and port skew limit. Two misses stand in [signoff/pending](signoff/pending).
 34 clock pins far from their leaf buffer have 327 ps of slew at the typical corner against
-150 ps. The kit's density rule for GatPoly reads 14.95% against 15.00%. The fill's GatPoly shapes
-fell from 94,341 to 62,755, most likely because filler cells now take the rows north of the
-ladder, where the fill used to go. The clock tree also
-misses the specification's own tree targets by 0.13 ns of insertion and 0.16 ns of skew. The
-run's last part, the kit's DRC deck on the finished GDS, had not finished when this commit
-was made, so the run has no verdict yet. Every other check passed, or stands open as listed.
+150 ps, and the kit's density rule for GatPoly reads 14.95% over the die against 15.00%. The
+fill's GatPoly shapes fell from 94,341 to 62,755, most likely because filler cells now take the
+rows north of the ladder, where the fill used to go. The clock tree also misses the
+specification's own tree targets by 0.13 ns of insertion and 0.16 ns of skew. The run's last
+part, the rest of the kit's DRC deck, had not finished when this commit was made, so the run
+has no verdict yet. Every other check passed.
 
 The large clock gates are cloned for each compact group of their registers, so every branch
 of the tree is short, the flow's estimates use wire RC fitted to the chip's own extraction,
@@ -47,8 +47,9 @@ review finding or a failing test, and its commit names it.
 ## Targets and measured results
 
 Figures at 8.333 ns and the slow corner (1.08 V, 125 C) with 5% derates and 250 ps of setup
-uncertainty. The chip's figures come from the full sign-off run
-(`signoff run signoff/baitfish_rx.toml -j 8 --record`) on the layout of run i in
+uncertainty. The chip's figures come from the sign-off run
+(`signoff run signoff/baitfish_rx.toml -j 8 --record`, its DRC deck still running, so
+runs/signoff.csv keeps the chip closure run's chip figures) on the layout of run i in
 [runs/chip_tree.rst](runs/chip_tree.rst), which the flow of commit f70b8d8 built, the flow of
 this commit. The own checks (`make signoff-checks`) ran on the same files. The partition's
 figures come from its own run (`signoff run signoff/viterbi_acs.toml --record`) in the same
