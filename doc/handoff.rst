@@ -141,9 +141,11 @@ and ``make handoff-check-moved-pin`` a chip LEF with spi_miso's bond pad moved b
 Results
 -------
 
-``make handoff`` and ``make handoff-check`` ran on the layouts of the chip's sign-off run
-(chip closure record), with the flow and scripts of commit face638, and so did both bad
-inputs. The hand-off holds 26 files. Slacks are in ns, worst over the paths from and to the
+``make handoff`` and ``make handoff-check`` ran on the layouts of the chip's last sign-off run
+(run i of the chip tree record, flow of commit f70b8d8), as steps of ``make signoff-checks``,
+and so did both bad inputs, which failed as they must. The hand-off holds 26 files. The
+partition's figures are the same as on the chip closure layout, since the partition did not
+change. Slacks are in ns, worst over the paths from and to the
 partition's 228 ports other than clk, without derates.
 
 ======  ===========  ============  ==========  ===========  ==========================
