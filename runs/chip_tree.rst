@@ -180,5 +180,6 @@ Not checked
   finished on run i when this record was written. On run g it found one
   marker, the global GatPoly density (GFil.g, 14.97% against 15.00%), and
   its density part reads 14.95% on run i. The fill's GatPoly shapes fell from
-  94,341 to 62,755, most likely because filler cells now take the rows north
-  of the ladder that the placement blockage used to leave empty.
+  94,341 to 62,755, because filler cells now take the rows north of the
+  ladder that the placement blockage used to leave empty (107,321 fillers
+  there on run i, none on the chip closure layout).

@@ -23,8 +23,8 @@ setup, hold, recovery and removal in both modes at every corner, and every slew,
 capacitance, fanout and port skew limit. Two misses stand in [signoff/pending](signoff/pending).
 34 clock pins far from their leaf buffer have 327 ps of slew at the typical corner against
 150 ps, and the kit's density rule for GatPoly reads 14.95% over the die against 15.00%. The
-fill's GatPoly shapes fell from 94,341 to 62,755, most likely because filler cells now take the
-rows north of the ladder, where the fill used to go. The clock tree also misses the
+fill's GatPoly shapes fell from 94,341 to 62,755, because 107,321 filler cells now take the
+rows north of the ladder (none before), where the fill used to go. The clock tree also misses the
 specification's own tree targets by 0.13 ns of insertion and 0.16 ns of skew. The run's last
 part, the rest of the kit's DRC deck, had not finished when this commit was made, so the run
 has no verdict yet. Every other check passed.
