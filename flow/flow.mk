@@ -120,8 +120,9 @@ grt-baitfish_rx: cts-baitfish_rx
 	    > $(BAITFISH_RX_BUILD)/shift/shift_hold_grt.log 2>&1 || { tail -20 $(BAITFISH_RX_BUILD)/shift/shift_hold_grt.log; exit 1; }'
 
 route-baitfish_rx: grt-baitfish_rx
-	@$(STAGE) $(BAITFISH_RX_BUILD)/route.stamp $(BAITFISH_RX_BUILD)/grt.stamp -- \
-	  $(BAITFISH_RX_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@$(STAGE) $(BAITFISH_RX_BUILD)/route.stamp $(BAITFISH_RX_BUILD)/grt.stamp flow/baitfish_rx/fill_cells.tcl -- \
+	  $(BAITFISH_RX_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	    PRE_FILLCELL_TCL=$(CURDIR)/flow/baitfish_rx/fill_cells.tcl
 
 # The repair on the routed database reads the detailed router's result. A
 # session of the functional mode on the extracted layout and one of the shift
