@@ -8,10 +8,13 @@
 # between its pins was routed over 1,957 um (373 fF), and its pins saw 327 ps
 # at the typical corner, where the placement estimate had put them under
 # 0.12 ns at the slow corner.
-# A clock pin is far when its slew at the slow corner exceeds the bound, or
-# when it lies more than the reach from its net's driver. The far pins of a net
-# are grouped by location, and each group gets a buffer at its centre, so that
-# only a buffer's input is left at the end of the long wire.
+# A clock pin is far when its slew at the slow corner exceeds the bound, or,
+# for a register, when it lies more than the reach from its net's driver. A
+# clock gate's pin on the root tree is left to the slew bound: buffered by
+# location, the fft gate's pin took a buffer of 0.60 ns at the end of a 524 fF
+# root leaf, and the shift session then added twice the hold buffers. The far
+# pins of a net are grouped by location, and each group gets a buffer at its
+# centre, so that only a buffer's input is left at the end of the long wire.
 set leaf_buffer sg13g2_buf_8
 set leaf_slew_bound 0.12
 set leaf_reach [ord::microns_to_dbu 150.0]
@@ -32,6 +35,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set net [$iterm getNet]
     set distance 0
+    set register [expr {[[$inst getMaster] isSequential] && ![string match *lgcp* [[$inst getMaster] getName]]}]
     foreach driver [$net getITerms] {
       if {[$driver isOutputSignal]} {
         lassign [$iterm getAvgXY] found x y
@@ -39,7 +43,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
       }
     }
-    if {[get_property $pin slew_max] <= $leaf_slew_bound && $distance <= $leaf_reach} {
+    if {[get_property $pin slew_max] <= $leaf_slew_bound && (!$register || $distance <= $leaf_reach)} {
       continue
     }
     lassign [$inst getLocation] x y
