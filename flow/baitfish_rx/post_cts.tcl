@@ -8,8 +8,7 @@ uplevel #0 [list source $::env(FLOW_DIR)/baitfish_rx/layer_rc.tcl]
 estimate_parasitics -placement
 uplevel #0 [list source $::env(FLOW_DIR)/baitfish_rx/clock_fanout.tcl]
 estimate_parasitics -placement
-# Far leaves are buffered before the balance, which then counts their buffers.
-uplevel #0 [list source $::env(FLOW_DIR)/baitfish_rx/clock_leaves.tcl]
 uplevel #0 [list source $::env(FLOW_DIR)/baitfish_rx/clock_balance.tcl]
+uplevel #0 [list source $::env(FLOW_DIR)/baitfish_rx/clock_leaves.tcl]
 
 uplevel #0 [list source $::env(FLOW_DIR)/common/post_cts.tcl]
