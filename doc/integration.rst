@@ -270,15 +270,16 @@ the sample bus at +0.16 ns of hold and rst_n at +0.11 ns.
 Power
 -----
 
-The chip takes 28.0 mW on the activity of the testbench's sustained workload, with all eight
+The chip takes 28.8 mW on the activity of the testbench's sustained workload, with all eight
 channels decoding. The figure is from the final netlist with extracted parasitics, in the
 functional mode at 120 MHz and at the typical corner. Static IR drop with the supply pads as
 sources is 0.39% on VDD and 0.31% on VSS, against 2.0% for the top (3% per rail, less 1.0%
 inside viterbi_acs).
 
 These figures, and those of the open items below, come from the full sign-off run
-(``signoff run signoff/baitfish_rx.toml -j 8 --record``) on the layout that the flow of commit
-f70b8d8 built, recorded in the run records, chip tree, section Sign-off.
+(``signoff run signoff/baitfish_rx.toml -j 8 --record``, SIGNOFF OPEN) on the layout that the
+flow of commit 5ee5969 built, recorded in the run records, chip tree, sections Sign-off and
+Filler rows and far clock leaves.
 
 Memory timing
 -------------
@@ -325,10 +326,10 @@ return the worst path through its read data to the register that takes it.
 Open items
 ----------
 
-The run had no verdict when these notes were written, because its last check, the kit's DRC
-deck on the finished GDS, had not finished. Every other check passed or stands below. Each item below stands in the pending list of the sign-off
-configuration under the key given, with the figure of the last sign-off run (run i of the chip
-tree record). When a later run changes a figure, we update its row.
+The run's verdict is SIGNOFF OPEN: every check passed, the kit's DRC deck included, except
+the items below. Each stands in the pending list of the sign-off configuration under the key
+given, with the figure of that run (run i of the chip tree record, with the filler rows open).
+A later run that changes a figure changes its row here.
 
 .. list-table::
    :header-rows: 1
@@ -341,10 +342,6 @@ tree record). When a later run changes a figure, we update its row.
      - 327 ps on 34 clock pins far from their leaf buffer
      - 150 ps
      - baitfish_rx:clocks:slew/*
-   * - GatPoly density, whole die
-     - 14.95%
-     - 15.00% at least
-     - baitfish_rx:drc:rule/GFil.g
    * - clock tree targets
      - clk_core insertion 3.13 ns, skew between communicating registers 0.456 ns (0.534 ns in
        scan shift), smp_clk skew 0.543 ns, SRAM leads -0.046 to 0.509 ns
@@ -352,6 +349,5 @@ tree record). When a later run changes a figure, we update its row.
      - clock_tree
 
 Every timing, electrical and board margin is met, in both modes and at every corner. The
-density miss needs more GatPoly fill and changes no pin figure. The
 timing figures include the slow clock edges, which miss only their own slew limit.
 

@@ -128,7 +128,13 @@ capacitance, slow                             45 pins, 449 fF     met           
 fanout                                        met                 48 pins, 32 of 8    met
 bank return slack, worst bank                 +0.502 ns           +0.014 ns           +0.042 ns
 board timing sheet                            not measured        13 pins miss        met
+kit DRC deck, global GatPoly density          pass, 16.53%        GFil.g, 14.97%      pass, 16.43% (*)
 ============================================  ==================  ==================  ==================
+
+(*) With the filler rows north of the ladder open (flow 5ee5969), below. The
+run i column's other figures are those of the same sign-off run, whose
+setup, hold, slew and skew figures equal those of the first sign-off run on
+run i; its verdict is SIGNOFF OPEN, with the clock slew the only open item.
 
 In run g, the shift hold misses were scan links between branches whose arrivals moved apart
 in routing. On the worst link, from viterbi_control's clone 7 to the FFT's first gate, the
@@ -143,6 +149,66 @@ the slow corner judged on the placement estimate. The same bound judged on the g
 in the session that repairs shift hold there, is the next step. The tree targets miss by
 0.13 ns of insertion and 0.16 ns of skew, between the FFT's own branches and, in scan
 shift, the sample FIFO's.
+
+Filler rows and far clock leaves
+--------------------------------
+
+Global GatPoly density (GFil.g) fell to 14.95% on run i, against 15.00%. The
+rows north of the bank ladder hold 39 cells (clock and repair buffers on the
+nets across the area) and, once the placement blockage is lifted after
+placement, 107,220 filler cells. sg13g2_fill_1 and sg13g2_fill_2 draw GatPoly
+on 13% and 23% of their area, the fill pattern that the GDS gets in open rows
+about 50%, and the fill keeps 1.5 um off every cell that draws a device layer.
+``fill_cells.tcl`` (before filler placement) now blocks those rows again for
+the filler cells, except for a window of 10 um and one row around each cell
+there (143 spans on run i). Run i's routed database went through filler
+placement, the final stage and the GDS again with this flow (5ee5969, every
+stage before it unchanged): 52,979 Activ and GatPoly fill patterns (93,254
+GatPoly shapes against 62,755), GatPoly 16.43% and Activ 38.86% in the kit's
+density deck, and signoff's drc group passes (4,835 s, against 146 minutes for
+the longest part on run g, since the deck's time follows the filler cells).
+
+The 34 clock pins over 150 ps at the typical corner sit first on three leaves
+of the tree below the tracker's own gate (not a clone). The tree builder filled each leaf of the gate's H-tree
+to 8 and placed the leaf buffers at the H-tree's points: clkbuf_4_15 at
+(850, 1183) drives registers at (732 to 754, 960 to 1002) and one at
+(775, 1523), clkbuf_4_11 at (720, 1040) drives seven registers at (782 to 879,
+1512 to 1535), in other channels of the ladder (positions as placed by the
+tree stage, unchanged to the final database). Their routes go round the banks:
+1,957, 1,347 and 1,251 um of wire, mostly Metal4 and Metal5, for about 720 um
+between the pins of the first. On the first, 373 fF of wire gave 0.153 ns of
+wire delay and 327 ps of slew at the pins, with 39 ps at the driver. The leaf
+bound of 0.12 ns at the slow corner had judged them on the placement
+estimate, which sees the pins' span and not the detour.
+
+Two runs from run i's placement added a rule by location (``clock_leaves.tcl``
+before the balance): a clock pin more than 150 um from its net's driver counts
+as far, far pins within 100 um of each other share one sg13g2_buf_8 at their
+centre.
+
+- Run j (c45f9b6), every clock pin: 185 buffers for 504 pins. Clock slew
+  154.4 ps on one pin (tracker write_fifo[91]). Setup -0.565 ns on 3
+  endpoints: the rule also buffered the fft gate's clock pin at the end of a
+  524 fF root leaf (0.60 ns for that buffer), the shift session then met
+  -0.732 ns before its repair (-0.163 on run i) and added 384 hold buffers
+  (165), and eight sg13g2_dlygate4sd3 on sequencer.fft_start to
+  fft.read_a_req_addr[8] took 5.5 ns of that path. Func hold -0.129 ns at the
+  slow corner from scan_in[3] to the partition's scan_in.
+- Run k (33b26d1), registers' pins only, the gates' pins left to the slew
+  bound: 151 buffers for 469 pins. Clock slew met at every corner (the
+  pending row matched nothing). Setup -0.536 ns on 36 endpoints, the worst
+  sample_writer.req_valid to fft.result_valid, whose path has a sg13g2_buf_1
+  and a sg13g2_nand2_1 driving 222 and 131 fF at 1.40 and 1.24 ns of slew
+  (clk_core's worst at global routing was +0.099 ns).
+  Func hold -0.079 ns at the slow corner on scan_in[3] to the partition's
+  scan_in, whose clock pin now arrives at 2.12 ns.
+
+Both were judged by ``signoff run --only parasitics,slack,clocks,electrical,corners``
+on their final databases; neither is better than run i as a whole, and the
+flow keeps run i's leaf rule. Next: run k's rule with the long nets of its
+worst paths repaired again after extraction (their slews are the repair's
+miss, not the tree's), and the partition's scan_in hold held by the shift
+session's margin in the functional mode too.
 
 ECO
 ---
@@ -175,11 +241,4 @@ Not checked
 - A buffer every 100 um with the fitted RC was not routed (run h stopped in global
   routing for its hold margin).
 - The clock leaves were not judged on routed parasitics.
-- The kit's DRC deck on the finished GDS of run i: its longest part ran 146
-  minutes on run g, against 71 on the chip closure layout, and had not
-  finished on run i when this record was written. On run g it found one
-  marker, the global GatPoly density (GFil.g, 14.97% against 15.00%), and
-  its density part reads 14.95% on run i. The fill's GatPoly shapes fell from
-  94,341 to 62,755, because filler cells now take the rows north of the
-  ladder that the placement blockage used to leave empty (107,321 fillers
-  there on run i, none on the chip closure layout).
+- Runs j and k had no full sign-off run: only the groups named above.

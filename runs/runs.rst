@@ -252,18 +252,49 @@ reach is left empty.
      - 0 router (kit deck not finished)
      -
      - f70b8d8
+   * - baitfish_rx
+     - chip_tree, run i with the filler rows north of the ladder open
+     - final, full sign-off, SIGNOFF OPEN (clock slew)
+     - 0 (+0.006)
+     - 0
+     - 0 (+0.022, shift)
+     - 0 (routed)
+     - 0 (kit deck)
+     - 981,284 (cells)
+     - 5ee5969
+   * - baitfish_rx
+     - chip_tree, run j (far clock pins buffered by location)
+     - final, slack, clocks and electrical only
+     - -0.565
+     - -0.755
+     - -0.129 (func, scan_in[3])
+     - 0 (routed)
+     - 0 router
+     -
+     - c45f9b6
+   * - baitfish_rx
+     - chip_tree, run k (registers' far clock pins buffered by location)
+     - final, slack, clocks and electrical only
+     - -0.536
+     - -7.291
+     - -0.079 (func, scan_in[3])
+     - 0 (routed)
+     - 0 router
+     -
+     - 33b26d1
 
 A WNS of 0 is followed by the worst slack in parentheses. The partition's hold
 after the tree is the tree step's report, read before the hook that repairs it
 (the hook's repair then found no hold violation). The flow as it now stands is
-that of the run with the north of the ladder blocked, which is the reference
-for the next runs. The commit column gives the RTL, and the flow settings are
+that of chip tree run i with the filler rows open (5ee5969), which is the
+reference for the next runs. The commit column gives the RTL, and the flow settings are
 those that each record describes.
 
 Pictures of the placed levels: ``baitfish_rx_place.png`` and
 ``viterbi_acs_place.png`` (``make pictures``); of the routed levels:
-``baitfish_rx_route.png`` (``make route-picture``, from run g of the chip tree record) and
-``viterbi_acs_route.png``. ``signoff.csv`` is
+``baitfish_rx_route.png`` (``make route-picture``, from run i of the chip tree
+record with the filler rows open, which shows the empty rows north of the
+ladder) and ``viterbi_acs_route.png``. ``signoff.csv`` is
 written by ``signoff run --record`` and holds the figures that the record check
 compares.
 

@@ -1,20 +1,23 @@
 name,figure,value
 baitfish_rx,bench_overruns,0
 baitfish_rx,bench_read_latency,4
-baitfish_rx,bench_slot_cycles,1288
-baitfish_rx,cell_area_um2,947487
+baitfish_rx,bench_slot_cycles,1287
+baitfish_rx,bench_window_cycles,43200
+baitfish_rx,bench_window_slot_cycles,1287
+baitfish_rx,bench_window_symbols,24
+baitfish_rx,cell_area_um2,981284
 baitfish_rx,core_area_um2,3.62948e+06
 baitfish_rx,die_area_um2,6.93269e+06
-baitfish_rx,excepted_endpoints,13941
+baitfish_rx,excepted_endpoints,13933
 baitfish_rx,exceptions,20
-baitfish_rx,hold_slack_ns,-0.157377
+baitfish_rx,hold_slack_ns,0.021668
 baitfish_rx,max_delays_ns,36.666
 baitfish_rx,period_ns,8.333
-baitfish_rx,power_mw,28.0428
-baitfish_rx,setup_slack_ns,-1.63625
+baitfish_rx,power_mw,28.7614
+baitfish_rx,setup_slack_ns,0.00601
 baitfish_rx,synth_cells,98072
-baitfish_rx,timed_endpoints,41832
-baitfish_rx,wire_length_um,3.82195e+06
+baitfish_rx,timed_endpoints,41942
+baitfish_rx,wire_length_um,3.95587e+06
 viterbi_acs,bench_overruns,0
 viterbi_acs,bench_read_latency,4
 viterbi_acs,bench_slot_cycles,1287

@@ -17,17 +17,19 @@ board and testing it are in [doc/integration.rst](doc/integration.rst). Runs are
 [runs/](runs/runs.rst).
 
 **The chip is not signed off.** The hardened partition `viterbi_acs` is routed to GDS and
-gives SIGNOFF PASS. The chip is routed to a finished GDS with the kit's seal ring and fill.
-Its sign-off run on that layout (run i in [runs/chip_tree.rst](runs/chip_tree.rst)) meets
-setup, hold, recovery and removal in both modes at every corner, and every slew,
-capacitance, fanout and port skew limit. Two misses stand in [signoff/pending](signoff/pending).
-34 clock pins far from their leaf buffer have 327 ps of slew at the typical corner against
-150 ps, and the kit's density rule for GatPoly reads 14.95% over the die against 15.00%. The
-fill's GatPoly shapes fell from 94,341 to 62,755, because 107,321 filler cells now take the
-rows north of the ladder (none before), where the fill used to go. The clock tree also misses the
-specification's own tree targets by 0.13 ns of insertion and 0.16 ns of skew. The run's last
-part, the rest of the kit's DRC deck, had not finished when this commit was made, so the run
-has no verdict yet. Every other check passed.
+gives SIGNOFF PASS. The chip is routed to a finished GDS with the kit's seal ring and fill,
+and its full sign-off run on that layout (run i with the filler rows north of the ladder
+open, flow of commit 5ee5969, in [runs/chip_tree.rst](runs/chip_tree.rst)) gives SIGNOFF
+OPEN: 29 groups pass, the kit's DRC deck included, and one item stands open in
+[signoff/pending](signoff/pending). 34 clock pins far from their leaf buffer have 327 ps of
+slew at the typical corner against 150 ps; their routes go round the SRAM banks at 2.7
+times the pins' span. Setup, hold, recovery and removal are met in both modes at every
+corner, and so is every slew, capacitance, fanout and port skew limit outside the clock
+pins. The clock tree also misses the specification's own tree targets by 0.13 ns of
+insertion and 0.16 ns of skew (`scripts/clock_tree_check.sh`, listed in the pending file).
+Two further runs buffered the far clock pins by location and met the clock slew (run k),
+but missed setup by 0.54 ns and the partition's scan input hold by 0.08 ns, so the flow
+keeps run i's tree.
 
 The large clock gates are cloned for each compact group of their registers, so every branch
 of the tree is short, the flow's estimates use wire RC fitted to the chip's own extraction,
@@ -35,9 +37,7 @@ and the shift mode's hold is repaired again on the global routes. Setup went fro
 on 93 endpoints to +0.006 ns, shift hold from -0.157 to +0.022 ns, and the clock skew between
 communicating registers from 1.87 to 0.46 ns.
 
-Release 1.0 is not made yet. The chip's `signoff run --release` cannot pass while an item is
-open, and `make signoff` has not run as one command from a clean checkout of this commit; its
-steps ran one by one on the same files.
+RELEASE_PARAGRAPH
 
 ## RTL freeze
 
@@ -47,16 +47,15 @@ review finding or a failing test, and its commit names it.
 ## Targets and measured results
 
 Figures at 8.333 ns and the slow corner (1.08 V, 125 C) with 5% derates and 250 ps of setup
-uncertainty. The chip's figures come from the sign-off run
-(`signoff run signoff/baitfish_rx.toml -j 8 --record`, its DRC deck still running, so
-runs/signoff.csv keeps the chip closure run's chip figures) on the layout of run i in
-[runs/chip_tree.rst](runs/chip_tree.rst), which the flow of commit f70b8d8 built, the flow of
-this commit. The own checks (`make signoff-checks`) ran on the same files. The partition's
-figures come from its own run (`signoff run signoff/viterbi_acs.toml --record`) in the same
-session, on its layout of commit fa526cb. Bench and mutant figures are from the chip's run.
-Placement figures are from the runs in [runs/runs.rst](runs/runs.rst) on commit 47efb57.
-`make ci` in a clean clone of commit e57eb1b, with an empty HOME, passed 11 of 11 steps in
-21 minutes.
+uncertainty. The chip's figures come from its full sign-off run
+(`signoff run signoff/baitfish_rx.toml -j 8 --record`, SIGNOFF OPEN, figures in
+runs/signoff.csv) on the layout of run i with the filler rows open, which the flow of commit
+5ee5969 built (the same flow as this commit's). The own checks (`make signoff-checks`) ran on
+the same files. The partition's figures come from its own run
+(`signoff run signoff/viterbi_acs.toml --record`) on its layout of commit fa526cb. Bench and
+mutant figures are from the chip's run. Placement figures are from the runs in
+[runs/runs.rst](runs/runs.rst) on commit 47efb57. `make ci` in a clean clone of commit
+7a9d780, with an empty HOME, passed 11 of 11 steps.
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -85,8 +84,8 @@ Placement figures are from the runs in [runs/runs.rst](runs/runs.rst) on commit 
 | port register skew, shift | 1.2 ns | met | met |
 | clock pin slew, typical | 150 ps | 327 ps on 34 clock pins far from their leaf buffer | open |
 | slew, capacitance, fanout | Liberty limits | met (the output pads' bond-pad pins are held to the board's 10 pF instead, as listed) | met |
-| chip static IR drop, power | 2.0% top | 0.39% on VDD, 0.31% on VSS; 28.0 mW (the sum of sign-off's per-instance power report) | met |
-| chip DRC, LVS, antennas | clean | routing (the router's rules, no open or short), antennas and LVS (26 of 26) pass; the kit's density deck finds global GatPoly at 14.95% against 15.00%; the rest of the kit's DRC deck had not finished on this layout when this commit was made (on run g's layout it found only the same density marker) | open |
+| chip static IR drop, power | 2.0% top | 0.39% on VDD, 0.31% on VSS; 28.76 mW on the workload at the typical corner (sign-off's power_mw) | met |
+| chip DRC, LVS, antennas | clean | the kit's DRC deck (863 rules and density, GatPoly 16.43%), routing (the router's rules, no open or short), antennas and LVS (26 of 26) pass | met |
 | chip gate-level simulation | all runs, four starts | all 24 items pass, the three-symbol window included | met |
 | chip equivalence, RTL match, crossings, structure | pass | pass, with the cloned clock gates | met |
 
