@@ -37,7 +37,9 @@ and the shift mode's hold is repaired again on the global routes. Setup went fro
 on 93 endpoints to +0.006 ns, shift hold from -0.157 to +0.022 ns, and the clock skew between
 communicating registers from 1.87 to 0.46 ns.
 
-RELEASE_PARAGRAPH
+Release 1.0 is not made yet: the chip's `signoff run --release` had not finished when this
+commit was made, and `make signoff` has not run as one command from a clean checkout; its
+steps ran one by one on the same files.
 
 ## RTL freeze
 
