@@ -37,9 +37,12 @@ and the shift mode's hold is repaired again on the global routes. Setup went fro
 on 93 endpoints to +0.006 ns, shift hold from -0.157 to +0.022 ns, and the clock skew between
 communicating registers from 1.87 to 0.46 ns.
 
-Release 1.0 is not made yet: the chip's `signoff run --release` had not finished when this
-commit was made, and `make signoff` has not run as one command from a clean checkout; its
-steps ran one by one on the same files.
+Release 1.0 is not made. The release runs were made on the same layouts:
+`signoff run signoff/viterbi_acs.toml --release` gives SIGNOFF PASS (28 checks), and
+`signoff run signoff/baitfish_rx.toml --release` gives SIGNOFF FAIL with 30 groups passing,
+the record check included, and only the clocks group failing, on the clock slew that
+stands open above. `make signoff` has not run as one command from a clean checkout of this
+commit; its steps ran one by one on the same files.
 
 ## RTL freeze
 
