@@ -60,7 +60,7 @@ the same files. The partition's figures come from its own run
 (`signoff run signoff/viterbi_acs.toml --record`) on its layout of commit fa526cb. Bench and
 mutant figures are from the chip's run. Placement figures are from the runs in
 [runs/runs.rst](runs/runs.rst) on commit 47efb57. `make ci` in a clean clone of commit
-7a9d780, with an empty HOME, passed 11 of 11 steps.
+113cc2f, with an empty HOME, passed 11 of 11 steps.
 
 | target | limit | measured | state |
 |---|---|---|---|
