@@ -78,6 +78,9 @@ signoff-checks:
 	@$(SIGNOFF_STEP) clock_tree scripts/clock_tree_check.sh
 	@$(SIGNOFF_STEP) clock_tree_narrow_targets sh -c 'TARGET_SCALE=0.1 CLOCK_TREE_REPORTS=build/clock_tree_narrow \
 	  scripts/clock_tree_check.sh; test $$? -eq 1'
+	@$(SIGNOFF_STEP) eco_wires scripts/eco_wires_check.sh
+	@$(SIGNOFF_STEP) eco_wires_unlisted sh -c 'ECO_WIRES_NETS=/dev/null ECO_WIRES_REPORTS=build/eco_wires_unlisted \
+	  scripts/eco_wires_check.sh; test $$? -eq 1'
 	@$(SIGNOFF_STEP) chip_targets scripts/chip_targets.sh
 	@$(SIGNOFF_STEP) chip_targets_keepout_intruder sh -c 'KEEPOUT_INTRUDER=$(KEEPOUT_INTRUDER) \
 	  scripts/chip_targets.sh; test $$? -eq 1'

@@ -124,31 +124,21 @@ route-baitfish_rx: grt-baitfish_rx
 	  $(BAITFISH_RX_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	    PRE_FILLCELL_TCL=$(CURDIR)/flow/baitfish_rx/fill_cells.tcl
 
-# The repair on the routed database reads the detailed router's result. A
-# session of the functional mode on the extracted layout and one of the shift
-# mode repair it, and the chip is routed again into the database that the
-# final stage starts from. It is off by default: routing the whole chip again
-# lengthened other long nets, and setup at sign-off went from -1.64 to -3.78 ns.
-BAITFISH_RX_ECO ?= 0
+# ECO on the routed database (eco.sh): far clock leaves are buffered, and
+# timing is repaired on the extracted layout, one mode and corner a session.
+# Only the nets that the ECO changed are routed again; every other wire is
+# kept. BAITFISH_RX_ECO=0 gives the final stage the router's database as it is.
+BAITFISH_RX_ECO ?= 1
 BAITFISH_RX_ECO_WORK = $(BAITFISH_RX_BUILD)/eco
 BAITFISH_RX_BEFORE_FINAL = $(if $(filter 1,$(BAITFISH_RX_ECO)),eco,route)
-BAITFISH_RX_ECO_SCRIPTS = $(foreach script,eco shift_hold eco_route,flow/baitfish_rx/$(script).tcl)
+BAITFISH_RX_ECO_SCRIPTS = flow/baitfish_rx/eco.sh \
+  $(foreach script,eco_common eco_leaves eco_repair eco_route,flow/baitfish_rx/$(script).tcl)
 
 eco-baitfish_rx: route-baitfish_rx
 	@$(STAGE) $(BAITFISH_RX_BUILD)/eco.stamp $(BAITFISH_RX_BUILD)/route.stamp $(BAITFISH_RX_ECO_SCRIPTS) \
 	  flow/common/fastroute.tcl flow/constraints/baitfish_rx_shift.sdc -- \
-	  sh -c 'mkdir -p $(BAITFISH_RX_ECO_WORK) && export FLOW_DIR=$(CURDIR)/flow \
-	    VITERBI_ACS_VIEWS=$(CURDIR)/$(VITERBI_ACS_RESULTS) ECO_WORK=$(BAITFISH_RX_ECO_WORK) \
-	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 OR_SEED=7 && \
-	    ECO_INPUT=$(BAITFISH_RX_RESULTS)/5_3_fillcell.odb ECO_SDC=$(BAITFISH_RX_RESULTS)/5_route.sdc \
-	    ECO_OUTPUT=$(BAITFISH_RX_ECO_WORK)/func.odb openroad -no_splash -threads 8 -exit flow/baitfish_rx/eco.tcl \
-	    > $(BAITFISH_RX_ECO_WORK)/eco.log 2>&1 && \
-	    SHIFT_INPUT=$(BAITFISH_RX_ECO_WORK)/func.odb SHIFT_OUTPUT=$(BAITFISH_RX_ECO_WORK)/shift.odb \
-	    SHIFT_SDC=flow/constraints/baitfish_rx_shift.sdc CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0 \
-	    openroad -no_splash -threads 8 -exit flow/baitfish_rx/shift_hold.tcl > $(BAITFISH_RX_ECO_WORK)/shift.log 2>&1 && \
-	    ECO_INPUT=$(BAITFISH_RX_ECO_WORK)/shift.odb ECO_OUTPUT=$(BAITFISH_RX_RESULTS)/5_route.odb \
-	    openroad -no_splash -threads 8 -exit flow/baitfish_rx/eco_route.tcl > $(BAITFISH_RX_ECO_WORK)/route.log 2>&1 \
-	    || { tail -20 $(BAITFISH_RX_ECO_WORK)/*.log; exit 1; }'
+	  sh -c 'FLOW_DIR=$(CURDIR)/flow VITERBI_ACS_VIEWS=$(CURDIR)/$(VITERBI_ACS_RESULTS) OR_SEED=7 \
+	    flow/baitfish_rx/eco.sh $(BAITFISH_RX_RESULTS) $(BAITFISH_RX_ECO_WORK)'
 
 # The GDS merge takes the routed partition's layout along with the pads' and
 # the SRAMs'.
