@@ -232,13 +232,15 @@ routes over the other nets' wires in a fresh session instead of around them.
 DRT-1010 (non-orthogonal wire) comes from the router's own wires to the SRAMs',
 the partition's and the pads' off-grid pins, read back from the database, and
 is met as soon as a worker holds one of them. Releasing those nets cleared it.
-The ECO stays opt-in with its full reroute (``BAITFISH_RX_ECO=1``), which cost
-2 ns of setup in the chip closure run.
+The ECO then stayed opt-in with its full reroute, which cost 2 ns of setup in
+the chip closure run. It has since been made incremental, with the other nets
+held as special wires, and runs by default: see the chip ECO record.
 
 Not checked
 -----------
 
 - A buffer every 100 um with the fitted RC was not routed (run h stopped in global
   routing for its hold margin).
-- The clock leaves were not judged on routed parasitics.
+- The clock leaves were not judged on routed parasitics here; the ECO now
+  judges them on the extracted layout (chip ECO record).
 - Runs j and k had no full sign-off run: only the groups named above.

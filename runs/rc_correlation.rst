@@ -148,7 +148,9 @@ What was not checked
   separate Metal5 over the banks from Metal5 beside the grid's stripes.
 - The typical corner was not fitted, since the flow times the slow and fast
   corners only.
-- The ECO session's own extraction uses the platform's rules file, not the one
-  that sign-off uses, and was not compared with sign-off.
+- The ECO sessions extract with the platform's rules file, which is the same
+  file as the one that sign-off uses, and scale capacitance by corner as
+  sign-off does; their slacks then agree with sign-off's to the picosecond
+  (chip ECO record).
 - The script was seen to fail on a missing SPEF and on a SPEF with a resistor
   line cut short (``RC-CORRELATION FAIL``, exit status 1).

@@ -1,0 +1,148 @@
+Chip ECO: far clock leaves and timing repair on the routed layout
+=================================================================
+
+Run i of the chip tree record (filler rows north of the ladder open) gave
+SIGNOFF OPEN on one item: 34 register clock pins with up to 327 ps of slew at
+the typical corner against 150 ps, on leaves whose routes go round the SRAM
+banks. Setup was +0.006 ns and shift hold +0.022 ns. This record adds the ECO
+on the routed database that closes it, and that now runs by default between
+the route and final stages (``make eco-baitfish_rx``, ``flow/baitfish_rx/eco.sh``).
+Every run below starts from run i's routed database (``5_3_fillcell.odb`` of the
+flow at 5ee5969) with the flow's threads at 8.
+
+What the ECO does
+-----------------
+
+1. ``eco_leaves.tcl`` extracts the routed layout with the kit's rules and times
+   it at the typical corner. A register clock pin over 0.13 ns of slew is far;
+   the far pins of a net are grouped within 100 um, and each group gets a
+   sg13g2_buf_8 at its centre. On run i: 38 pins on 9 leaf nets (the tracker's
+   write FIFO, shift and error registers, the sample FIFO's synchronisers and
+   four sample_writer registers), 13 buffers.
+2. ``eco_repair.tcl`` repairs timing one mode and corner a session, since with
+   several corners loaded a divided clock takes the slow corner's latency up to
+   its divider at the fast corner too (the functional session read -0.304 ns
+   of hold on out_end that sign-off does not see): hold in the functional and
+   shift modes at the fast corner (margin 0.03 ns), then setup (margin
+   0.02 ns) and hold in the functional mode at the slow corner.
+3. ``eco_route.tcl`` routes the changed nets alone. Only new, resized and
+   moved cells are placed (every other cell is locked around
+   ``detailed_placement``), and every other routed net is held: its wire is
+   detached and its shapes stand in as special wires, which the global and
+   detailed routers route around and leave alone; afterwards each held net
+   gets its own wire back.
+
+Three traps were met on the way, each now handled in the scripts:
+
+- The flow's guides stay in the database, and the detailed router read them for
+  the held nets (DRT-0218): the held nets' guides are cleared.
+- The router's write-back stopped on a stored pin access pattern without its
+  access point (DRT-0300, "Preferred access point is not found") after a
+  complete route: the stored pin access is cleared, and the router computes
+  it again.
+- A new hold buffer's pin lay under a held Metal2 wire, and the router left 4
+  shorts against two held nets after 64 iterations. Releasing, in advance,
+  every net with Metal1 or Metal2 shapes within 0.5 um of a changed cell (44
+  nets for the 13 leaf buffers) made it worse: 12 markers still after 30
+  iterations. A second round in the same session stopped on DRT-0218 for the
+  released nets. ``eco.sh`` now starts a new session from the same database
+  with the held nets that the markers name among the changed ones (up to three
+  attempts); markers between the ECO's own nets fail the stage.
+
+Extraction against sign-off
+---------------------------
+
+The sign-off extracts once with the kit's rules and scales capacitance by
+corner in its SPEF (C_UNIT 1.12 at the slow corner, 0.88 at the fast one).
+Unscaled, the ECO's sessions read setup 0.10 ns and fast hold 0.017 ns better
+than the sign-off on the same layout; with the same scale they agree to the
+picosecond (layout with the clock leaves only, before the repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO session, unscaled
+     - ECO session, scaled
+     - sign-off
+   * - setup, func, slow (ns)
+     - +0.106
+     - +0.009
+     - +0.008
+   * - hold, func, fast (ns)
+     - +0.048
+     - +0.031
+     - +0.031
+   * - hold, shift, fast (ns)
+     -
+     - -0.008
+     - -0.008
+
+The clock slew at the typical corner matched sign-off's on all 34 pins
+(0.327 ns on the worst) without a scale, since the typical corner's scale is
+1.0.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ECO
+     - nets routed
+     - clock slew, typ (ps)
+     - setup, func slow (ns)
+     - hold, worst (ns)
+   * - i (before)
+     - none
+     -
+     - 327 on 34 pins
+     - +0.006
+     - +0.022 (shift, fast)
+   * - eco 1
+     - clock leaves only
+     - 22, 0 markers
+     - 105.6 worst
+     - +0.008
+     - -0.008 (shift, fast: tracker write_fifo[60] to sample_writer word_data[0]/SCD, whose clock the leaf buffer delays)
+   * - eco 3
+     - leaves, then repair (5 hold buffers in shift, 1 cell for setup)
+     - 22 (0 markers), then 12 (4 shorts against 2 held nets), 14 (0 markers)
+     - 105.6 worst
+     - +0.052
+     - +0.027 (func and shift, fast)
+
+Runs eco 1 and eco 3 were judged by ``signoff run signoff/baitfish_rx.toml
+--only parasitics,slack,clocks,electrical,corners`` on their final databases:
+slack, electrical, parasitics and corners pass, and clocks fails only because
+the pending row for the clock slew then matched nothing. The row was removed.
+Run eco 3 is the flow of commit 0041158 (``eco.sh`` started by hand on a copy of
+run i's build); the chip's sign-off run is recorded in the README.
+
+``scripts/eco_wires_check.sh`` (``make signoff-checks``) compares every net's
+wire shapes before and after the ECO: on run eco 3, 59,985 of 59,985 nets
+that the ECO did not list kept their shapes (13,475 of them come back in
+other segments with the same merged geometry), and all 36 listed nets are
+routed. Given an empty list, it fails on the 18 listed nets that existed
+before.
+
+Run l: slew bound at global routing
+-----------------------------------
+
+Run l started from run k's tree (far register clock pins buffered by location)
+with the data slew bounded at 1.5 ns (0.75 ns with the repair's margin) in
+the repair after global routing, against run k's long nets at 1.2 to 1.4 ns.
+The repair inserted 1,159 buffers in 605 nets and resized 728 cells, global
+routing read -0.424 ns of setup, and the quick sign-off gave setup -0.354 ns
+and hold -0.154 ns. It was not taken up; the tree of run i with the ECO is the
+flow.
+
+Not checked
+-----------
+
+- The ECO's antenna state is checked on the routed nets only (0 of 36 break
+  the rule); the diode repair does not run in the ECO, since it could not find
+  access points with the other nets held.
+- The ECO repairs the typical corner's hold only through the fast and slow
+  sessions.

@@ -139,7 +139,7 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in
 | `make ci` | the landing checks, as `.ci/run` runs them (test command) |
 | `make place-baitfish_rx` | synthesis and placement of the partition, its views, then the chip |
 | `make gds-baitfish_rx` | both levels to the chip's finished GDS with seal ring and fill |
-| `make eco-baitfish_rx BAITFISH_RX_ECO=1` | the ECO on the routed chip, routed again whole (opt-in, see the chip tree record) |
+| `make eco-baitfish_rx` | the ECO on the routed chip: far clock leaves buffered, timing repaired on the extracted layout, only the changed nets routed (on by default; `BAITFISH_RX_ECO=0` skips it; see the chip ECO record) |
 | `make route-picture` | the routed chip's picture in runs/ |
 | `make signoff` | every level to GDS, the sign-off command on each, and the own checks (hours) |
 | `make signoff-checks` | the own checks alone, on the files of the last sign-off run (ten minutes) |
