@@ -141,7 +141,8 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in
 | `make gds-baitfish_rx` | both levels to the chip's finished GDS with seal ring and fill |
 | `make eco-baitfish_rx` | the ECO on the routed chip: far clock leaves buffered, timing repaired on the extracted layout, only the changed nets routed (on by default; `BAITFISH_RX_ECO=0` skips it; see the chip ECO record) |
 | `make route-picture` | the routed chip's picture in runs/ |
-| `make signoff` | every level to GDS, the sign-off command on each, and the own checks (hours) |
+| `make signoff` | every level to GDS, the sign-off command on each with `--record` (both levels side by side; it rewrites runs/signoff.csv), and the own checks (hours) |
+| `make release` | `signoff run --release` on each level, against the figures that `make signoff` recorded and that are committed (an hour and a half) |
 | `make signoff-checks` | the own checks alone, on the files of the last sign-off run (ten minutes) |
 | `make handoff` | the hand-off views of both levels in build/handoff with their SHA-256 manifest, after a sign-off run (two minutes) |
 | `make handoff-check` | the read-back check of the hand-off: the partition's Liberty against its flat netlist and SPEF, each LEF against its GDS (one minute) |
