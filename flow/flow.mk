@@ -132,7 +132,7 @@ BAITFISH_RX_ECO ?= 1
 BAITFISH_RX_ECO_WORK = $(BAITFISH_RX_BUILD)/eco
 BAITFISH_RX_BEFORE_FINAL = $(if $(filter 1,$(BAITFISH_RX_ECO)),eco,route)
 BAITFISH_RX_ECO_SCRIPTS = flow/baitfish_rx/eco.sh \
-  $(foreach script,eco_common eco_leaves eco_repair eco_route,flow/baitfish_rx/$(script).tcl)
+  $(foreach script,eco_common eco_extract eco_leaves eco_repair eco_route,flow/baitfish_rx/$(script).tcl)
 
 eco-baitfish_rx: route-baitfish_rx
 	@$(STAGE) $(BAITFISH_RX_BUILD)/eco.stamp $(BAITFISH_RX_BUILD)/route.stamp $(BAITFISH_RX_ECO_SCRIPTS) \

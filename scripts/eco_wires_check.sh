@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # The ECO routes only the nets that it changed. This check compares the routed
 # database before the ECO (5_3_fillcell.odb) with the one after it (5_route.odb)
-# and the ECO's lists of routed nets: every other net keeps its shapes, and
-# every listed net has a wire. ECO_WIRES_NETS can name other lists (the
+# and the ECO's lists of routed nets: every other net keeps its wiring as it
+# was written (segments, vias and patches), and every listed net has a wire. ECO_WIRES_NETS can name other lists (the
 # negative run gives an empty one, so that the ECO's own nets count as moved).
 set -u
 cd "$(dirname "$0")/.."
@@ -19,15 +19,15 @@ for input in $results/5_3_fillcell.odb $results/5_route.odb $nets; do
   fi
 done
 for stage in 5_3_fillcell 5_route; do
-  if ! ECO_WIRES_DB=$results/$stage.odb ECO_WIRES_OUT=$reports/$stage.txt \
+  if ! ECO_WIRES_DB=$results/$stage.odb ECO_WIRES_OUT=$reports/$stage.def \
       openroad -no_splash -threads 2 -exit scripts/eco_wires.tcl > "$reports/$stage.log" 2>&1 \
-      || ! grep -q '^ECO-WIRES nets' "$reports/$stage.log"; then
+      || ! grep -q '^ECO-WIRES written' "$reports/$stage.log"; then
     tail -5 "$reports/$stage.log"
     echo "ECO-WIRES FAIL"
     exit 1
   fi
 done
-"${PYTHON_EXE:-python3}" scripts/eco_wires.py "$reports/5_3_fillcell.txt" "$reports/5_route.txt" $nets \
+python3 scripts/eco_wires.py "$reports/5_3_fillcell.def" "$reports/5_route.def" $nets \
   | tee "$reports/eco_wires.txt"
 if [ "${PIPESTATUS[0]}" -ne 0 ]; then
   echo "ECO-WIRES FAIL"

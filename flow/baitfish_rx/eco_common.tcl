@@ -109,19 +109,23 @@ proc eco_write_changes {file {access w}} {
   puts "ECO: [dict size $changed] nets on $cells new, changed or removed cells"
 }
 
-# Extraction with the kit's rules. The sign-off scales the extracted
-# capacitance by corner (1.12 at the slow corner, 1.0 at the typical and 0.88
-# at the fast one, in its SPEF's C_UNIT); the same scale is given here, so
-# that the repair sees the sign-off's wire loads. Unscaled, the slow session
-# read setup 0.10 ns better than the sign-off, and the fast one hold 0.017 ns
-# better.
+# Extraction with the kit's rules, in a session of its own (eco_extract.tcl),
+# so that the wires of the database that the ECO writes keep their patches.
+# The sign-off scales the extracted capacitance by corner (1.12 at the slow
+# corner, 1.0 at the typical and 0.88 at the fast one, in its SPEF's C_UNIT);
+# the same scale is given here, so that the repair sees the sign-off's wire
+# loads. Unscaled, the slow session read setup 0.10 ns better than the
+# sign-off, and the fast one hold 0.017 ns better.
 proc eco_extract {name cap_scale} {
-  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   set raw $::env(ECO_WORK)/$name.raw.spef
   set spef $::env(ECO_WORK)/$name.spef
-  write_spef $raw
+  set log $::env(ECO_WORK)/${name}_extract.log
+  if {[catch {exec env ECO_EXTRACT_DB=$::env(ECO_INPUT) ECO_EXTRACT_SPEF=$raw \
+      openroad -no_splash -exit $::env(FLOW_DIR)/baitfish_rx/eco_extract.tcl > $log 2>@1}]
+      || [catch {exec grep -c "^ECO-EXTRACT done" $log}]} {
+    puts "Error: extraction failed, see $log"
+    exit 1
+  }
   exec sed -e "s/^\\*C_UNIT .*/*C_UNIT $cap_scale PF/" $raw > $spef
   file delete $raw
   if {[catch {exec grep -c "^\\*C_UNIT $cap_scale PF" $spef} count] || $count != 1} {

@@ -33,8 +33,47 @@ foreach net_name [dict keys $changed] {
 }
 puts "ECO: [dict size $changed] nets to route"
 
+# PATCHES
+# The router's patches (min-area rectangles) are not among the shapes that
+# the path iterator gives, so they are read from the database's DEF, where
+# each stands as 'NEW LAYER ( X Y ) RECT ( DX1 DY1 DX2 DY2 )'. A RECT in any
+# other form stops the session.
+set def_file $::env(ECO_WORK)/[file rootname [file tail $::env(ECO_RELEASE)]]_held.def
+write_def $def_file
+set patches [dict create]
+set patch_count 0
+set in [open $def_file]
+set in_nets 0
+set net_name ""
+while {[gets $in line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [string match "NETS *" $line]
+    continue
+  }
+  if {[string match "END NETS*" $line]} {
+    break
+  }
+  if {[regexp {^\s*- (\S+)} $line -> name]} {
+    set net_name $name
+  }
+  if {[string first RECT $line] < 0} {
+    continue
+  }
+  if {![regexp {(?:ROUTED|NEW) (\S+) \( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} \
+      $line -> layer x y dx1 dy1 dx2 dy2]} {
+    puts "Error: unparsed patch in $def_file: $line"
+    exit 1
+  }
+  dict lappend patches $net_name [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+  incr patch_count
+}
+close $in
+file delete $def_file
+puts "ECO: $patch_count patches read from the DEF"
+
 # HOLD
 set held [dict create]
+set tech [ord::get_db_tech]
 set boxes 0
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -65,6 +104,13 @@ foreach net [$block getNets] {
       } else {
         odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
       }
+      incr boxes
+    }
+  }
+  if {[dict exists $patches [$net getName]]} {
+    foreach patch [dict get $patches [$net getName]] {
+      lassign $patch layer x1 y1 x2 y2
+      odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
       incr boxes
     }
   }
