@@ -50,10 +50,10 @@ signoff:
 	@rm -f build/signoff/steps/steps.txt
 	@$(SIGNOFF_STEP) viterbi_acs_layout $(MAKE) --no-print-directory final-viterbi_acs
 	@$(SIGNOFF_STEP) baitfish_rx_layout $(MAKE) --no-print-directory gds-baitfish_rx
-	@$(SIGNOFF_STEP) viterbi_acs_signoff signoff run signoff/viterbi_acs.toml -j 4 --record \
-	  --out build/signoff/viterbi_acs & \
-	  $(SIGNOFF_STEP) baitfish_rx_signoff signoff run signoff/baitfish_rx.toml -j 8 --record \
-	  --out build/signoff/baitfish_rx; wait
+	@$(SIGNOFF_STEP) viterbi_acs_signoff signoff run signoff/viterbi_acs.toml -j 8 --record \
+	  --out build/signoff/viterbi_acs
+	@$(SIGNOFF_STEP) baitfish_rx_signoff signoff run signoff/baitfish_rx.toml -j 8 --record \
+	  --out build/signoff/baitfish_rx
 	@$(MAKE) --no-print-directory signoff-checks
 	@passed=$$(grep -c '^PASS' build/signoff/steps/steps.txt); \
 	  failed=$$(grep -c '^FAIL' build/signoff/steps/steps.txt); \
@@ -61,15 +61,17 @@ signoff:
 	  test "$$failed" -eq 0
 
 # The release bars at both levels, against the figures in runs/signoff.csv
-# that make signoff recorded (commit them first).
+# that make signoff recorded (commit them first). The partition runs first:
+# the chip's lvs and levels checks need its finished run under build/signoff,
+# and a chip run that started beside it failed both.
 .PHONY: release
 release:
 	@mkdir -p build/signoff/steps
-	@rm -f build/signoff/steps/release.txt
+	@rm -f build/signoff/steps/release/steps.txt
 	@STEP_DIR=build/signoff/steps/release flow/ci_step.sh viterbi_acs_release signoff run signoff/viterbi_acs.toml \
-	  -j 4 --release --out build/signoff/viterbi_acs.release & \
-	  STEP_DIR=build/signoff/steps/release flow/ci_step.sh baitfish_rx_release signoff run signoff/baitfish_rx.toml \
-	  -j 8 --release --out build/signoff/baitfish_rx.release; wait
+	  -j 8 --release --out build/signoff/viterbi_acs.release
+	@STEP_DIR=build/signoff/steps/release flow/ci_step.sh baitfish_rx_release signoff run signoff/baitfish_rx.toml \
+	  -j 12 --release --out build/signoff/baitfish_rx.release
 	@failed=$$(grep -c '^FAIL' build/signoff/steps/release/steps.txt); \
 	  echo "release runs: $$failed failed"; \
 	  test "$$failed" -eq 0

@@ -48,6 +48,19 @@ Three traps were met on the way, each now handled in the scripts:
   released nets. ``eco.sh`` now starts a new session from the same database
   with the held nets that the markers name among the changed ones (up to three
   attempts); markers between the ECO's own nets fail the stage.
+- The first full sign-off of the ECO's layout (flow of commit a7fccf9) failed
+  its routing group on 9,841 min-area markers on Metal2 to Metal4 and 5
+  spacing markers, on nets that the ECO had not touched. The extractor puts
+  every wire in its own order on the way and drops the router's patches (the
+  small rectangles that fill a short stub up to the minimum area), and the
+  ECO sessions wrote the database that they had extracted. The patches were
+  also missing from the held shapes, which the path iterator does not give.
+  Extraction now runs in a session of its own that never writes the database
+  (``eco_extract.tcl``), and the patches are read from the database's DEF and
+  held with the rest. The wire check then compared merged geometry from the
+  path iterator and passed on that layout; it now compares each net's wiring
+  as written in the DEF, patches included, and fails on it (0 of 59,985 nets
+  unchanged).
 
 Extraction against sign-off
 ---------------------------
@@ -118,14 +131,18 @@ Runs eco 1 and eco 3 were judged by ``signoff run signoff/baitfish_rx.toml
 slack, electrical, parasitics and corners pass, and clocks fails only because
 the pending row for the clock slew then matched nothing. The row was removed.
 Run eco 3 is the flow of commit 0041158 (``eco.sh`` started by hand on a copy of
-run i's build); the chip's sign-off run is recorded in the README.
+run i's build). The same flow through make gave the same database to the
+byte. Its timing figures hold for the flow of 743a59d too: the ECO's sessions
+read the same slacks, since only the wires' order and patches changed. The
+chip's full sign-off run is recorded in the README.
 
 ``scripts/eco_wires_check.sh`` (``make signoff-checks``) compares every net's
-wire shapes before and after the ECO: on run eco 3, 59,985 of 59,985 nets
-that the ECO did not list kept their shapes (13,475 of them come back in
-other segments with the same merged geometry), and all 36 listed nets are
-routed. Given an empty list, it fails on the 18 listed nets that existed
-before.
+wiring before and after the ECO, as written in the DEF: on the layout of the
+flow of commit 743a59d, 59,985 of 59,985 nets that the ECO did not list keep
+their wiring exactly, 103,721 patches included, and all 36 listed nets are
+routed. On the layout of a7fccf9, whose sessions had written extracted
+databases, it fails with 0 of 59,985 unchanged; given an empty list, it fails
+on the nets that the ECO routed.
 
 Run l: slew bound at global routing
 -----------------------------------

@@ -282,12 +282,32 @@ reach is left empty.
      - 0 router
      -
      - 33b26d1
+   * - baitfish_rx
+     - chip_eco, run l (run k's tree, data slew bounded at global routing)
+     - final, slack, clocks and electrical only
+     - -0.354
+     -
+     - -0.154
+     - 0 (routed)
+     - 0 router
+     -
+     - 33b26d1
+   * - baitfish_rx
+     - chip_eco, run i with the ECO (far clock leaves, timing repair, changed nets routed alone)
+     - finished GDS, full sign-off
+     - 0 (+0.052)
+     - 0
+     - +0.027 (fast)
+     - 0 (routed)
+     - clean (kit's deck)
+     -
+     - 0041158
 
 A WNS of 0 is followed by the worst slack in parentheses. The partition's hold
 after the tree is the tree step's report, read before the hook that repairs it
 (the hook's repair then found no hold violation). The flow as it now stands is
-that of chip tree run i with the filler rows open (5ee5969), which is the
-reference for the next runs. The commit column gives the RTL, and the flow settings are
+that of chip tree run i with the filler rows open and the ECO of the chip ECO
+record (0041158), which is the reference for the next runs. The commit column gives the RTL, and the flow settings are
 those that each record describes.
 
 Pictures of the placed levels: ``baitfish_rx_place.png`` and
