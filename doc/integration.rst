@@ -8,7 +8,8 @@ are for the team that puts the chip on its board and tests it. Pin numbers are t
 Baitfish-RX pad list, and every timing figure is taken at the chip's pins, so the bond wires,
 the package and the traces belong to the board's budget.
 
-The chip is not signed off yet. The open items and their figures are listed at the end.
+The chip is not signed off yet: its release run had not finished when this was written. The open
+items and their figures are listed at the end.
 
 Supplies
 --------
@@ -239,7 +240,8 @@ Constraints. The record formats are in the Baitfish-RX interface, sections Sampl
 Output bus.
 
 The sheet's section Measured at the pins gives every pin's margin at the three corners, on the
-extracted layout of the last sign-off run (run i of the chip tree record). Every pin meets its
+extracted layout of the last sign-off run (run i of the chip tree record with the ECO of the
+chip ECO record). Every pin meets its
 requirement in both modes. The worst margins over the three corners in the functional mode
 are:
 
@@ -250,8 +252,8 @@ are:
      - setup (ns)
      - hold (ns)
    * - smp_data, smp_valid, smp_sof, smp_chan against smp_clk
-     - +3.79
-     - +1.70
+     - +3.795
+     - +1.686
    * - out_* against out_clk, into 10 pF
      - +5.21
      - +6.31
@@ -270,16 +272,16 @@ the sample bus at +0.16 ns of hold and rst_n at +0.11 ns.
 Power
 -----
 
-The chip takes 28.8 mW on the activity of the testbench's sustained workload, with all eight
+The chip takes 28.0 mW on the activity of the testbench's sustained workload, with all eight
 channels decoding. The figure is from the final netlist with extracted parasitics, in the
 functional mode at 120 MHz and at the typical corner. Static IR drop with the supply pads as
-sources is 0.39% on VDD and 0.31% on VSS, against 2.0% for the top (3% per rail, less 1.0%
+sources is 0.38% on VDD and 0.30% on VSS, against 2.0% for the top (3% per rail, less 1.0%
 inside viterbi_acs).
 
-These figures, and those of the open items below, come from the full sign-off run
-(``signoff run signoff/baitfish_rx.toml -j 8 --record``, SIGNOFF OPEN) on the layout that the
-flow of commit 5ee5969 built, recorded in the run records, chip tree, sections Sign-off and
-Filler rows and far clock leaves.
+These figures, and those of the open items below, come from the chip's sign-off run in
+``make signoff`` (``signoff run signoff/baitfish_rx.toml -j 8 --record``) from a clean clone of
+commit 743a59d, on the layout of run i of the chip tree record with the ECO of the chip ECO
+record.
 
 Memory timing
 -------------
@@ -296,28 +298,28 @@ files of the last sign-off run:
      - request (ns)
      - return (ns)
    * - 0
-     - 5.899
-     - 0.966
+     - 5.895
+     - 0.978
    * - 1
-     - 6.180
+     - 6.181
      - 1.258
    * - 2
-     - 5.990
-     - 0.042
+     - 5.986
+     - 0.052
    * - 3
      - 6.006
      - 0.817
    * - 4
-     - 4.546
+     - 4.555
      - 1.039
    * - 5
-     - 4.129
+     - 4.132
      - 1.216
    * - 6
-     - 4.343
+     - 4.346
      - 1.144
    * - 7
-     - 5.778
+     - 5.777
      - 1.259
 
 The request is the worst path into the SRAM's address, data, mask and enable pins, and the
@@ -326,10 +328,12 @@ return the worst path through its read data to the register that takes it.
 Open items
 ----------
 
-The run's verdict is SIGNOFF OPEN: every check passed, the kit's DRC deck included, except
-the items below. Each stands in the pending list of the sign-off configuration under the key
-given, with the figure of that run (run i of the chip tree record, with the filler rows open).
-A later run that changes a figure changes its row here.
+Every sign-off check of the chip passed in that run except lvs and levels, which failed on
+the order in which make ran the two levels (the chip ECO record, section Sign-off), and the
+item below. The item stands in
+the pending list of the sign-off configuration under the key given, as the project's own
+item, with the figure of the run named above. A later run that changes a figure changes its
+row here.
 
 .. list-table::
    :header-rows: 1
@@ -338,16 +342,15 @@ A later run that changes a figure changes its row here.
      - figure
      - limit
      - pending key
-   * - clock pin slew, typical corner
-     - 327 ps on 34 clock pins far from their leaf buffer
-     - 150 ps
-     - baitfish_rx:clocks:slew/*
    * - clock tree targets
-     - clk_core insertion 3.13 ns, skew between communicating registers 0.456 ns (0.534 ns in
-       scan shift), smp_clk skew 0.543 ns, SRAM leads -0.046 to 0.509 ns
+     - clk_core insertion 3.18 ns (3.23 ns in scan shift), skew between communicating
+       registers 0.457 ns (0.512 ns in scan shift), smp_clk skew 0.522 ns, SRAM leads -0.050
+       to 0.517 ns
      - 3.0 ns, 0.3 ns, 0 to 0.5 ns
      - clock_tree
 
-Every timing, electrical and board margin is met, in both modes and at every corner. The
-timing figures include the slow clock edges, which miss only their own slew limit.
+The clock pins' slew, open before the ECO at 327 ps on 34 pins, is now at most 105.6 ps at
+the typical corner against 150 ps.
+
+Every timing, electrical and board margin is met, in both modes and at every corner.
 

@@ -144,6 +144,31 @@ routed. On the layout of a7fccf9, whose sessions had written extracted
 databases, it fails with 0 of 59,985 unchanged; given an empty list, it fails
 on the nets that the ECO routed.
 
+Sign-off
+--------
+
+``make signoff`` ran in a clean clone of commit 743a59d, its ``build/`` linked to a copy
+of run i's build in which every stage stamp matched the commit, so that only the ECO,
+the final stage and the GDS had run (through make, before the clone): 22 of 24 steps
+passed.
+
+- ``signoff run signoff/viterbi_acs.toml -j 8 --record``: SIGNOFF PASS (26 checks, 693 s).
+- ``signoff run signoff/baitfish_rx.toml -j 8 --record``: SIGNOFF FAIL, 27 groups passing
+  (5,081 s): slack, clocks, electrical, routing (no router violation), the kit's DRC deck
+  (863 rules and density), antenna, power (28.04 mW), IR (0.38% and 0.30%), gate-level
+  simulation, equivalence and mutants among them. lvs and levels failed because make
+  started both levels' runs side by side (commit a7fccf9): the chip's checks met the
+  partition's run folder while that run had emptied it, and found nothing to show the
+  partition clean. Every other lvs item passed (the layout against the netlist, the
+  GDS against the database, each macro's edge). make runs them one after the other
+  again since 1d5df46.
+- The own checks: all pass with their bad inputs, the ECO wire check included, except
+  ``scripts/clock_tree_check.sh`` (insertion 3.18 ns, skew 0.457 ns, smp_clk skew
+  0.522 ns, SRAM leads -0.050 to 0.517 ns), which stays in the pending list.
+
+``make release`` at commit 1d5df46 on the same build: the partition's release run gives
+SIGNOFF PASS (28 checks); the chip's had not finished when this was written.
+
 Run l: slew bound at global routing
 -----------------------------------
 

@@ -297,11 +297,11 @@ reach is left empty.
      - finished GDS, full sign-off
      - 0 (+0.052)
      - 0
-     - +0.027 (fast)
+     - +0.026 (fast)
      - 0 (routed)
      - clean (kit's deck)
      -
-     - 0041158
+     - 743a59d
 
 A WNS of 0 is followed by the worst slack in parentheses. The partition's hold
 after the tree is the tree step's report, read before the hook that repairs it
