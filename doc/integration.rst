@@ -8,8 +8,8 @@ are for the team that puts the chip on its board and tests it. Pin numbers are t
 Baitfish-RX pad list, and every timing figure is taken at the chip's pins, so the bond wires,
 the package and the traces belong to the board's budget.
 
-The chip is not signed off yet: its release run had not finished when this was written. The open
-items and their figures are listed at the end.
+The chip is not signed off yet: its release run fails only its record check, on a power figure
+recorded without the partition's share. The open items and their figures are listed at the end.
 
 Supplies
 --------
@@ -272,16 +272,17 @@ the sample bus at +0.16 ns of hold and rst_n at +0.11 ns.
 Power
 -----
 
-The chip takes 28.0 mW on the activity of the testbench's sustained workload, with all eight
+The chip takes 28.8 mW on the activity of the testbench's sustained workload, with all eight
 channels decoding. The figure is from the final netlist with extracted parasitics, in the
 functional mode at 120 MHz and at the typical corner. Static IR drop with the supply pads as
-sources is 0.38% on VDD and 0.30% on VSS, against 2.0% for the top (3% per rail, less 1.0%
+sources is 0.39% on VDD and 0.31% on VSS, against 2.0% for the top (3% per rail, less 1.0%
 inside viterbi_acs).
 
-These figures, and those of the open items below, come from the chip's sign-off run in
-``make signoff`` (``signoff run signoff/baitfish_rx.toml -j 8 --record``) from a clean clone of
-commit 743a59d, on the layout of run i of the chip tree record with the ECO of the chip ECO
-record.
+The power and IR figures come from the chip's release run (``make release`` at commit
+1d5df46); the figures of the open items below, and the other figures of these notes, from
+its sign-off run in ``make signoff`` (``signoff run signoff/baitfish_rx.toml -j 8 --record``)
+from a clean clone of commit 743a59d, on the same layout: run i of the chip tree record with
+the ECO of the chip ECO record. That run read the power without the partition's 0.73 mW.
 
 Memory timing
 -------------
@@ -328,9 +329,9 @@ return the worst path through its read data to the register that takes it.
 Open items
 ----------
 
-Every sign-off check of the chip passed in that run except lvs and levels, which failed on
-the order in which make ran the two levels (the chip ECO record, section Sign-off), and the
-item below. The item stands in
+Every sign-off check of the chip passed in its release run except the record check (power
+28.77 mW against the 28.04 mW recorded without the partition's share; the chip ECO record,
+section Sign-off), and the item below. The item stands in
 the pending list of the sign-off configuration under the key given, as the project's own
 item, with the figure of the run named above. A later run that changes a figure changes its
 row here.
@@ -342,6 +343,10 @@ row here.
      - figure
      - limit
      - pending key
+   * - chip record (runs/signoff.csv)
+     - power recorded as 28.04 mW, measured 28.77 mW in the release run
+     - within 2%
+     - none (sign-off's record check)
    * - clock tree targets
      - clk_core insertion 3.18 ns (3.23 ns in scan shift), skew between communicating
        registers 0.457 ns (0.512 ns in scan shift), smp_clk skew 0.522 ns, SRAM leads -0.050

@@ -155,7 +155,8 @@ passed.
 - ``signoff run signoff/viterbi_acs.toml -j 8 --record``: SIGNOFF PASS (26 checks, 693 s).
 - ``signoff run signoff/baitfish_rx.toml -j 8 --record``: SIGNOFF FAIL, 27 groups passing
   (5,081 s): slack, clocks, electrical, routing (no router violation), the kit's DRC deck
-  (863 rules and density), antenna, power (28.04 mW), IR (0.38% and 0.30%), gate-level
+  (863 rules and density), antenna, power (28.04 mW, without the partition's; see below),
+  IR (0.38% and 0.30%), gate-level
   simulation, equivalence and mutants among them. lvs and levels failed because make
   started both levels' runs side by side (commit a7fccf9): the chip's checks met the
   partition's run folder while that run had emptied it, and found nothing to show the
@@ -167,7 +168,13 @@ passed.
   0.522 ns, SRAM leads -0.050 to 0.517 ns), which stays in the pending list.
 
 ``make release`` at commit 1d5df46 on the same build: the partition's release run gives
-SIGNOFF PASS (28 checks); the chip's had not finished when this was written.
+SIGNOFF PASS (28 checks); the chip's gives SIGNOFF FAIL with 30 groups passing (lvs 26 of
+26, levels, the kit's DRC deck without its extra rules, as a release of over 10,000 cells
+runs it, routing, slack, clocks and electrical among them) and only the record check
+failing: power 28.773 mW against the recorded 28.039 mW (2%). The two runs differ only in
+the partition's power (macro power 1.618 against 0.884 mW) and the IR drop that follows
+from it (0.386% against 0.377% on VDD): the recording run, started beside the partition's,
+read no power for the partition. The chip was not recorded again in this session.
 
 Run l: slew bound at global routing
 -----------------------------------

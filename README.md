@@ -16,16 +16,19 @@ are in [doc/interface.rst](doc/interface.rst), the review findings with their te
 board and testing it are in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 [runs/](runs/runs.rst).
 
-**State: both levels pass their release runs; release 1.0 is not declared.** The chip is
-routed to a finished GDS with the kit's seal ring and fill. Its layout is run i of the chip
-tree record (filler rows north of the ladder open) followed by the ECO on the routed
-database, which buffers the far clock leaves, repairs timing on the extracted layout and
-routes only the nets that it changed (flow of commit 743a59d, recorded in
-[runs/chip_eco.rst](runs/chip_eco.rst)).
+**State: the chip is not signed off; release 1.0 is not declared.** The chip is routed to a
+finished GDS with the kit's seal ring and fill. Its layout is run i of the chip tree record
+(filler rows north of the ladder open) followed by the ECO on the routed database, which
+buffers the far clock leaves, repairs timing on the extracted layout and routes only the
+nets that it changed (flow of commit 743a59d, recorded in [runs/chip_eco.rst](runs/chip_eco.rst)).
 
 - `make release` at commit 1d5df46 (same flow and layouts): `signoff run
-  signoff/viterbi_acs.toml --release` gives SIGNOFF PASS, and `signoff run
-  signoff/baitfish_rx.toml --release` had not finished when this was written.
+  signoff/viterbi_acs.toml --release` gives SIGNOFF PASS (28 checks), and `signoff run
+  signoff/baitfish_rx.toml --release` gives SIGNOFF FAIL with 30 groups passing, lvs (26 of
+  26), levels, the kit's DRC deck, routing, timing and clocks included, and only the record
+  check failing: power 28.773 mW against 28.039 mW in runs/signoff.csv, 2.6% apart against
+  2%. The recorded figure lacks the partition's 0.734 mW, since the recording run met the
+  partition's run folder empty (below); the chip has not been recorded again since.
 - `make signoff` from a clean clone of commit 743a59d (its `build/` linked to a build whose
   stage stamps all matched that commit, so no layout stage ran again): the partition gives
   SIGNOFF PASS; the chip gives SIGNOFF FAIL with 27 groups passing, the kit's DRC deck, the
@@ -34,13 +37,15 @@ routes only the nets that it changed (flow of commit 743a59d, recorded in
   partition's run folder still empty. make now runs them one after the other (1d5df46).
   Of the own checks, all pass with their bad inputs except `scripts/clock_tree_check.sh`.
 - Setup +0.052 ns, hold +0.026 ns (fast), the clock pins' slew at most 105.6 ps at the
-  typical corner against 150 ps, IR drop 0.38% and 0.30%, 28.04 mW on the workload.
+  typical corner against 150 ps, IR drop 0.39% and 0.31%, 28.77 mW on the workload (the
+  release run's power and IR; the other figures are the same in both runs).
 
 Open: the clock tree misses the specification's own tree targets (insertion 3.18 ns against
 3.0, skew between communicating registers 0.457 ns against 0.3, smp_clk skew 0.522 ns, SRAM
 leads -0.050 to 0.517 ns against 0 to 0.5), listed in [signoff/pending](signoff/pending) as
-the project's own item. Release 1.0 is not declared, since `make signoff` has not run as one
-passing command from a clean checkout of the release commit.
+the project's own item. Also open: the chip's record, to be written again by `make signoff`
+now that it runs the levels one after the other, and `make signoff` as one passing command
+from a clean checkout of the release commit, without which release 1.0 is not declared.
 
 The large clock gates are cloned for each compact group of their registers, so every branch
 of the tree is short, the flow's estimates use wire RC fitted to the chip's own extraction,
@@ -62,7 +67,7 @@ signoff` in a clean clone of commit 743a59d (`signoff run signoff/NAME.toml -j 8
 figures in runs/signoff.csv), on the chip's layout of run i with the ECO and the partition's
 layout of commit fa526cb; the own checks are the same run's steps. Bench and mutant figures
 are from the chip's run. Placement figures are from the runs in [runs/runs.rst](runs/runs.rst)
-on commit 47efb57. `make ci` (`.ci/run`) in a clean clone of commit 743a59d, with an empty
+on commit 47efb57. `make ci` (`.ci/run`) in a clean clone of commit a429259, with an empty
 HOME, passed 11 of 11 steps.
 
 | target | limit | measured | state |
@@ -92,8 +97,8 @@ HOME, passed 11 of 11 steps.
 | port register skew, shift | 1.2 ns | met | met |
 | clock pin slew, typical | 150 ps | 105.6 ps worst, after the ECO's 13 leaf buffers for the 38 far pins ([runs/chip_eco.rst](runs/chip_eco.rst)) | met |
 | slew, capacitance, fanout | Liberty limits | met (the output pads' bond-pad pins are held to the board's 10 pF instead, as listed) | met |
-| chip static IR drop, power | 2.0% top | 0.38% on VDD, 0.30% on VSS; 28.04 mW on the workload at the typical corner (sign-off's power_mw) | met |
-| chip DRC, LVS, antennas | clean | the kit's DRC deck (863 rules and density; the same 93,254 GatPoly fill shapes as run i, whose GatPoly density was 16.43%), routing (the router's rules, no open or short) and antennas pass; LVS: 26 of 27 items pass in `make signoff`, the partition's inside failing on the run-order fault described above | open until the chip's release run |
+| chip static IR drop, power | 2.0% top | 0.39% on VDD, 0.31% on VSS; 28.77 mW on the workload at the typical corner (sign-off's power_mw in the release run; the recording run read 28.04 mW without the partition's 0.73 mW) | met |
+| chip DRC, LVS, antennas | clean | the kit's DRC deck (863 rules and density; the same 93,254 GatPoly fill shapes as run i, whose GatPoly density was 16.43%), routing (the router's rules, no open or short) and antennas pass; LVS 26 of 26 and levels pass in the release run (in `make signoff` the partition's inside failed on the run-order fault described above) | met |
 | chip gate-level simulation | all runs, four starts | all 24 items pass, the three-symbol window included | met |
 | chip equivalence, RTL match, crossings, structure | pass | pass, with the cloned clock gates | met |
 
