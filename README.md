@@ -67,7 +67,7 @@ signoff` in a clean clone of commit 743a59d (`signoff run signoff/NAME.toml -j 8
 figures in runs/signoff.csv), on the chip's layout of run i with the ECO and the partition's
 layout of commit fa526cb; the own checks are the same run's steps. Bench and mutant figures
 are from the chip's run. Placement figures are from the runs in [runs/runs.rst](runs/runs.rst)
-on commit 47efb57. `make ci` (`.ci/run`) in a clean clone of commit a429259, with an empty
+on commit 47efb57. `make ci` (`.ci/run`) in a clean clone of commit da36d5f, with an empty
 HOME, passed 11 of 11 steps.
 
 | target | limit | measured | state |
@@ -94,6 +94,7 @@ HOME, passed 11 of 11 steps.
 | per-bank slack, slow corner, extracted (`scripts/bank_slack.sh`) | request and return at least 0 | request +4.13 to +6.18 ns, return +0.052 (bank 2) to +1.26 ns; table below | met |
 | board timing sheet, every signal pin, both modes, three corners ([doc/board_timing.rst](doc/board_timing.rst), `scripts/board_timing.sh`) | margin at least 0 | met at every pin: sample bus +3.795 ns setup, +1.686 ns hold; output bus +5.21 ns, +6.31 ns; spi_miso +26.0 ns; closest in scan shift rst_n +0.11 ns and the sample bus +0.16 ns of hold | met |
 | clock tree (`scripts/clock_tree_check.sh`, specification's tree targets, no derates) | clk_core insertion 3.0 ns (slow), 0.3 ns skew between communicating registers, SRAM lead 0 to 0.5 ns | insertion 3.18 ns (3.23 ns in shift), skew 0.457 ns (0.512 ns in shift), smp_clk skew 0.522 ns, SRAM leads -0.050 to 0.517 ns | open |
+| ECO on the routed chip routes only the nets that it changed (`scripts/eco_wires_check.sh`) | every other net's wiring unchanged, every changed net routed | 59,985 of 59,985 other nets unchanged as written in the DEF, 103,721 patches included; 36 of 36 changed nets routed | met |
 | port register skew, shift | 1.2 ns | met | met |
 | clock pin slew, typical | 150 ps | 105.6 ps worst, after the ECO's 13 leaf buffers for the 38 far pins ([runs/chip_eco.rst](runs/chip_eco.rst)) | met |
 | slew, capacitance, fanout | Liberty limits | met (the output pads' bond-pad pins are held to the board's 10 pF instead, as listed) | met |
