@@ -13,7 +13,7 @@ baitfish_rx,exceptions,20
 baitfish_rx,hold_slack_ns,0.02615
 baitfish_rx,max_delays_ns,36.666
 baitfish_rx,period_ns,8.333
-baitfish_rx,power_mw,28.0394
+baitfish_rx,power_mw,28.7729
 baitfish_rx,setup_slack_ns,0.05208
 baitfish_rx,synth_cells,98072
 baitfish_rx,timed_endpoints,41942
