@@ -215,7 +215,7 @@ clock period halved (``CLOCK_SCALE=0.5``), where it must fail on the sample bus.
 Margins at the pins
 -------------------
 
-The margins below were measured by scripts/board_timing.sh at commit 1d5df46. Each is
+The margins below were measured by scripts/board_timing.sh at commit e0e1c89. Each is
 the slack in ns of the worst path behind its check, on the extracted final layout of the
 sign-off run, with viterbi_acs timed flat from its own netlist and parasitics. Each
 mode and corner ran in its own timer session.

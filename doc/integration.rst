@@ -8,8 +8,8 @@ are for the team that puts the chip on its board and tests it. Pin numbers are t
 Baitfish-RX pad list, and every timing figure is taken at the chip's pins, so the bond wires,
 the package and the traces belong to the board's budget.
 
-The chip is not signed off yet: its release run fails only its record check, on a power figure
-recorded without the partition's share. The open items and their figures are listed at the end.
+These notes are those of release 1.0. Both levels are signed off; the clock tree misses the
+specification's own tree targets, which is listed with its figures at the end.
 
 Supplies
 --------
@@ -278,11 +278,11 @@ functional mode at 120 MHz and at the typical corner. Static IR drop with the su
 sources is 0.39% on VDD and 0.31% on VSS, against 2.0% for the top (3% per rail, less 1.0%
 inside viterbi_acs).
 
-The power and IR figures come from the chip's release run (``make release`` at commit
-1d5df46); the figures of the open items below, and the other figures of these notes, from
-its sign-off run in ``make signoff`` (``signoff run signoff/baitfish_rx.toml -j 8 --record``)
-from a clean clone of commit 743a59d, on the same layout: run i of the chip tree record with
-the ECO of the chip ECO record. That run read the power without the partition's 0.73 mW.
+The power and IR figures, the figures of the open items below and the other figures of these
+notes come from the chip's sign-off run in ``make signoff`` (``signoff run
+signoff/baitfish_rx.toml -j 8 --record``) from a clean clone of commit 7db0b91 with an empty
+build, which rebuilt both levels from synthesis: run i of the chip tree record with the ECO
+of the chip ECO record.
 
 Memory timing
 -------------
@@ -329,12 +329,10 @@ return the worst path through its read data to the register that takes it.
 Open items
 ----------
 
-Every sign-off check of the chip passed in its release run except the record check (power
-28.77 mW against the 28.04 mW recorded without the partition's share; the chip ECO record,
-section Sign-off), and the item below. The item stands in
-the pending list of the sign-off configuration under the key given, as the project's own
-item, with the figure of the run named above. A later run that changes a figure changes its
-row here.
+Every sign-off check of both levels passed, in ``make signoff`` and in the release runs of
+``make release`` at commit e0e1c89. The item below stands open, in the pending list of the
+sign-off configuration under the key given, as the project's own item, with the figure of
+the run named above. A later run that changes a figure changes its row here.
 
 .. list-table::
    :header-rows: 1
@@ -343,10 +341,6 @@ row here.
      - figure
      - limit
      - pending key
-   * - chip record (runs/signoff.csv)
-     - power recorded as 28.04 mW, measured 28.77 mW in the release run
-     - within 2%
-     - none (sign-off's record check)
    * - clock tree targets
      - clk_core insertion 3.18 ns (3.23 ns in scan shift), skew between communicating
        registers 0.457 ns (0.512 ns in scan shift), smp_clk skew 0.522 ns, SRAM leads -0.050

@@ -147,7 +147,44 @@ on the nets that the ECO routed.
 Sign-off
 --------
 
-``make signoff`` ran in a clean clone of commit 743a59d, its ``build/`` linked to a copy
+``make signoff`` ran in a clean clone of commit 7db0b91 with an empty ``build/``, so that
+both levels were rebuilt from synthesis: the partition's layout in 6 minutes, the chip's,
+ECO and GDS included, in 81 minutes. It gave the same layouts as the build of the earlier
+runs below: the same stage metrics from synthesis to global routing (compared at the
+partition's and the chip's synthesis, placement, tree and global route), and the same final
+DEF, netlist and constraints at both levels. The GDS files (the partition's, the chip's
+merged and its finished one) differ only in the time stamps of their library and structure
+records, read record by record. 23 of 24
+steps passed.
+
+- ``signoff run signoff/viterbi_acs.toml -j 8 --record``: SIGNOFF PASS (26 checks, 267 s).
+- ``signoff run signoff/baitfish_rx.toml -j 8 --record``: SIGNOFF PASS, 29 groups (4,289 s);
+  power 28.773 mW with the partition's share, IR 0.3855% and 0.3095%, setup +0.052 ns,
+  hold +0.026 ns.
+- The own checks: all pass with their bad inputs, the ECO wire check included, except
+  ``scripts/clock_tree_check.sh``, with the same figures as below.
+
+Its record (runs/signoff.csv) was committed as e0e1c89, and ``make release`` ran in a clean
+clone of that commit on the same build. Excerpts of the four runs' summaries::
+
+    make signoff, clean clone of 7db0b91, empty build
+    SIGNOFF PASS viterbi_acs: 26 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults, record
+    PASS  lvs          26 of 26 items passed, 1586 s
+    PASS  drc          3 of 3 items passed, 4280 s
+    SIGNOFF PASS baitfish_rx: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+    23 passed, 1 failed
+
+    make release, clean clone of e0e1c89, the same build
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS viterbi_acs: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS baitfish_rx: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    release runs: 0 failed
+
+The lvs and drc lines are the chip's; the failed step of ``make signoff`` is
+``clock_tree``.
+
+Earlier runs of the same layout: ``make signoff`` ran in a clean clone of commit 743a59d, its ``build/`` linked to a copy
 of run i's build in which every stage stamp matched the commit, so that only the ECO,
 the final stage and the GDS had run (through make, before the clone): 22 of 24 steps
 passed.

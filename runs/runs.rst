@@ -302,6 +302,26 @@ reach is left empty.
      - clean (kit's deck)
      -
      - 743a59d
+   * - both
+     - chip_eco, make signoff from a clean clone with an empty build (both levels rebuilt from synthesis; the same layouts)
+     - finished GDS, full sign-off, SIGNOFF PASS at both levels
+     - 0 (+0.052)
+     - 0
+     - +0.026 (fast)
+     - 0 (routed)
+     - clean (kit's deck)
+     -
+     - 7db0b91
+   * - baitfish_rx
+     - clock_balance_trial, branch balance on the routed layout (trial beside the flow)
+     - ECO sessions and the clock-tree check on its own extraction
+     - 0 (+0.051)
+     - 0
+     - +0.041 (fast, ECO session)
+     - 0 (routed)
+     -
+     -
+     - 7db0b91
 
 A WNS of 0 is followed by the worst slack in parentheses. The partition's hold
 after the tree is the tree step's report, read before the hook that repairs it
