@@ -53,12 +53,14 @@ done
 wait
 
 # SHEET
+# The sheet itself and runs/signoff.csv, which the record of the same make
+# signoff run rewrites before this step, do not count as changes.
 commit=$(git rev-parse --short HEAD)
-pathspec=.
+pathspec=(. ":!runs/signoff.csv")
 if [ -n "$BOARD_DOC" ]; then
-  pathspec=":!$BOARD_DOC"
+  pathspec+=(":!$BOARD_DOC")
 fi
-if [ -n "$(git status --porcelain --untracked-files=no -- "$pathspec")" ]; then
+if [ -n "$(git status --porcelain --untracked-files=no -- "${pathspec[@]}")" ]; then
   commit="$commit with uncommitted changes"
 fi
 BOARD_COMMIT=$commit tclsh scripts/board_timing_sheet.tcl > "$summary" 2>&1
