@@ -19,8 +19,12 @@ and 7 and the tracker's clone 1 arrive 0.3 to 0.4 ns after the equalizer's and
 the FFT's early clones. Two branches (the sample writer's and the tracker's own
 gates) hold the ECO's leaf buffers, whose registers arrive 0.3 ns after the rest
 of their branch (3.17 and 3.18 ns, the insertion figure). smp_clk's 0.52 ns lies
-inside the sample FIFO's own tree, between its capture registers (1.24 ns) and
-its storage (up to 1.77 ns), which has no balance chain.
+inside the sample FIFO: its 17 capture registers hang on smp_clk's root tree
+(1.24 to 1.27 ns), while its storage sits behind the FIFO's clock gate and its
+clones (up to 1.77 ns); ``clock_balance.tcl`` balances clk_core's branches
+only, so nothing delays the capture registers. In scan shift the same registers
+run on clk_core through the sample clock's multiplexer, which gives the shift
+mode's 0.512 ns.
 
 What the trial does
 -------------------
@@ -125,9 +129,11 @@ their margins. It does not close the tree targets:
   writer request register into bank 5's data register, runs into one of them.
 - The insertion stays at 3.17 ns on the tracker's leaf-buffered registers, in a
   held branch.
-- smp_clk and the shift mode's figures lie in the sample FIFO's own tree, which
-  the trial does not touch: its capture registers would need a delay of about
-  0.3 ns at their leaf.
+- smp_clk and the shift mode's figures lie in the sample FIFO's tree, which
+  the trial does not touch: its capture registers would need a chain of about
+  0.3 ns at their leaves, as clock_balance.tcl gives clk_core's early branches;
+  the sample bus's hold margin at those registers (1.686 ns at the slow corner, the least,
+  board timing sheet) leaves room for it.
 
 Not checked
 -----------

@@ -5,7 +5,9 @@
 # (ECO_DIR/leaves_routed.odb, as eco.sh leaves it in build/baitfish_rx/eco),
 # runs eco_balance.tcl, routes the nets that it changed with eco_route.tcl
 # (again with the held nets that the router's markers name, up to five
-# attempts), then repairs hold and setup as eco.sh does and routes those nets.
+# attempts), with TRIAL_SAMPLE=1 does the same for the sample FIFO's early
+# registers with eco_sample_balance.tcl, then repairs hold and setup as eco.sh
+# does and routes those nets.
 # Writes WORK_DIR/balanced.odb, extracts it at the three corners with the
 # sign-off's capacitance scales (eco_extract.tcl), and measures it with
 # scripts/clock_tree_check.sh into WORK_DIR/clock_tree. Needs FLOW_DIR,
@@ -67,6 +69,17 @@ route() {
 ECO_INPUT="$eco/leaves_routed.odb" ECO_SDC="$FLOW_DIR/constraints/baitfish_rx_func.sdc" \
   ECO_NETS="$work/balance_nets.txt" ECO_OUTPUT="$work/balance.odb" session balance eco_balance.tcl
 route "$work/balance.odb" "$work/balance_routed.odb" "$work/balance_nets.txt" balance_route
+
+# With TRIAL_SAMPLE=1, the sample FIFO's early registers on smp_clk's root
+# tree get their chains too (eco_sample_balance.tcl).
+if [ "${TRIAL_SAMPLE:-0}" = 1 ]; then
+  ECO_INPUT="$work/balance_routed.odb" ECO_SDC="$FLOW_DIR/constraints/baitfish_rx_func.sdc" \
+    ECO_NETS="$work/sample_nets.txt" ECO_OUTPUT="$work/sample.odb" session sample eco_sample_balance.tcl
+  if [ -s "$work/sample_nets.txt" ]; then
+    route "$work/sample.odb" "$work/sample_routed.odb" "$work/sample_nets.txt" sample_route
+    cp "$work/sample_routed.odb" "$work/balance_routed.odb"
+  fi
+fi
 
 export ECO_NETS="$work/repair_nets.txt" ECO_HOLD_MARGIN=0.03 ECO_SETUP_MARGIN=0.02
 : > "$ECO_NETS"

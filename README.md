@@ -22,7 +22,9 @@ targets stay open.** `make signoff` ran in a clean clone of commit 7db0b91 with 
 ECO included, in 81 minutes), and the layouts came out the same as those of the earlier
 sign-off runs (the same DEF, netlist and figures). Release 1.0 is the commit that records that
 run; it adds to 7db0b91 only records, documents and the clock balance trial's scripts,
-which no make target runs.
+which no make target runs. Since release 1.0 (commit 8564dec), main has changed how
+`scripts/board_timing.sh` labels its sheet, and the trial's scripts and records; no stage
+of the flow.
 
 - `signoff run signoff/viterbi_acs.toml -j 8 --record`: SIGNOFF PASS (26 checks, 267 s).
 - `signoff run signoff/baitfish_rx.toml -j 8 --record`: SIGNOFF PASS (29 groups: lvs 26 of
@@ -67,8 +69,8 @@ signoff/NAME.toml -j 8 --record`, figures in runs/signoff.csv, recorded at commi
 which rebuilt both levels from synthesis: the chip's layout is that of run i with the ECO, the
 partition's that of commit fa526cb. The own checks are the same run's steps. Bench and mutant
 figures are from the chip's run. Placement figures are from the runs in
-[runs/runs.rst](runs/runs.rst) on commit 47efb57. `make ci` (`.ci/run`) in a clean clone of commit e0e1c89, with an empty
-HOME, passed 11 of 11 steps (956 s).
+[runs/runs.rst](runs/runs.rst) on commit 47efb57. `make ci` (`.ci/run`) in clean clones of commits e0e1c89 and
+aaf36c4, with an empty HOME, passed 11 of 11 steps (956 s and 1,027 s).
 
 | target | limit | measured | state |
 |---|---|---|---|
