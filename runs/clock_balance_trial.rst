@@ -140,8 +140,9 @@ Not checked
 
 The trial's layout was not given to the sign-off command, the DRC deck or the
 ECO wire check: its figures are the eco sessions' timing and the clock-tree
-check on its own extraction. The routing of its changed nets needed four
-attempts (17, 4, 1 and 1 held nets released), one more than ``eco.sh`` allows.
+check on its own extraction. The routing of its changed nets needed five
+attempts (the first four released 17, 4, 1 and 1 held nets), two more than
+``eco.sh`` allows.
 
 Figures from the runs of ``eco_balance_trial.sh`` on the ECO's clock-leaf result
 of the build of commit 7db0b91 (the same layout as run i with the ECO); the
