@@ -130,10 +130,34 @@ their margins. It does not close the tree targets:
 - The insertion stays at 3.17 ns on the tracker's leaf-buffered registers, in a
   held branch.
 - smp_clk and the shift mode's figures lie in the sample FIFO's tree, which
-  the trial does not touch: its capture registers would need a chain of about
+  the second variant does not touch (the third, below, does): its capture registers would need a chain of about
   0.3 ns at their leaves, as clock_balance.tcl gives clk_core's early branches;
   the sample bus's hold margin at those registers (1.686 ns at the slow corner, the least,
   board timing sheet) leaves room for it.
+
+Third variant: the sample clock too
+-----------------------------------
+
+With ``TRIAL_SAMPLE=1`` the trial also runs ``eco_sample_balance.tcl`` after the
+branch balance: each leaf net of smp_clk's root tree that drives only registers
+0.25 ns or more before the gated registers' mean (1.798 ns with the derate) gets
+a chain of sg13g2_buf_2 at those registers. It chained 19 registers on five
+leaf nets (3 or 4 stages). Its nets routed at the second attempt (6 held nets
+released), and the ECO's repair then gave setup +0.051 ns and hold +0.041 ns
+(func) and +0.040 ns (shift) in its sessions. The check:
+
+- smp_clk: insertion 1.815 ns, skew 0.265 ns at the slow corner (0.155 and 0.093
+  at the typical and fast ones): met.
+- clk_core in the functional mode: as the second variant (insertion 3.172 ns,
+  skew 0.376 ns); SRAM leads all in their window.
+- Scan shift got worse: insertion 3.274 ns and skew 0.587 ns, on the scan link
+  from a sample writer register into the first stage of the sample clock's reset
+  synchronizer, whose clock in shift now runs through the new chain.
+
+4 misses of 14 are left (the second variant's 7 less smp_clk, the shift
+mode's two now worse). A chain at the sample FIFO's registers serves the
+functional mode only; in shift, the chained registers' scan links would need
+their neighbours on the chain to move with them.
 
 Not checked
 -----------

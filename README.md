@@ -45,8 +45,9 @@ leads -0.050 to 0.517 ns against 0 to 0.5), listed in [signoff/pending](signoff/
 the project's own item. Four attempts have not closed it: cloned gates with the builder's
 balance, location rules for far pins, the ECO's leaf buffers, and a trial that balances the
 branches again on the routed layout ([runs/clock_balance_trial.rst](runs/clock_balance_trial.rst),
-not in the flow), which brought the check from 14 misses to 7 with timing kept but left the
-late branches that setup paths rely on and the sample FIFO's own smp_clk tree as they were.
+not in the flow), which brought the check from 14 misses to 7 with timing kept, and to 4 with smp_clk met once
+the sample FIFO's early registers were chained too, but left the late branches that setup
+paths rely on as they were and made the scan shift figures worse.
 
 The large clock gates are cloned for each compact group of their registers, so every branch
 of the tree is short, the flow's estimates use wire RC fitted to the chip's own extraction,
@@ -96,7 +97,7 @@ aaf36c4, with an empty HOME, passed 11 of 11 steps (956 s and 1,027 s).
 | chip hold, shift, all corners | slack at least 0 | +0.026 ns (fast), +0.067 ns (typical), +0.112 ns (slow), recovery and removal met | met |
 | per-bank slack, slow corner, extracted (`scripts/bank_slack.sh`) | request and return at least 0 | request +4.13 to +6.18 ns, return +0.052 (bank 2) to +1.26 ns; table below | met |
 | board timing sheet, every signal pin, both modes, three corners ([doc/board_timing.rst](doc/board_timing.rst), `scripts/board_timing.sh`) | margin at least 0 | met at every pin: sample bus +3.795 ns setup, +1.686 ns hold; output bus +5.21 ns, +6.31 ns; spi_miso +26.0 ns; closest in scan shift rst_n +0.11 ns and the sample bus +0.16 ns of hold | met |
-| clock tree (`scripts/clock_tree_check.sh`, specification's tree targets, no derates) | clk_core insertion 3.0 ns (slow), 0.3 ns skew between communicating registers, SRAM lead 0 to 0.5 ns | insertion 3.18 ns (3.23 ns in shift), skew 0.457 ns (0.512 ns in shift), smp_clk skew 0.522 ns, SRAM leads -0.050 to 0.517 ns (a trial beside the flow: 7 misses of 14 left, [runs/clock_balance_trial.rst](runs/clock_balance_trial.rst)) | open |
+| clock tree (`scripts/clock_tree_check.sh`, specification's tree targets, no derates) | clk_core insertion 3.0 ns (slow), 0.3 ns skew between communicating registers, SRAM lead 0 to 0.5 ns | insertion 3.18 ns (3.23 ns in shift), skew 0.457 ns (0.512 ns in shift), smp_clk skew 0.522 ns, SRAM leads -0.050 to 0.517 ns (a trial beside the flow: 7, then 4 misses of 14 left, [runs/clock_balance_trial.rst](runs/clock_balance_trial.rst)) | open |
 | ECO on the routed chip routes only the nets that it changed (`scripts/eco_wires_check.sh`) | every other net's wiring unchanged, every changed net routed | 59,985 of 59,985 other nets unchanged as written in the DEF, 103,721 patches included; 36 of 36 changed nets routed | met |
 | port register skew, shift | 1.2 ns | met | met |
 | clock pin slew, typical | 150 ps | 105.6 ps worst, after the ECO's 13 leaf buffers for the 38 far pins ([runs/chip_eco.rst](runs/chip_eco.rst)) | met |
