@@ -6,25 +6,9 @@
 # cells are placed; the nets that they touch are listed for eco_route.tcl,
 # which routes them alone and keeps every other wire. eco_repair.tcl then
 # repairs timing on the extracted result, one mode and corner a session.
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set partition_views $::env(VITERBI_ACS_VIEWS)
-
-# The clock slew limit holds at the typical corner.
-read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-read_liberty $partition_views/viterbi_acs_typ.lib
-foreach size {512x32 512x64 64x64} {
-  read_liberty $sram_libs/RM_IHPSG13_1P_${size}_c2_bm_bist_typ_1p20V_25C.lib
-}
-
-read_db $::env(ECO_INPUT)
-read_sdc $::env(ECO_SDC)
-source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
-set_dont_use {sg13g2_IOPad*}
-set block [ord::get_db_block]
 source $::env(FLOW_DIR)/baitfish_rx/eco_common.tcl
+# The clock slew limit holds at the typical corner.
+eco_open typ
 
 proc report_state {title} {
   puts $title

@@ -23,8 +23,10 @@ ECO included, in 81 minutes), and the layouts came out the same as those of the 
 sign-off runs (the same DEF, netlist and figures). Release 1.0 is the commit that records that
 run; it adds to 7db0b91 only records, documents and the clock balance trial's scripts,
 which no make target runs. Since release 1.0 (commit 8564dec), main has changed how
-`scripts/board_timing.sh` labels its sheet, and the trial's scripts and records; no stage
-of the flow.
+`scripts/board_timing.sh` labels its sheet, and the chip's ECO stage: the clock balance
+trial's steps joined it, with a clock trunk, a setup margin step and a scan shift step
+(the specification, section Clock tree). The figures below are release 1.0's until a
+`make signoff` run of the new ECO is recorded here.
 
 - `signoff run signoff/viterbi_acs.toml -j 8 --record`: SIGNOFF PASS (26 checks, 267 s).
 - `signoff run signoff/baitfish_rx.toml -j 8 --record`: SIGNOFF PASS (29 groups: lvs 26 of
