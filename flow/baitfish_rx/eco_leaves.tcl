@@ -2,7 +2,10 @@
 # The flow repairs timing last at global routing, and the clock tree's leaves
 # are judged there on the placement estimate. This session extracts the
 # detailed router's result and gives every register clock pin whose slew at
-# the typical corner is over the bound a leaf buffer near it. Only the new
+# the typical corner is over the bound a leaf buffer halfway along its long
+# route. (At the far pins' centre, as first placed, the buffer left the whole
+# route before it, and its registers arrived about 0.3 ns after the rest of
+# their branch at the slow corner: the latest of the tree.) Only the new
 # cells are placed; the nets that they touch are listed for eco_route.tcl,
 # which routes them alone and keeps every other wire. eco_repair.tcl then
 # repairs timing on the extracted result, one mode and corner a session.
@@ -79,8 +82,11 @@ dict for {net_name sinks} $far_pins {
       set worst [expr {max($worst, $slew)}]
     }
     set count [llength $pins]
-    set x [ord::dbu_to_microns [expr {$x_sum / $count}]]
-    set y [ord::dbu_to_microns [expr {$y_sum / $count}]]
+    # Halfway between the net's driver and the group's centre, so that the
+    # buffer splits the long route in two.
+    lassign [[driver_of [$block findNet $net_name]] getLocation] driver_x driver_y
+    set x [ord::dbu_to_microns [expr {($x_sum / $count + $driver_x) / 2}]]
+    set y [ord::dbu_to_microns [expr {($y_sum / $count + $driver_y) / 2}]]
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] -buffer_name clock_leaf
     incr leaf_count
     puts [format "Clock leaf %s: %d pins at (%.0f, %.0f), worst typical slew %.3f ns" \
