@@ -545,7 +545,8 @@ and corrects it, each step a session of its own whose changed nets alone are rou
 - smp_clk's registers on its root tree get chains towards the mean of its gated registers
   (``eco_sample_balance.tcl``).
 - In scan shift, the test clock multiplexers' branches are moved towards clk_core's median by
-  stages out of or into their A1 chains (``eco_shift_balance.tcl``).
+  stages out of or into their A1 chains, and a branch still late with its chain gone gets an
+  sg13g2_mux2_2 in place of its sg13g2_mux2_1 (``eco_shift_balance.tcl``).
 
 Hold in both modes and setup are repaired after these steps.
 

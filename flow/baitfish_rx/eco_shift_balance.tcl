@@ -10,8 +10,10 @@
 # mode at the slow corner, and moves each multiplexer's branch (everything
 # below its output, through buffers and clock gates) towards the median
 # arrival of clk_core's other registers by taking stages out of its A1 chain
-# or adding stages to it. Shift runs at 40 ns, so setup does not bound the
-# moves; the repair sessions that follow repair hold at the fast corner.
+# or adding stages to it; a branch still more than half a stage late with its
+# chain gone gets the stronger multiplexer. Shift runs at 40 ns, so setup does
+# not bound the moves; the repair sessions that follow repair hold at the fast
+# corner.
 source $::env(FLOW_DIR)/baitfish_rx/eco_common.tcl
 eco_open slow
 
@@ -21,6 +23,8 @@ set insertion_bound [expr {2.95e-9 * 1.05}]
 set stage_buffer sg13g2_buf_2
 set default_stage 0.105e-9
 set max_added 4
+set mux_small sg13g2_mux2_1
+set mux_large sg13g2_mux2_2
 
 eco_extract shift_balance 1.12
 eco_snapshot
@@ -89,8 +93,35 @@ set others [lsort -real $others]
 set target [lindex $others [expr {[llength $others] / 2}]]
 puts [format "Shift: %d other clk_core registers, median arrival %.3f ns" [llength $others] [expr {$target * 1e9}]]
 
+# A multiplexer for its drive: the cell is made anew with the other master
+# in the same place (a master swap on a database that eco_route.tcl wrote
+# crashes in the global router's callback), and eco_place legalizes it.
+proc replace_master {inst master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend connections [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set new [odb::dbInst_create $::block $master $name]
+  $new setOrient $orient
+  $new setLocation $x $y
+  $new setPlacementStatus PLACED
+  foreach {pin net} $connections {
+    [$new findITerm $pin] connect $net
+  }
+  return $new
+}
+
 set removed 0
 set added 0
+set resized 0
 dict for {name branch} $branches {
   set times [arrivals [dict get $branch flops]]
   if {![llength $times]} {
@@ -126,6 +157,15 @@ dict for {name branch} $branches {
     remove_stage [lindex $chain $k]
     incr removed
   }
+  # Still more than half a stage late with its chain gone: the multiplexer,
+  # an sg13g2_mux2_1 driving its tree's root buffers, takes the next
+  # strength, which gains its branch in both modes.
+  set left [expr {$mean + $best * $stage - $target}]
+  if {$left > $stage / 2 && [[$mux getMaster] getName] eq $mux_small} {
+    replace_master $mux $mux_large
+    incr resized
+    puts [format "  %s: %.3f ns late with its chain gone, %s in place of %s" $name [expr {$left * 1e9}] $mux_large $mux_small]
+  }
   if {$best > 0} {
     lassign [$mux getLocation] x y
     for {set k 0} {$k < $best} {incr k} {
@@ -135,7 +175,10 @@ dict for {name branch} $branches {
     }
   }
 }
-puts "Shift clock balance: $removed stages removed, $added added"
+if {$resized} {
+  global_connect
+}
+puts "Shift clock balance: $removed stages removed, $added added, $resized multiplexers resized"
 
 eco_place
 eco_write_changes $::env(ECO_NETS) w
