@@ -6,8 +6,13 @@ Tree targets). The fourth, a trial beside the flow (``clock_balance_trial.rst``)
 balanced the gate branches on the routed layout and left four branches late,
 held by the setup paths into them, the insertion at 3.17 ns on leaf-buffered
 registers, and scan shift's figures in the sample FIFO's tree. This attempt
-puts the trial's steps into the ECO (``flow/baitfish_rx/eco.sh``) and adds
-three steps, each aimed at one of those causes.
+put the trial's steps into the ECO (``flow/baitfish_rx/eco.sh``) and added
+three steps, each aimed at one of those causes. It was in the flow from commit
+62dbd18 to commit 4b1e884, where its scripts stand (``eco_trunk.tcl``,
+``eco_shift_balance.tcl``, the ECO's shared session and clock helpers in
+``eco_common.tcl``). Its layout met every tree target, but its sign-off run
+failed on four other items (below), so the flow was set back to that of
+release 1.0, whose stage stamps the release build matches.
 
 Causes read on the release layout
 ---------------------------------
@@ -32,8 +37,8 @@ the pad:
   early registers in both modes, so the FIFO's tree arrived about 0.4 ns after
   clk_core's median in shift.
 
-What the ECO does now
----------------------
+What the ECO did
+----------------
 
 After the clock leaves, in this order, each step a session of its own whose
 changed nets alone are routed again (``eco_route.tcl``, every other wire
@@ -66,4 +71,168 @@ held net stay to the last iteration (25 s each), and six attempts are allowed.
 Results
 -------
 
-RESULTS_PLACEHOLDER
+Development runs
+~~~~~~~~~~~~~~~~
+
+Each ran ``eco.sh`` from a working copy on the release layout's routed database
+(5_3_fillcell.odb of the empty-build run of commit 7db0b91), and the
+measurement of the trial record (the ECO's extraction at the three corners with
+the sign-off's capacitance scales, the partition's sign-off netlist and
+parasitics, ``scripts/clock_tree_check.sh``). Figures in ns, slow corner unless
+named, without derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release layout
+     - A: the steps above
+     - B: A with pin swaps routed
+     - C: B with leaf buffers halfway
+     - D: C with the stronger sample clock multiplexer
+   * - clk_core insertion, func / shift
+     - 3.183 / 3.226
+     - 2.993 / 2.993
+     - 3.016 / 3.016
+     - 2.970 / 3.049
+     - 2.961 / 2.961
+   * - clk_core skew, func / shift
+     - 0.457 / 0.512
+     - 0.320 / 0.319
+     - 0.321 / 0.319
+     - 0.257 / 0.346
+     - 0.257 / 0.249
+   * - smp_clk skew
+     - 0.522
+     - 0.265
+     - 0.265
+     - 0.279
+     - 0.279
+   * - SRAM leads, slow corner
+     - -0.050 to 0.517 (all corners)
+     - 0.225 to 0.388
+     - 0.225 to 0.388
+     - 0.225 to 0.391
+     - 0.225 to 0.391
+   * - drivers not fully extracted (a miss a session)
+     - 0
+     - 8
+     - 0
+     - 0
+     - 0
+   * - misses of the check
+     - 14
+     - 8
+     - 4
+     - 2
+     - 0
+   * - setup / hold (func, fast) / hold (shift, fast), ECO sessions
+     - +0.052 / +0.031 / -
+     - +0.207 / +0.041 / +0.031
+     - +0.208 / +0.041 / +0.036
+     - +0.207 / +0.041 / +0.041
+     - not run (D measured before the timing repair)
+
+A ran at 8 threads, B and C side by side at 7 (the thread count changes the
+router's result), and D from C's database before its scan shift step, with
+that step, its routing and the measurement alone. In A, setup rose from
++0.009 to +0.308 ns in the margin step and the balance left it at +0.205 ns
+before the repair, with no branch held: the branch means lay within 2.79 to
+2.90 ns (derated) after it, against 2.82 to 3.21 ns in the trial. The trunk
+took the clk_core pad's delay from 0.344 to 0.127 ns and the first root
+buffer's from 0.429 to 0.256 ns: 0.08 ns at that buffer's output, with the two
+repeaters. A and B's last misses were the leaf-buffered registers of the sample
+writer and the tracker, 0.3 ns after their branches (``word_data[0]``, 2.993
+ns). With the buffers halfway (C) they came within the others, and what was
+left lay in scan shift, in the sample FIFO's tree: with its A1 chain gone, the
+sample clock multiplexer's branch was still 0.17 ns (derated) after clk_core's
+median, and the chained early registers of its reset synchronizer arrived
+latest (3.049 ns). The sg13g2_mux2_2 (D) took that away.
+
+Sign-off run
+~~~~~~~~~~~~
+
+``make signoff`` ran in a clean clone of commit 4b1e884, with ``build/``
+holding a copy of the release build's stages (the empty-build run of commit
+7db0b91): every stage up to routing matched its stamp, and the ECO, final and
+GDS stages were rebuilt (2,612 s, the ECO with eight threads). The ECO's
+decisions were those of run C and D: two trunk repeaters; 23 cells upsized and
+4 pin swaps for the margin; 30 stages out and 23 in for the balance; five
+sample clock chains; the sample clock multiplexer's two A1 stages out and its
+sg13g2_mux2_2, one stage in at the SPI and divided clocks' multiplexers. The
+ECO sessions left setup at +0.205 ns and hold at +0.041 ns in both modes at
+the fast corner.
+
+- viterbi_acs: SIGNOFF PASS (unchanged partition, 291 s).
+- baitfish_rx: SIGNOFF FAIL, 26 groups passed, antenna, slack and clocks
+  failed (4,734 s). DRC (the kit's deck), LVS 26 of 26, routing, IR, power
+  (28.81 mW), gate-level simulation, equivalence and mutants passed. Setup
+  +0.206 ns; hold at the fast corner +0.041 ns in both modes (release:
+  +0.026 ns).
+- The own checks: 19 of 21 steps passed (``make signoff``: 22 steps passed,
+  3 failed; excerpts in ``clock_tree_eco_signoff.txt``), the ECO wire check
+  among them (59,810 other nets unchanged, 224 ECO nets routed, 32 removed
+  nets gone). ``scripts/clock_tree_check.sh`` passed on the sign-off's
+  parasitics, every target at every corner and in both modes (table), and
+  its narrowed-target run failed as it must; scan shift, four-state and bank
+  slack passed; flat timing and the board timing sheet failed on the shift
+  hold below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ns, slow corner unless named, no derates)
+     - target
+     - release 1.0
+     - commit 4b1e884
+   * - clk_core insertion, func / shift
+     - 3.0
+     - 3.183 / 3.226
+     - 2.962 / 2.962
+   * - clk_core skew, func slow / typ / fast
+     - 0.3
+     - 0.457 / 0.348 / 0.271
+     - 0.257 / 0.185 / 0.159
+   * - clk_core skew, shift slow / typ / fast
+     - 0.3
+     - 0.512 / - / -
+     - 0.249 / 0.184 / 0.139
+   * - smp_clk insertion and skew
+     - 2.5, 0.3
+     - -, 0.522
+     - 1.747, 0.279
+   * - SRAM leads, every corner, both modes
+     - 0 to 0.5
+     - -0.050 to 0.517
+     - 0.014 to 0.391
+
+What failed, with its cause:
+
+- Antenna: net18563 on Metal3 at hold23251/A, ratio 225.72 against 200. The
+  net is one that the setup margin step changed; ``eco_route.tcl`` found it
+  (``ECO: net net18563 breaks the antenna rule``) but only reports such nets,
+  since its diode repair can't reach access points with the other nets held.
+  Fix: stop the ECO on such a net, and give it a diode or route it again
+  before the ECO ends.
+- Slack, hold in scan shift at the slow corner: -0.044 ns from smp_data[0] to
+  the sample FIFO's ``capture_word[0]``. The sample clock's chains delay the
+  capture registers in both modes, and in shift they run on clk_core while
+  the sample bus keeps its 2.0 ns minimum input delay, which does not grow
+  with the clock's insertion; the ECO repairs shift hold at the fast corner
+  only, where the insertion is small. Fix: repair shift hold at the slow
+  corner as well, or leave the registers that take the sample bus out of the
+  chains.
+- Clocks, slew at the typical corner: 190.5 ps against 150 at 19 register
+  clock pins, the sample FIFO's pointer synchronizers among them. The chains'
+  last sg13g2_buf_2 drives the leaf's whole wire. Fix: a stronger last stage,
+  or the chain at the leaf net's driver with the leaf's own buffer after it.
+- Clocks, port register skew in scan shift at the slow corner: 1.247 ns
+  against 1.2, the SPI's falling-edge ``miso_shift_reg[7]`` at 3.986 ns
+  against a mean of 2.739 ns. The scan shift step added a stage at the SPI
+  clock multiplexer's A1 to bring its rising-edge registers to the median,
+  which also moved the falling-edge port registers. Fix: count the port
+  registers' skew limit in that step, or leave the SPI branch alone.
+
+None of these was seen in the development runs, which measured the tree alone
+and not the sign-off. They stay open; the fixes belong on the scripts of
+commit 4b1e884.

@@ -322,6 +322,16 @@ reach is left empty.
      -
      -
      - 7db0b91
+   * - baitfish_rx
+     - clock_tree_eco, trunk, setup margin and branch balance in the ECO (make signoff, taken out again)
+     - finished GDS, full sign-off, SIGNOFF FAIL (antenna, shift hold at the slow corner, clock slew, shift port skew); every tree target met
+     - 0 (+0.206)
+     - 0
+     - -0.044 (shift, slow); +0.041 (fast)
+     - 0 (routed)
+     - clean (kit's deck)
+     -
+     - 4b1e884
 
 A WNS of 0 is followed by the worst slack in parentheses. The partition's hold
 after the tree is the tree step's report, read before the hook that repairs it

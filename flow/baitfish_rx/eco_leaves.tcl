@@ -2,16 +2,29 @@
 # The flow repairs timing last at global routing, and the clock tree's leaves
 # are judged there on the placement estimate. This session extracts the
 # detailed router's result and gives every register clock pin whose slew at
-# the typical corner is over the bound a leaf buffer halfway along its long
-# route. (At the far pins' centre, as first placed, the buffer left the whole
-# route before it, and its registers arrived about 0.3 ns after the rest of
-# their branch at the slow corner: the latest of the tree.) Only the new
+# the typical corner is over the bound a leaf buffer near it. Only the new
 # cells are placed; the nets that they touch are listed for eco_route.tcl,
 # which routes them alone and keeps every other wire. eco_repair.tcl then
 # repairs timing on the extracted result, one mode and corner a session.
-source $::env(FLOW_DIR)/baitfish_rx/eco_common.tcl
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set partition_views $::env(VITERBI_ACS_VIEWS)
+
 # The clock slew limit holds at the typical corner.
-eco_open typ
+read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+read_liberty $partition_views/viterbi_acs_typ.lib
+foreach size {512x32 512x64 64x64} {
+  read_liberty $sram_libs/RM_IHPSG13_1P_${size}_c2_bm_bist_typ_1p20V_25C.lib
+}
+
+read_db $::env(ECO_INPUT)
+read_sdc $::env(ECO_SDC)
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use {sg13g2_IOPad*}
+set block [ord::get_db_block]
+source $::env(FLOW_DIR)/baitfish_rx/eco_common.tcl
 
 proc report_state {title} {
   puts $title
@@ -82,11 +95,8 @@ dict for {net_name sinks} $far_pins {
       set worst [expr {max($worst, $slew)}]
     }
     set count [llength $pins]
-    # Halfway between the net's driver and the group's centre, so that the
-    # buffer splits the long route in two.
-    lassign [[driver_of [$block findNet $net_name]] getLocation] driver_x driver_y
-    set x [ord::dbu_to_microns [expr {($x_sum / $count + $driver_x) / 2}]]
-    set y [ord::dbu_to_microns [expr {($y_sum / $count + $driver_y) / 2}]]
+    set x [ord::dbu_to_microns [expr {$x_sum / $count}]]
+    set y [ord::dbu_to_microns [expr {$y_sum / $count}]]
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] -buffer_name clock_leaf
     incr leaf_count
     puts [format "Clock leaf %s: %d pins at (%.0f, %.0f), worst typical slew %.3f ns" \

@@ -23,10 +23,11 @@ ECO included, in 81 minutes), and the layouts came out the same as those of the 
 sign-off runs (the same DEF, netlist and figures). Release 1.0 is the commit that records that
 run; it adds to 7db0b91 only records, documents and the clock balance trial's scripts,
 which no make target runs. Since release 1.0 (commit 8564dec), main has changed how
-`scripts/board_timing.sh` labels its sheet, and the chip's ECO stage: the clock balance
-trial's steps joined it, with a clock trunk, a setup margin step and a scan shift step
-(the specification, section Clock tree). The figures below are release 1.0's until a
-`make signoff` run of the new ECO is recorded here.
+`scripts/board_timing.sh` labels its sheet, and the trial's scripts and records; no stage
+of the flow. A fifth attempt at the clock tree's targets was in the flow from commit
+62dbd18 to 4b1e884 and met every tree target in its `make signoff` run, but that run's
+chip sign-off failed on four other items, so the flow is that of release 1.0 again (every
+stage stamp of the release build matches), and the attempt is recorded below.
 
 - `signoff run signoff/viterbi_acs.toml -j 8 --record`: SIGNOFF PASS (26 checks, 267 s).
 - `signoff run signoff/baitfish_rx.toml -j 8 --record`: SIGNOFF PASS (29 groups: lvs 26 of
@@ -44,12 +45,23 @@ trial's steps joined it, with a clock trunk, a setup margin step and a scan shif
 Open: the clock tree misses the specification's own tree targets (insertion 3.18 ns against
 3.0, skew between communicating registers 0.457 ns against 0.3, smp_clk skew 0.522 ns, SRAM
 leads -0.050 to 0.517 ns against 0 to 0.5), listed in [signoff/pending](signoff/pending) as
-the project's own item. Four attempts have not closed it: cloned gates with the builder's
-balance, location rules for far pins, the ECO's leaf buffers, and a trial that balances the
-branches again on the routed layout ([runs/clock_balance_trial.rst](runs/clock_balance_trial.rst),
-not in the flow), which brought the check from 14 misses to 7 with timing kept, and to 4 with smp_clk met once
-the sample FIFO's early registers were chained too, but left the late branches that setup
-paths rely on as they were and made the scan shift figures worse.
+the project's own item. Four attempts have not closed it on the signed layout: cloned gates
+with the builder's balance, location rules for far pins, the ECO's leaf buffers, and a trial
+that balances the branches again on the routed layout
+([runs/clock_balance_trial.rst](runs/clock_balance_trial.rst), not in the flow), which
+brought the check from 14 misses to 7 with timing kept, and to 4 with smp_clk met once the
+sample FIFO's early registers were chained too. The fifth
+([runs/clock_tree_eco.rst](runs/clock_tree_eco.rst)) put that balance into the ECO with a
+clk_core trunk of repeaters, a setup margin step for the late branches, leaf buffers halfway
+along their routes and a scan shift balance of the test clock multiplexers. In `make
+signoff` of commit 4b1e884 (the release build's stages up to routing, the ECO and later
+stages rebuilt) `scripts/clock_tree_check.sh` passed every target (insertion 2.962 ns, skew
+0.257 ns, 0.249 ns in scan shift, smp_clk 0.279 ns, SRAM leads 0.014 to 0.391 ns), setup
+rose to +0.206 ns, but the chip's sign-off failed on one net over the antenna ratio (225.7
+against 200), scan shift hold at the slow corner on the sample bus (-0.044 ns), clock slew
+at 19 pins behind the sample clock's chains (190.5 ps against 150) and the shift mode's port
+register skew (1.247 ns against 1.2). Each has its cause and fix in the record; that layout
+is not signed off, and the flow went back to release 1.0's.
 
 The large clock gates are cloned for each compact group of their registers, so every branch
 of the tree is short, the flow's estimates use wire RC fitted to the chip's own extraction,
@@ -99,7 +111,7 @@ aaf36c4, with an empty HOME, passed 11 of 11 steps (956 s and 1,027 s).
 | chip hold, shift, all corners | slack at least 0 | +0.026 ns (fast), +0.067 ns (typical), +0.112 ns (slow), recovery and removal met | met |
 | per-bank slack, slow corner, extracted (`scripts/bank_slack.sh`) | request and return at least 0 | request +4.13 to +6.18 ns, return +0.052 (bank 2) to +1.26 ns; table below | met |
 | board timing sheet, every signal pin, both modes, three corners ([doc/board_timing.rst](doc/board_timing.rst), `scripts/board_timing.sh`) | margin at least 0 | met at every pin: sample bus +3.795 ns setup, +1.686 ns hold; output bus +5.21 ns, +6.31 ns; spi_miso +26.0 ns; closest in scan shift rst_n +0.11 ns and the sample bus +0.16 ns of hold | met |
-| clock tree (`scripts/clock_tree_check.sh`, specification's tree targets, no derates) | clk_core insertion 3.0 ns (slow), 0.3 ns skew between communicating registers, SRAM lead 0 to 0.5 ns | insertion 3.18 ns (3.23 ns in shift), skew 0.457 ns (0.512 ns in shift), smp_clk skew 0.522 ns, SRAM leads -0.050 to 0.517 ns (a trial beside the flow: 7, then 4 misses of 14 left, [runs/clock_balance_trial.rst](runs/clock_balance_trial.rst)) | open |
+| clock tree (`scripts/clock_tree_check.sh`, specification's tree targets, no derates) | clk_core insertion 3.0 ns (slow), 0.3 ns skew between communicating registers, SRAM lead 0 to 0.5 ns | insertion 3.18 ns (3.23 ns in shift), skew 0.457 ns (0.512 ns in shift), smp_clk skew 0.522 ns, SRAM leads -0.050 to 0.517 ns (a trial beside the flow: 7, then 4 misses of 14 left, [runs/clock_balance_trial.rst](runs/clock_balance_trial.rst); the fifth attempt's layout passed every target but failed sign-off on four other items, [runs/clock_tree_eco.rst](runs/clock_tree_eco.rst)) | open |
 | ECO on the routed chip routes only the nets that it changed (`scripts/eco_wires_check.sh`) | every other net's wiring unchanged, every changed net routed | 59,985 of 59,985 other nets unchanged as written in the DEF, 103,721 patches included; 36 of 36 changed nets routed | met |
 | port register skew, shift | 1.2 ns | met | met |
 | clock pin slew, typical | 150 ps | 105.6 ps worst, after the ECO's 13 leaf buffers for the 38 far pins ([runs/chip_eco.rst](runs/chip_eco.rst)) | met |
