@@ -85,7 +85,8 @@ which rebuilt both levels from synthesis: the chip's layout is that of run i wit
 partition's that of commit fa526cb. The own checks are the same run's steps. Bench and mutant
 figures are from the chip's run. Placement figures are from the runs in
 [runs/runs.rst](runs/runs.rst) on commit 47efb57. `make ci` (`.ci/run`) in clean clones of commits e0e1c89 and
-aaf36c4, with an empty HOME, passed 11 of 11 steps (956 s and 1,027 s).
+aaf36c4, with an empty HOME, passed 11 of 11 steps (956 s and 1,027 s), and so it did on commits 4b1e884
+(1,027 s) and be07491 (1,082 s), the flow set back to release 1.0's.
 
 | target | limit | measured | state |
 |---|---|---|---|
