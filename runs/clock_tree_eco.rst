@@ -234,5 +234,34 @@ What failed, with its cause:
   registers' skew limit in that step, or leave the SPI branch alone.
 
 None of these was seen in the development runs, which measured the tree alone
-and not the sign-off. They stay open; the fixes belong on the scripts of
-commit 4b1e884.
+and not the sign-off.
+
+Fixes tried after the run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A working copy of commit 4b1e884 with three of the fixes (not committed): a
+shift-mode hold session at the slow corner after the fast ones in ``eco.sh``,
+an sg13g2_buf_8 as the last stage of each sample clock chain, and no stage
+added in the scan shift step. The ECO, final and GDS stages ran on a copy of
+the release build (2,703 s), then ``signoff run signoff/baitfish_rx.toml
+--only antenna,slack,clocks`` and the tree measurement on the ECO's
+extraction:
+
+- slack: 42 of 42 items pass (setup +0.206 ns, hold +0.041 ns); the shift
+  hold on the sample bus is closed.
+- clocks: 14 of 16; the port register skew in shift passes, and the slew at
+  the typical corner still fails at 190.51 ps on
+  ``pointer_sync[3].read_to_write.stage1_reg`` (11 pins, 19 before). That
+  register is not behind a chain's last stage, so the stronger stage did not
+  reach it; from the figure's sameness, the likelier cause is the leaf buffers
+  placed halfway (run C), which leave half of the long route after the buffer
+  (release 1.0's leaf buffers gave 105.6 ps at most). This is reasoning, not a
+  measured finding.
+- antenna: net18563 as before; the three fixes do not touch it.
+- The tree: ``scripts/clock_tree_check.sh`` on the ECO's extraction passes
+  every target (insertion 2.962 ns, skew 0.257 ns, 0.249 ns in shift, smp_clk
+  0.280 ns).
+
+DRC, LVS and the other groups were not run on that layout. Left open: the
+antenna net (the ECO must stop or repair on it) and the halfway leaf buffers'
+slew (a split that keeps the far pins' slew within the bound).
