@@ -9,7 +9,7 @@ registers, and scan shift's figures in the sample FIFO's tree. This attempt
 put the trial's steps into the ECO (``flow/baitfish_rx/eco.sh``) and added
 three steps, each aimed at one of those causes. It was in the flow from commit
 62dbd18 to commit 4b1e884, where its scripts stand (``eco_trunk.tcl``,
-``eco_shift_balance.tcl``, the ECO's shared session and clock helpers in
+``eco_shift_balance.tcl``, the ECO's common session set-up and clock procedures in
 ``eco_common.tcl``). Its layout met every tree target, but its sign-off run
 failed on four other items (below), so the flow was set back to that of
 release 1.0, whose stage stamps the release build matches.
