@@ -99,6 +99,11 @@ signoff-checks:
 	@$(SIGNOFF_STEP) eco_wires scripts/eco_wires_check.sh
 	@$(SIGNOFF_STEP) eco_wires_unlisted sh -c 'ECO_WIRES_NETS=/dev/null ECO_WIRES_REPORTS=build/eco_wires_unlisted \
 	  scripts/eco_wires_check.sh; test $$? -eq 1'
+	@$(SIGNOFF_STEP) eco_wires_removed_present sh -c 'mkdir -p build/eco_wires_present \
+	  && head -1 build/baitfish_rx/eco/repair_route_nets.txt > build/eco_wires_present/present.removed \
+	  && test -s build/eco_wires_present/present.removed \
+	  && ECO_WIRES_EXTRA=build/eco_wires_present/present.removed ECO_WIRES_REPORTS=build/eco_wires_present \
+	  scripts/eco_wires_check.sh; test $$? -eq 1 && grep -q "^FAIL ECO nets removed" build/eco_wires_present/eco_wires.txt'
 	@$(SIGNOFF_STEP) chip_targets scripts/chip_targets.sh
 	@$(SIGNOFF_STEP) chip_targets_keepout_intruder sh -c 'KEEPOUT_INTRUDER=$(KEEPOUT_INTRUDER) \
 	  scripts/chip_targets.sh; test $$? -eq 1'

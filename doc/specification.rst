@@ -526,6 +526,38 @@ it repairs hold on every chain link and buffers the test_mode wire. Routing move
 apart by up to 0.4 ns against the placement estimate, so the same session runs again after
 global routing, on the global routes, and routes its buffers incrementally.
 
+Routing moves the branches apart again, so the ECO on the routed chip
+(``flow/baitfish_rx/eco.sh``) measures the tree on the extracted layout at the slow corner
+and corrects it, each step a session of its own whose changed nets alone are routed again:
+
+- Register clock pins at the end of a long leaf route get a leaf buffer, for slew
+  (``eco_leaves.tcl``). It splits the route in two: halfway between the leaf's driver and the
+  pins, or, where a macro lies across that way, midway along the detour round the macro's
+  corner, since the macros block Metal2 to Metal4 and Metal5 runs east and west only.
+- clk_core's pad drives the root buffers at the core's centre over about 0.9 mm of wire,
+  which hands the first of them a slew of about 0.6 ns. The trunk gets an sg13g2_buf_16
+  repeater just inside the core at the pad and one for each further 450 um
+  (``eco_trunk.tcl``); every clk_core register gains the same.
+- The paths into the latest branches are repaired to 0.3 ns of setup slack at the slow corner
+  (setup only), so that the balance can move those branches.
+- Each gate branch's chain of sg13g2_buf_2 loses or gains a stage a round until the branch's
+  mean arrival lies near the median branch, while setup into and out of the branch keeps a
+  stage's delay plus 0.03 ns, and its latest register stays within the insertion target
+  (``eco_balance.tcl``).
+- smp_clk's registers on its root tree get chains towards the mean of its gated registers
+  (``eco_sample_balance.tcl``). The last stage of a chain is an sg13g2_buf_8, which drives the
+  registers' leaf wire within the slew limit.
+- In scan shift, the test clock multiplexers' branches are moved towards clk_core's median by
+  stages out of their A1 chains, and a branch still late with its chain gone gets an
+  sg13g2_mux2_2 in place of its sg13g2_mux2_1 (``eco_shift_balance.tcl``). No stage is added,
+  since one added at the SPI clock's multiplexer put the shift mode's port register skew over
+  its 1.2 ns bound.
+
+Hold is then repaired at the fast corner in both modes and at the slow corner in scan shift,
+where the sample chains delay the sample bus's capture registers, and setup and hold at the
+slow corner in the functional mode. Nets that the ECO routed again and that break the antenna
+rule get a diode beside the gate pin and are routed again (``eco_antennas.tcl``).
+
 Tree targets
 ~~~~~~~~~~~~
 

@@ -124,19 +124,23 @@ route-baitfish_rx: grt-baitfish_rx
 	  $(BAITFISH_RX_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	    PRE_FILLCELL_TCL=$(CURDIR)/flow/baitfish_rx/fill_cells.tcl
 
-# ECO on the routed database (eco.sh): far clock leaves are buffered, and
-# timing is repaired on the extracted layout, one mode and corner a session.
+# ECO on the routed database (eco.sh): far clock leaves are buffered, the
+# clk_core trunk gets repeaters, the clock branches are balanced on the
+# extracted layout (clk_core's gate branches, smp_clk's early registers, the
+# test clock multiplexers in scan shift), timing is repaired on the
+# extracted layout, one mode and corner a session, and nets over the antenna
+# ratio get diodes.
 # Only the nets that the ECO changed are routed again; every other wire is
 # kept. BAITFISH_RX_ECO=0 gives the final stage the router's database as it is.
 BAITFISH_RX_ECO ?= 1
 BAITFISH_RX_ECO_WORK = $(BAITFISH_RX_BUILD)/eco
 BAITFISH_RX_BEFORE_FINAL = $(if $(filter 1,$(BAITFISH_RX_ECO)),eco,route)
 BAITFISH_RX_ECO_SCRIPTS = flow/baitfish_rx/eco.sh \
-  $(foreach script,eco_common eco_extract eco_leaves eco_repair eco_route,flow/baitfish_rx/$(script).tcl)
+  $(foreach script,eco_common eco_extract eco_leaves eco_trunk eco_balance eco_sample_balance eco_shift_balance eco_repair eco_route eco_antennas,flow/baitfish_rx/$(script).tcl)
 
 eco-baitfish_rx: route-baitfish_rx
 	@$(STAGE) $(BAITFISH_RX_BUILD)/eco.stamp $(BAITFISH_RX_BUILD)/route.stamp $(BAITFISH_RX_ECO_SCRIPTS) \
-	  flow/common/fastroute.tcl flow/constraints/baitfish_rx_shift.sdc -- \
+	  flow/common/fastroute.tcl flow/constraints/baitfish_rx_func.sdc flow/constraints/baitfish_rx_shift.sdc -- \
 	  sh -c 'FLOW_DIR=$(CURDIR)/flow VITERBI_ACS_VIEWS=$(CURDIR)/$(VITERBI_ACS_RESULTS) OR_SEED=7 \
 	    flow/baitfish_rx/eco.sh $(BAITFISH_RX_RESULTS) $(BAITFISH_RX_ECO_WORK)'
 

@@ -2,14 +2,19 @@
 # The ECO routes only the nets that it changed. This check compares the routed
 # database before the ECO (5_3_fillcell.odb) with the one after it (5_route.odb)
 # and the ECO's lists of routed nets: every other net keeps its wiring as it
-# was written (segments, vias and patches), and every listed net has a wire. ECO_WIRES_NETS can name other lists (the
-# negative run gives an empty one, so that the ECO's own nets count as moved).
+# was written (segments, vias and patches), every listed net has a wire, and
+# every net that an ECO session removed (its NETS.removed lists) is gone.
+# ECO_WIRES_NETS can name other lists (the negative run gives an empty one, so
+# that the ECO's own nets count as moved), and ECO_WIRES_EXTRA adds lists to
+# them (the second negative run names a routed net as removed).
 set -u
 cd "$(dirname "$0")/.."
 results=build/baitfish_rx/results/ihp-sg13g2/baitfish_rx/base
 eco=build/baitfish_rx/eco
 reports=${ECO_WIRES_REPORTS:-build/eco_wires}
-nets=${ECO_WIRES_NETS:-"$eco/leaves_route_nets.txt $eco/repair_route_nets.txt"}
+nets=${ECO_WIRES_NETS:-"$(printf "$eco/%s_route_nets.txt $eco/%s_nets.txt.removed " \
+  leaves leaves trunk trunk balance balance sample sample shift shift repair repair antennas antennas)"}
+nets="$nets ${ECO_WIRES_EXTRA:-}"
 mkdir -p "$reports"
 for input in $results/5_3_fillcell.odb $results/5_route.odb $nets; do
   if [ ! -e "$input" ]; then

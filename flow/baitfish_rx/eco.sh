@@ -3,13 +3,24 @@
 # usage: eco.sh RESULTS_DIR WORK_DIR
 # Reads RESULTS_DIR/5_3_fillcell.odb and writes RESULTS_DIR/5_route.odb, which
 # the final stage starts from. Each step is a session of its own, logged in
-# WORK_DIR:
-#   1. eco_leaves.tcl  buffers the clock pins that the extracted layout gives
-#                      too much slew, and eco_route.tcl routes their nets;
-#   2. eco_repair.tcl  repairs hold in the functional and shift modes at the
-#                      fast corner, then setup and hold in the functional mode
-#                      at the slow corner, each on the extracted layout;
-#   3. eco_route.tcl   routes the nets that the repairs changed.
+# WORK_DIR, and eco_route.tcl routes the nets that it changed:
+#   1. eco_leaves.tcl         buffers the clock pins that the extracted layout
+#                             gives too much slew;
+#   2. eco_trunk.tcl          sets repeaters on clk_core's trunk from its pad to
+#                             the tree's root buffers, and eco_repair.tcl
+#                             repairs setup to a margin for the balance;
+#   3. eco_balance.tcl        moves clk_core's gate branches towards the median
+#                             branch on the extracted layout, within setup;
+#   4. eco_sample_balance.tcl chains smp_clk's early registers towards its
+#                             gated registers;
+#   5. eco_shift_balance.tcl  moves the test clock multiplexers' branches
+#                             towards clk_core's median in scan shift;
+#   6. eco_repair.tcl         repairs hold in the functional and shift modes at
+#                             the fast corner, in shift at the slow corner,
+#                             then setup and hold in the functional mode at
+#                             the slow corner, each on the extracted layout;
+#   7. eco_antennas.tcl       puts diodes on the nets that break the antenna
+#                             rule.
 # Every other wire is kept. Needs FLOW_DIR, VITERBI_ACS_VIEWS and OR_SEED.
 set -e
 results=$1
@@ -32,12 +43,20 @@ session() {
   fi
 }
 
-# route INPUT OUTPUT NETS NAME: eco_route.tcl, again with the held nets that
-# the router's markers name (status 3), up to three attempts
+# route INPUT OUTPUT NETS NAME UNCHANGED: eco_route.tcl, again with the held
+# nets that the router's markers name (status 3), up to six attempts. The nets
+# routed are listed in WORK_DIR/NAME_nets.txt, which scripts/eco_wires_check.sh
+# reads. A step that changed no net leaves that list empty, and its output is
+# its input database UNCHANGED (INPUT has no filler cells).
+attempts=6
 route() {
   cp "$3" "$work/$4_nets.txt"
+  if [ ! -s "$3" ]; then
+    cp "$5" "$2"
+    return 0
+  fi
   attempt=1
-  while [ $attempt -le 3 ]; do
+  while [ $attempt -le $attempts ]; do
     status=0
     ECO_INPUT="$1" ECO_OUTPUT="$2" ECO_NETS="$work/$4_nets.txt" ECO_RELEASE="$work/$4_release_$attempt.txt" \
       openroad -no_splash -threads $threads -exit "$FLOW_DIR/baitfish_rx/eco_route.tcl" \
@@ -54,7 +73,7 @@ route() {
     cat "$work/$4_release_$attempt.txt" >> "$work/$4_nets.txt"
     attempt=$((attempt + 1))
   done
-  echo "eco.sh: routing markers left after three attempts ($4)" >&2
+  echo "eco.sh: routing markers left after $attempts attempts ($4)" >&2
   exit 1
 }
 
@@ -63,26 +82,70 @@ export ECO_WORK="$work" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 # 1. Clock leaves
 ECO_INPUT="$results/5_3_fillcell.odb" ECO_SDC="$results/5_route.sdc" \
   ECO_NETS="$work/leaves_nets.txt" ECO_OUTPUT="$work/leaves.odb" session leaves eco_leaves.tcl
-if [ -s "$work/leaves_nets.txt" ]; then
-  route "$work/leaves.odb" "$work/leaves_routed.odb" "$work/leaves_nets.txt" leaves_route
-else
-  cp "$results/5_3_fillcell.odb" "$work/leaves_routed.odb"
-fi
+route "$work/leaves.odb" "$work/leaves_routed.odb" "$work/leaves_nets.txt" leaves_route "$results/5_3_fillcell.odb"
 
-# 2. Timing repair, one mode and corner a session
+# 2. Clock trunk, then setup margin for the balance: the paths into the
+# latest branches are repaired to 0.3 ns of setup slack at the slow corner
+# (setup only), so that the balance can move those branches earlier. It runs
+# on the trunk session's database: on a database that eco_route.tcl wrote,
+# the resizer's cell swaps crash in the global router's callback (signal 11 in
+# GlobalRouter::addDirtyNet). Its nets join the trunk's list.
+ECO_INPUT="$work/leaves_routed.odb" ECO_SDC="$FLOW_DIR/constraints/baitfish_rx_func.sdc" \
+  ECO_NETS="$work/trunk_nets.txt" ECO_OUTPUT="$work/trunk.odb" session trunk eco_trunk.tcl
+ECO_SESSION=setup_margin ECO_CORNER=slow ECO_SETUP=1 ECO_SETUP_MARGIN=0.3 ECO_HOLD=0 ECO_HOLD_MARGIN=0 \
+  ECO_SDC="$results/5_route.sdc" ECO_INPUT="$work/trunk.odb" ECO_OUTPUT="$work/setup_margin.odb" \
+  ECO_NETS="$work/trunk_nets.txt" session setup_margin eco_repair.tcl
+route "$work/setup_margin.odb" "$work/trunk_routed.odb" "$work/trunk_nets.txt" trunk_route "$work/leaves_routed.odb"
+
+# 3 to 5. Clock branch balance, each step on the routed result of the one
+# before it
+ECO_INPUT="$work/trunk_routed.odb" ECO_SDC="$FLOW_DIR/constraints/baitfish_rx_func.sdc" \
+  ECO_NETS="$work/balance_nets.txt" ECO_OUTPUT="$work/balance.odb" session balance eco_balance.tcl
+route "$work/balance.odb" "$work/balance_routed.odb" "$work/balance_nets.txt" balance_route "$work/trunk_routed.odb"
+ECO_INPUT="$work/balance_routed.odb" ECO_SDC="$FLOW_DIR/constraints/baitfish_rx_func.sdc" \
+  ECO_NETS="$work/sample_nets.txt" ECO_OUTPUT="$work/sample.odb" session sample eco_sample_balance.tcl
+route "$work/sample.odb" "$work/sample_routed.odb" "$work/sample_nets.txt" sample_route "$work/balance_routed.odb"
+ECO_INPUT="$work/sample_routed.odb" ECO_SDC="$FLOW_DIR/constraints/baitfish_rx_shift.sdc" \
+  ECO_NETS="$work/shift_nets.txt" ECO_OUTPUT="$work/shift.odb" session shift eco_shift_balance.tcl
+route "$work/shift.odb" "$work/shift_routed.odb" "$work/shift_nets.txt" shift_route "$work/sample_routed.odb"
+
+# 6. Timing repair, one mode and corner a session
 export ECO_NETS="$work/repair_nets.txt" ECO_HOLD_MARGIN=0.03 ECO_SETUP_MARGIN=0.02
 : > "$ECO_NETS"
 ECO_SESSION=func_fast ECO_CORNER=fast ECO_SDC="$results/5_route.sdc" \
-  ECO_INPUT="$work/leaves_routed.odb" ECO_OUTPUT="$work/func_fast.odb" session func_fast eco_repair.tcl
+  ECO_INPUT="$work/shift_routed.odb" ECO_OUTPUT="$work/func_fast.odb" session func_fast eco_repair.tcl
 ECO_SESSION=shift_fast ECO_CORNER=fast ECO_SDC="$FLOW_DIR/constraints/baitfish_rx_shift.sdc" \
   ECO_INPUT="$work/func_fast.odb" ECO_OUTPUT="$work/shift_fast.odb" session shift_fast eco_repair.tcl
+ECO_SESSION=shift_slow ECO_CORNER=slow ECO_SDC="$FLOW_DIR/constraints/baitfish_rx_shift.sdc" \
+  ECO_INPUT="$work/shift_fast.odb" ECO_OUTPUT="$work/shift_slow.odb" session shift_slow eco_repair.tcl
 ECO_SESSION=func_slow ECO_CORNER=slow ECO_SETUP=1 ECO_SDC="$results/5_route.sdc" \
-  ECO_INPUT="$work/shift_fast.odb" ECO_OUTPUT="$work/func_slow.odb" session func_slow eco_repair.tcl
+  ECO_INPUT="$work/shift_slow.odb" ECO_OUTPUT="$work/func_slow.odb" session func_slow eco_repair.tcl
+route "$work/func_slow.odb" "$work/repair_routed.odb" "$ECO_NETS" repair_route "$work/shift_routed.odb"
 
-# 3. Routing of the repaired nets
-if [ -s "$ECO_NETS" ]; then
-  route "$work/func_slow.odb" "$results/5_route.odb" "$ECO_NETS" repair_route
-else
-  cp "$work/leaves_routed.odb" "$results/5_route.odb"
-fi
-echo "eco.sh: $(sort -u "$work/leaves_nets.txt" | wc -l) clock leaf nets and $(sort -u "$ECO_NETS" | wc -l) repaired nets routed"
+# 7. Antenna diodes on the routed result, up to three rounds. The nets that
+# each round routed (its held nets released included) join
+# antennas_route_nets.txt, and its removed nets antennas_nets.txt.removed,
+# which scripts/eco_wires_check.sh reads.
+routed="$work/repair_routed.odb"
+: > "$work/antennas_route_nets.txt"
+: > "$work/antennas_nets.txt.removed"
+round=1
+while :; do
+  ECO_SESSION=antennas_$round ECO_INPUT="$routed" ECO_NETS="$work/antennas_${round}_nets.txt" \
+    ECO_OUTPUT="$work/antennas_$round.odb" session antennas_$round eco_antennas.tcl
+  cat "$work/antennas_${round}_nets.txt.removed" >> "$work/antennas_nets.txt.removed"
+  if [ ! -s "$work/antennas_${round}_nets.txt" ]; then
+    break
+  fi
+  if [ $round -eq 3 ]; then
+    echo "eco.sh: antenna violations left after three rounds of diodes" >&2
+    exit 1
+  fi
+  route "$work/antennas_$round.odb" "$work/antennas_${round}_routed.odb" "$work/antennas_${round}_nets.txt" \
+    antennas_${round}_route "$routed"
+  cat "$work/antennas_${round}_route_nets.txt" >> "$work/antennas_route_nets.txt"
+  routed="$work/antennas_${round}_routed.odb"
+  round=$((round + 1))
+done
+cp "$routed" "$results/5_route.odb"
+echo "eco.sh: $(cat "$work"/leaves_nets.txt "$work"/trunk_nets.txt "$work"/balance_nets.txt "$work"/sample_nets.txt "$work"/shift_nets.txt | sort -u | wc -l) clock nets and $(sort -u "$ECO_NETS" | wc -l) repaired nets routed"

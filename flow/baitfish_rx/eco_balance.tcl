@@ -13,24 +13,8 @@
 # A branch is a chain of clock_balance buffers with everything below it: the
 # gate or leaf buffer that the chain drives, its registers and its SRAMs.
 # Branches whose registers start a generated clock are left alone.
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set partition_views $::env(VITERBI_ACS_VIEWS)
-
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty $partition_views/viterbi_acs_slow.lib
-foreach size {512x32 512x64 64x64} {
-  read_liberty $sram_libs/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
-}
-
-read_db $::env(ECO_INPUT)
-read_sdc $::env(ECO_SDC)
-source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
-set_dont_use {sg13g2_IOPad*}
-set block [ord::get_db_block]
 source $::env(FLOW_DIR)/baitfish_rx/eco_common.tcl
+eco_open slow
 
 # Limits: the insertion bound lies 0.05 ns inside the specification's 3.0 ns
 # (scaled by the SDC's 5% late derate, which the arrivals here include), and
@@ -52,64 +36,6 @@ proc report_state {title} {
 eco_extract balance 1.12
 report_state "Before the balance:"
 eco_snapshot
-
-proc pin_of {iterm} {
-  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc is_stage {inst} {
-  return [expr {[string match clock_balance* [$inst getName]]
-    && [[$inst getMaster] getName] eq $::stage_buffer}]
-}
-
-proc clock_arrival {pin} {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path eq "NULL" || ![regexp {^\S+ \S+ \S+ clk_core \^ \(clock} [$path tag]]} {
-    return ""
-  }
-  return [$path arrival]
-}
-
-# Everything below a net, through buffers and clock gates: rising-edge flops
-# (CLK), SRAMs (A_CLK) and any other cell, which stops the walk.
-proc below {net} {
-  set found [dict create flops {} srams {} others {}]
-  if {$net eq "NULL"} {
-    return $found
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set master_name [$master getName]
-    if {[string match sg13g2_buf* $master_name] || [string match sg13g2_*lgcp* $master_name]} {
-      set out [output_iterm $inst]
-      if {$out ne "NULL"} {
-        dict for {kind items} [below [$out getNet]] {
-          dict lappend found $kind {*}$items
-        }
-      }
-    } elseif {[string match RM_IHPSG13_1P_* $master_name]} {
-      dict lappend found srams $inst
-    } elseif {[$master isSequential] && ![$master isBlock]} {
-      dict lappend found flops $iterm
-    } else {
-      dict lappend found others $inst
-    }
-  }
-  return $found
-}
 
 # Registers that start a generated clock: the driver walk from each
 # generated clock's source pin, up to three cells back.
@@ -265,20 +191,6 @@ proc wanted_stages {figures target chain_length} {
     }
   }
   return $best
-}
-
-proc remove_stage {stage} {
-  set in_net [[$stage findITerm A] getNet]
-  set out_iterm [$stage findITerm X]
-  set out_net [$out_iterm getNet]
-  foreach iterm [$out_net getITerms] {
-    if {$iterm ne $out_iterm} {
-      $iterm disconnect
-      $iterm connect $in_net
-    }
-  }
-  odb::dbInst_destroy $stage
-  odb::dbNet_destroy $out_net
 }
 
 proc add_stage {branch} {

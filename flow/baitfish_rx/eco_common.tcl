@@ -1,23 +1,41 @@
 # ECO BOOKKEEPING
-# eco_snapshot records every cell's master, place and nets before the edits.
-# eco_place legalizes only the new and changed cells: the others are locked
-# around detailed_placement. eco_write_changes lists the nets on new, changed
-# or removed cells, removes their wires, and writes (or, with access a, adds)
-# their names for eco_route.tcl, and the new or changed cells' names in FILE.cells. Filler cells are taken out first, and placed again once the
+# eco_snapshot records every cell's master, place and pins' nets before the
+# edits. eco_place legalizes only the new and changed cells: the others are
+# locked around detailed_placement. eco_write_changes lists the nets on new,
+# changed or removed cells, and the old and new nets of any other cell's pin
+# whose net changed (without them, the resizer's pin swaps left the old wires
+# on the swapped pins, and eight nets came out of extraction not fully
+# connected), removes their wires, and writes (or, with access a, adds) their
+# names for eco_route.tcl, the new or changed cells' names in FILE.cells, and
+# the nets that the session removed (a clock balance stage's output) in
+# FILE.removed. Filler cells are taken out first, and placed again once the
 # changed nets are routed.
+
+proc eco_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      lappend pins [[$iterm getMTerm] getName] ""
+    } elseif {![$net isSpecial]} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $pins
+}
 
 proc eco_snapshot {} {
   set block [ord::get_db_block]
   set ::eco_cells [dict create]
   foreach inst [$block getInsts] {
+    set pins [eco_pins $inst]
     set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend nets [$net getName]
+    foreach {pin net} $pins {
+      if {$net ne ""} {
+        lappend nets $net
       }
     }
-    dict set ::eco_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    dict set ::eco_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets $pins]
   }
 }
 
@@ -56,8 +74,24 @@ proc eco_write_changes {file {access w}} {
       continue
     }
     if {[dict exists $::eco_cells $name]} {
-      lassign [dict get $::eco_cells $name] old_master old_location old_orient
+      lassign [dict get $::eco_cells $name] old_master old_location old_orient old_nets old_pins
       if {$old_master eq $master && $old_location eq [$inst getLocation] && $old_orient eq [$inst getOrient]} {
+        # The same cell in the same place: a pin whose net changed (the
+        # resizer's pin swaps, a load moved to a new buffer) puts its old and
+        # new nets on the list.
+        set pins [eco_pins $inst]
+        if {$pins ne $old_pins} {
+          foreach {pin net} $pins {
+            set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+            if {$net ne $old_net} {
+              foreach name_of [list $net $old_net] {
+                if {$name_of ne "" && [$block findNet $name_of] ne "NULL"} {
+                  dict set changed $name_of 1
+                }
+              }
+            }
+          }
+        }
         continue
       }
     }
@@ -97,6 +131,19 @@ proc eco_write_changes {file {access w}} {
     puts $cell_out $name
   }
   close $cell_out
+  set removed [dict create]
+  dict for {name record} $::eco_cells {
+    foreach net_name [lindex $record 3] {
+      if {[$block findNet $net_name] eq "NULL"} {
+        dict set removed $net_name 1
+      }
+    }
+  }
+  set removed_out [open $file.removed $access]
+  foreach net_name [lsort [dict keys $removed]] {
+    puts $removed_out $net_name
+  }
+  close $removed_out
   set out [open $file $access]
   foreach net_name [lsort [dict keys $changed]] {
     set net [$block findNet $net_name]
@@ -106,7 +153,7 @@ proc eco_write_changes {file {access w}} {
     puts $out $net_name
   }
   close $out
-  puts "ECO: [dict size $changed] nets on $cells new, changed or removed cells"
+  puts "ECO: [dict size $changed] nets on $cells new, changed or removed cells, [dict size $removed] nets removed"
 }
 
 # Extraction with the kit's rules, in a session of its own (eco_extract.tcl),
@@ -133,4 +180,125 @@ proc eco_extract {name cap_scale} {
     exit 1
   }
   read_spef $spef
+}
+
+# SESSION
+# eco_open CORNER: the cells', pads', partition's and SRAMs' Liberty views of
+# one corner (slow, typ or fast; the SRAMs' fast view is characterized at
+# -55 C, the cells' at -40 C), the database (ECO_INPUT), the constraints
+# (ECO_SDC), the kit's layer RC and propagated clocks. Sets ::block.
+proc eco_open {corner} {
+  set views [dict create \
+    slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C} \
+    typ {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C} \
+    fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}]
+  if {![dict exists $views $corner]} {
+    puts "Error: no corner $corner"
+    exit 1
+  }
+  lassign [dict get $views $corner] cell_view pad_view sram_view
+  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+  set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+  read_liberty $platform/lib/sg13g2_stdcell_$cell_view.lib
+  read_liberty $platform/lib/sg13g2_io_$pad_view.lib
+  read_liberty $::env(VITERBI_ACS_VIEWS)/viterbi_acs_$corner.lib
+  foreach size {512x32 512x64 64x64} {
+    read_liberty $sram_libs/RM_IHPSG13_1P_${size}_c2_bm_bist_$sram_view.lib
+  }
+  read_db $::env(ECO_INPUT)
+  read_sdc $::env(ECO_SDC)
+  source $platform/setRC.tcl
+  set_propagated_clock [all_clocks]
+  set_dont_use {sg13g2_IOPad*}
+  set ::block [ord::get_db_block]
+}
+
+# CLOCK TREE HELPERS
+# The clock balance sessions' walk of the tree. A stage is one of
+# clock_balance.tcl's or the ECO's clock_balance buffers (::stage_buffer).
+proc pin_of {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc driver_of {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc is_stage {inst} {
+  return [expr {$inst ne "NULL" && [string match clock_balance* [$inst getName]]
+    && [[$inst getMaster] getName] eq $::stage_buffer}]
+}
+
+# A pin's latest rising arrival on clk_core, in seconds, or "" when clk_core
+# does not reach it.
+proc clock_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || ![regexp {^\S+ \S+ \S+ clk_core \^ \(clock} [$path tag]]} {
+    return ""
+  }
+  return [$path arrival]
+}
+
+# Everything below a net, through buffers and clock gates: rising-edge flops
+# (CLK), SRAMs (A_CLK) and any other cell, which stops the walk.
+proc below {net} {
+  set found [dict create flops {} srams {} others {}]
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[string match sg13g2_buf* $master_name] || [string match sg13g2_*lgcp* $master_name]} {
+      set out [output_iterm $inst]
+      if {$out ne "NULL"} {
+        dict for {kind items} [below [$out getNet]] {
+          dict lappend found $kind {*}$items
+        }
+      }
+    } elseif {[string match RM_IHPSG13_1P_* $master_name]} {
+      dict lappend found srams $inst
+    } elseif {[$master isSequential] && ![$master isBlock]} {
+      dict lappend found flops $iterm
+    } else {
+      dict lappend found others $inst
+    }
+  }
+  return $found
+}
+
+# A stage out of its chain: its loads move to its input net.
+proc remove_stage {stage} {
+  set in_net [[$stage findITerm A] getNet]
+  set out_iterm [$stage findITerm X]
+  set out_net [$out_iterm getNet]
+  foreach iterm [$out_net getITerms] {
+    if {$iterm ne $out_iterm} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $out_net
 }

@@ -2,29 +2,16 @@
 # The flow repairs timing last at global routing, and the clock tree's leaves
 # are judged there on the placement estimate. This session extracts the
 # detailed router's result and gives every register clock pin whose slew at
-# the typical corner is over the bound a leaf buffer near it. Only the new
+# the typical corner is over the bound a leaf buffer halfway along its long
+# route. (At the far pins' centre, as first placed, the buffer left the whole
+# route before it, and its registers arrived about 0.3 ns after the rest of
+# their branch at the slow corner: the latest of the tree.) Only the new
 # cells are placed; the nets that they touch are listed for eco_route.tcl,
 # which routes them alone and keeps every other wire. eco_repair.tcl then
 # repairs timing on the extracted result, one mode and corner a session.
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set partition_views $::env(VITERBI_ACS_VIEWS)
-
-# The clock slew limit holds at the typical corner.
-read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-read_liberty $partition_views/viterbi_acs_typ.lib
-foreach size {512x32 512x64 64x64} {
-  read_liberty $sram_libs/RM_IHPSG13_1P_${size}_c2_bm_bist_typ_1p20V_25C.lib
-}
-
-read_db $::env(ECO_INPUT)
-read_sdc $::env(ECO_SDC)
-source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
-set_dont_use {sg13g2_IOPad*}
-set block [ord::get_db_block]
 source $::env(FLOW_DIR)/baitfish_rx/eco_common.tcl
+# The clock slew limit holds at the typical corner.
+eco_open typ
 
 proc report_state {title} {
   puts $title
@@ -64,6 +51,91 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   dict lappend far_pins [[$iterm getNet] getName] [list $pin $x $y $slew]
 }
+# MACRO DETOURS
+# The macros block Metal2 to Metal4, and Metal5 runs east and west, so a
+# route can cross a macro from side to side but not from top to bottom. A
+# route between two points that a macro (with a 5 um margin) cuts across from
+# west to east goes round the macro's nearest corner. route_length gives the
+# Manhattan length with the longest such detour added.
+set macro_margin [ord::microns_to_dbu 5.0]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $macro_margin}] [expr {[$box yMin] - $macro_margin}] \
+      [expr {[$box xMax] + $macro_margin}] [expr {[$box yMax] + $macro_margin}]]
+  }
+}
+set keepout_boxes $macro_boxes
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keepout_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc manhattan {ax ay bx by} {
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc route_length {ax ay bx by} {
+  set direct [manhattan $ax $ay $bx $by]
+  set low_x [expr {min($ax, $bx)}]
+  set high_x [expr {max($ax, $bx)}]
+  set low_y [expr {min($ay, $by)}]
+  set high_y [expr {max($ay, $by)}]
+  set extra 0
+  foreach box $::macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x2 <= $low_x || $x1 >= $high_x || $y2 <= $low_y || $y1 >= $high_y} {
+      continue
+    }
+    if {!($x1 <= $low_x && $x2 >= $high_x)} {
+      continue
+    }
+    set around {}
+    foreach {corner_x corner_y} [list $x1 $y1 $x1 $y2 $x2 $y1 $x2 $y2] {
+      lappend around [expr {[manhattan $ax $ay $corner_x $corner_y] + [manhattan $corner_x $corner_y $bx $by]}]
+    }
+    set extra [expr {max($extra, [tcl::mathfunc::min {*}$around] - $direct)}]
+  }
+  return [expr {$direct + $extra}]
+}
+
+# The point of the core outside every macro and placement blockage, on a
+# 10 um grid within 500 um of the two ends, whose longer half is shortest.
+proc detour_point {driver_x driver_y centre_x centre_y} {
+  set step [ord::microns_to_dbu 10.0]
+  set reach [ord::microns_to_dbu 500.0]
+  set core [$::block getCoreArea]
+  set x_from [expr {max([$core xMin], min($driver_x, $centre_x) - $reach)}]
+  set x_to [expr {min([$core xMax], max($driver_x, $centre_x) + $reach)}]
+  set y_from [expr {max([$core yMin], min($driver_y, $centre_y) - $reach)}]
+  set y_to [expr {min([$core yMax], max($driver_y, $centre_y) + $reach)}]
+  set best {}
+  for {set x $x_from} {$x <= $x_to} {incr x $step} {
+    for {set y $y_from} {$y <= $y_to} {incr y $step} {
+      set inside 0
+      foreach box $::keepout_boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside} {
+        continue
+      }
+      set first [route_length $driver_x $driver_y $x $y]
+      set second [route_length $x $y $centre_x $centre_y]
+      set cost [list [expr {max($first, $second)}] [expr {$first + $second}]]
+      if {$best eq "" || [lindex $cost 0] < [lindex $best 0]
+          || ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
+        set best [list {*}$cost $x $y]
+      }
+    }
+  }
+  return [lrange $best 2 3]
+}
+
 set leaf_count 0
 dict for {net_name sinks} $far_pins {
   set groups {}
@@ -95,8 +167,22 @@ dict for {net_name sinks} $far_pins {
       set worst [expr {max($worst, $slew)}]
     }
     set count [llength $pins]
-    set x [ord::dbu_to_microns [expr {$x_sum / $count}]]
-    set y [ord::dbu_to_microns [expr {$y_sum / $count}]]
+    # Halfway between the net's driver and the group's centre, so that the
+    # buffer splits the long route in two. Where a macro lies across either
+    # half, the route goes round it: the buffer then goes where the two
+    # halves' routes, detours counted, are most nearly equal.
+    lassign [[driver_of [$block findNet $net_name]] getLocation] driver_x driver_y
+    set centre_x [expr {$x_sum / $count}]
+    set centre_y [expr {$y_sum / $count}]
+    set x [expr {($centre_x + $driver_x) / 2}]
+    set y [expr {($centre_y + $driver_y) / 2}]
+    if {[route_length $driver_x $driver_y $x $y] > [manhattan $driver_x $driver_y $x $y]
+        || [route_length $x $y $centre_x $centre_y] > [manhattan $x $y $centre_x $centre_y]} {
+      lassign [detour_point $driver_x $driver_y $centre_x $centre_y] x y
+      puts [format "Clock leaf %s: a macro lies across the straight halves, buffer at the detour's middle" $net_name]
+    }
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] -buffer_name clock_leaf
     incr leaf_count
     puts [format "Clock leaf %s: %d pins at (%.0f, %.0f), worst typical slew %.3f ns" \

@@ -150,6 +150,11 @@ proc clear_access_points {block} {
 # markers name are then written to ECO_RELEASE, and the session ends with
 # status 3: eco.sh routes again from the same database, with those nets among
 # the changed ones. Markers between changed nets alone fail the session.
+# Markers against a held net stay to the last iteration, since the router
+# can't move the held wire: in the clock balance's routing they were down to
+# their last count by the tenth iteration and stayed there to the 64th, 25 s
+# an iteration. Twenty iterations are run before the release.
+set route_iterations 20
 source $::env(FLOW_DIR)/common/fastroute.tcl
 set_global_routing_layer_adjustment Metal2 0.6
 set_global_routing_layer_adjustment Metal3 0.3
@@ -160,7 +165,7 @@ clear_access_points $block
 global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $::env(ECO_WORK)/${name}_congestion.rpt
 set report $::env(ECO_WORK)/${name}_drc.rpt
-detailed_route -output_drc $report -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $report -or_seed $::env(OR_SEED) -droute_end_iter $route_iterations -verbose 1
 
 set in [open $report]
 set text [read $in]

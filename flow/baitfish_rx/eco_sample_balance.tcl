@@ -1,4 +1,4 @@
-# TRIAL: SAMPLE CLOCK BALANCE ON THE ROUTED DATABASE
+# ECO ON THE ROUTED DATABASE: SAMPLE CLOCK BALANCE
 # The sample FIFO's capture registers hang on smp_clk's root tree, and its
 # storage behind the FIFO's clock gate and clones, about 0.5 ns later at the
 # slow corner; clock_balance.tcl balances clk_core's branches only. This
@@ -6,24 +6,8 @@
 # registers, 0.25 ns or more before the gated registers' mean, a chain of
 # sg13g2_buf_2 at those registers' clock pins, enough to bring them within
 # about a stage of that mean, and lists the nets for eco_route.tcl. Slow corner, functional mode, like eco_balance.tcl.
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set partition_views $::env(VITERBI_ACS_VIEWS)
-
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty $partition_views/viterbi_acs_slow.lib
-foreach size {512x32 512x64 64x64} {
-  read_liberty $sram_libs/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
-}
-
-read_db $::env(ECO_INPUT)
-read_sdc $::env(ECO_SDC)
-source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
-set_dont_use {sg13g2_IOPad*}
-set block [ord::get_db_block]
 source $::env(FLOW_DIR)/baitfish_rx/eco_common.tcl
+eco_open slow
 
 set clock_name smp_clk
 set stage_buffer sg13g2_buf_2
@@ -157,8 +141,11 @@ dict for {net_name sinks} $early {
     set stages $allowed
   }
   lassign [[sta::sta_to_db_inst [[lindex $pins 0] instance]] getLocation] x y
+  # The last stage inserted drives the registers and the leaf's wire: an
+  # sg13g2_buf_8, for slew.
   for {set stage 0} {$stage < $stages} {incr stage} {
-    insert_buffer -buffer_cell $stage_buffer -load_pins $pins -buffer_name clock_balance_eco \
+    set cell [expr {$stage == $stages - 1 ? "sg13g2_buf_8" : $stage_buffer}]
+    insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clock_balance_eco \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
   incr chains

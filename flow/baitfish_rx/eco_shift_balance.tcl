@@ -1,0 +1,187 @@
+# ECO ON THE ROUTED DATABASE: TEST CLOCK MULTIPLEXER BALANCE IN SCAN SHIFT
+# In scan shift, clk_core reaches the sample clock's, the SPI clock's and the
+# divided clock's registers through the clock multiplexers in the clock and
+# reset unit, at their A1 pins. clock_balance.tcl sets a chain of
+# sg13g2_buf_2 at each A1 pin on the placement estimate, and the functional
+# balance sessions before this one (eco_balance.tcl, eco_sample_balance.tcl)
+# time the functional mode only, where A1 carries no clock; the sample
+# clock's chains at its early registers then delay those registers in shift
+# as well. This session extracts the routed layout, times it in the shift
+# mode at the slow corner, and moves each multiplexer's branch (everything
+# below its output, through buffers and clock gates) towards the median
+# arrival of clk_core's other registers by taking stages out of its A1 chain;
+# a branch still more than half a stage late with its chain gone gets the
+# stronger multiplexer. No stage is added: one added at the SPI clock's
+# multiplexer put the shift mode's port register skew at 1.247 ns, over its
+# 1.2 ns bound. Shift runs at 40 ns, so setup does
+# not bound the moves; the repair sessions that follow repair hold at the fast
+# corner.
+source $::env(FLOW_DIR)/baitfish_rx/eco_common.tcl
+eco_open slow
+
+# The insertion bound is eco_balance.tcl's: 0.05 ns inside the
+# specification's 3.0 ns, scaled by the SDC's 5% late derate.
+set insertion_bound [expr {2.95e-9 * 1.05}]
+set stage_buffer sg13g2_buf_2
+set default_stage 0.105e-9
+set max_added 0
+set mux_small sg13g2_mux2_1
+set mux_large sg13g2_mux2_2
+
+eco_extract shift_balance 1.12
+eco_snapshot
+sta::find_timing -full_update
+
+proc arrivals {iterms} {
+  set result {}
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set arrival [clock_arrival [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]]
+    if {$arrival ne ""} {
+      lappend result $arrival
+    }
+  }
+  return $result
+}
+
+# BRANCHES
+# The chain at A1: the stages that drive it one by one, tail first.
+set branches [dict create]
+set in_branches [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match *u_clock_reset*_mux.u_cell $name] || [$inst findITerm A1] eq "NULL"} {
+    continue
+  }
+  set chain {}
+  set stage [driver_of [[$inst findITerm A1] getNet]]
+  while {[is_stage $stage]} {
+    set out_net [[output_iterm $stage] getNet]
+    if {[llength [$out_net getITerms]] != 2} {
+      break
+    }
+    lappend chain $stage
+    set stage [driver_of [[$stage findITerm A] getNet]]
+  }
+  set flops [dict get [below [[output_iterm $inst] getNet]] flops]
+  foreach iterm $flops {
+    dict set in_branches [[$iterm getInst] getName] 1
+  }
+  dict set branches $name [dict create mux $inst chain $chain flops $flops]
+}
+
+# The target: the median arrival of clk_core's other rising-edge registers.
+set others {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match *lgcp* [$master getName]]
+      || [dict exists $in_branches [$inst getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set arrival [clock_arrival [sta::find_pin "[$inst getName]/CLK"]]
+  if {$arrival ne ""} {
+    lappend others $arrival
+  }
+}
+if {[llength $others] < 100} {
+  puts "Error: only [llength $others] clk_core registers timed in the shift mode"
+  exit 1
+}
+set others [lsort -real $others]
+set target [lindex $others [expr {[llength $others] / 2}]]
+puts [format "Shift: %d other clk_core registers, median arrival %.3f ns" [llength $others] [expr {$target * 1e9}]]
+
+# A multiplexer for its drive: the cell is made anew with the other master
+# in the same place (a master swap on a database that eco_route.tcl wrote
+# crashes in the global router's callback), and eco_place legalizes it.
+proc replace_master {inst master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend connections [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set new [odb::dbInst_create $::block $master $name]
+  $new setOrient $orient
+  $new setLocation $x $y
+  $new setPlacementStatus PLACED
+  foreach {pin net} $connections {
+    [$new findITerm $pin] connect $net
+  }
+  return $new
+}
+
+set removed 0
+set added 0
+set resized 0
+dict for {name branch} $branches {
+  set times [arrivals [dict get $branch flops]]
+  if {![llength $times]} {
+    puts "  $name: no register below it timed on clk_core in the shift mode"
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set latest [tcl::mathfunc::max {*}$times]
+  set chain [dict get $branch chain]
+  set mux [dict get $branch mux]
+  set a1 [clock_arrival [sta::find_pin "[$mux getName]/A1"]]
+  set stage $::default_stage
+  if {[llength $chain] && $a1 ne ""} {
+    set head_in [clock_arrival [sta::find_pin "[[lindex $chain end] getName]/A"]]
+    if {$head_in ne ""} {
+      set stage [expr {($a1 - $head_in) / [llength $chain]}]
+    }
+  }
+  set best 0
+  set best_cost ""
+  for {set k [expr {-[llength $chain]}]} {$k <= $max_added} {incr k} {
+    set shift [expr {$k * $stage}]
+    set cost [expr {max(abs($mean + $shift - $target), 2.0 * max(0.0, $latest + $shift - $insertion_bound))}]
+    if {$best_cost eq "" || $cost < $best_cost - 1e-12} {
+      set best $k
+      set best_cost $cost
+    }
+  }
+  puts [format "  %s: %d registers, mean %.3f latest %.3f ns, chain of %d, stage %.3f ns, %d stages" \
+    $name [llength $times] [expr {$mean * 1e9}] [expr {$latest * 1e9}] [llength $chain] \
+    [expr {$stage * 1e9}] $best]
+  for {set k 0} {$k < -$best} {incr k} {
+    remove_stage [lindex $chain $k]
+    incr removed
+  }
+  # Still more than half a stage late with its chain gone: the multiplexer,
+  # an sg13g2_mux2_1 driving its tree's root buffers, takes the next
+  # strength, which gains its branch in both modes.
+  set left [expr {$mean + $best * $stage - $target}]
+  if {$left > $stage / 2 && [[$mux getMaster] getName] eq $mux_small} {
+    replace_master $mux $mux_large
+    incr resized
+    puts [format "  %s: %.3f ns late with its chain gone, %s in place of %s" $name [expr {$left * 1e9}] $mux_large $mux_small]
+  }
+  if {$best > 0} {
+    lassign [$mux getLocation] x y
+    for {set k 0} {$k < $best} {incr k} {
+      insert_buffer -buffer_cell $stage_buffer -load_pins [list [sta::find_pin "[$mux getName]/A1"]] \
+        -buffer_name clock_balance_eco -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      incr added
+    }
+  }
+}
+if {$resized} {
+  global_connect
+}
+puts "Shift clock balance: $removed stages removed, $added added, $resized multiplexers resized"
+
+eco_place
+eco_write_changes $::env(ECO_NETS) w
+write_db $::env(ECO_OUTPUT)
