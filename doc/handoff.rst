@@ -142,8 +142,8 @@ Results
 -------
 
 ``make handoff`` and ``make handoff-check`` ran on the layouts of the chip's last sign-off run
-(run i of the chip tree record with the ECO of the chip ECO record, ``make signoff`` in a clean
-clone of commit 7db0b91 with an empty build, which rebuilt both levels), as steps of ``make signoff-checks``,
+(run i of the chip tree record with the ECO of the clock tree ECO record, ``make signoff`` in
+a clean clone of commit e8c4fec), as steps of ``make signoff-checks``,
 and so did both bad inputs, which failed as they must. The hand-off holds 26 files. The
 partition's figures are the same as on the chip closure layout, since the partition did not
 change. Slacks are in ns, worst over the paths from and to the

@@ -8,8 +8,8 @@ are for the team that puts the chip on its board and tests it. Pin numbers are t
 Baitfish-RX pad list, and every timing figure is taken at the chip's pins, so the bond wires,
 the package and the traces belong to the board's budget.
 
-These notes are those of release 1.0. Both levels are signed off; the clock tree misses the
-specification's own tree targets, which is listed with its figures at the end.
+These notes are those of the layout of commit e8c4fec. Both levels are signed off, and the
+clock tree meets the specification's own tree targets.
 
 Supplies
 --------
@@ -241,7 +241,7 @@ Output bus.
 
 The sheet's section Measured at the pins gives every pin's margin at the three corners, on the
 extracted layout of the last sign-off run (run i of the chip tree record with the ECO of the
-chip ECO record). Every pin meets its
+clock tree ECO record, commit e8c4fec). Every pin meets its
 requirement in both modes. The worst margins over the three corners in the functional mode
 are:
 
@@ -252,8 +252,8 @@ are:
      - setup (ns)
      - hold (ns)
    * - smp_data, smp_valid, smp_sof, smp_chan against smp_clk
-     - +3.795
-     - +1.686
+     - +4.043
+     - +1.346
    * - out_* against out_clk, into 10 pF
      - +5.21
      - +6.31
@@ -265,7 +265,7 @@ are:
      - +0.27
 
 In scan shift, where the tester drives the inputs 2 ns after the clock edge, the closest is
-the sample bus at +0.16 ns of hold and rst_n at +0.11 ns.
+the sample bus at +0.107 ns of hold and rst_n at +0.186 ns.
 
 - The east I/O supply pads (pins 37 to 40) face the keep-out.
 
@@ -278,11 +278,10 @@ functional mode at 120 MHz and at the typical corner. Static IR drop with the su
 sources is 0.39% on VDD and 0.31% on VSS, against 2.0% for the top (3% per rail, less 1.0%
 inside viterbi_acs).
 
-The power and IR figures, the figures of the open items below and the other figures of these
-notes come from the chip's sign-off run in ``make signoff`` (``signoff run
-signoff/baitfish_rx.toml -j 8 --record``) from a clean clone of commit 7db0b91 with an empty
-build, which rebuilt both levels from synthesis: run i of the chip tree record with the ECO
-of the chip ECO record.
+The power and IR figures and the other figures of these notes come from the chip's sign-off
+run in ``make signoff`` (``signoff run signoff/baitfish_rx.toml -j 8 --record``) from a
+clean clone of commit e8c4fec: run i of the chip tree record with the ECO of the clock tree
+ECO record.
 
 Memory timing
 -------------
@@ -299,29 +298,29 @@ files of the last sign-off run:
      - request (ns)
      - return (ns)
    * - 0
-     - 5.895
-     - 0.978
+     - 5.888
+     - 0.980
    * - 1
-     - 6.181
-     - 1.258
+     - 6.269
+     - 1.194
    * - 2
-     - 5.986
-     - 0.052
+     - 5.977
+     - 0.302
    * - 3
-     - 6.006
-     - 0.817
+     - 6.093
+     - 0.719
    * - 4
-     - 4.555
-     - 1.039
+     - 4.369
+     - 1.072
    * - 5
-     - 4.132
-     - 1.216
+     - 4.037
+     - 1.102
    * - 6
-     - 4.346
-     - 1.144
+     - 4.147
+     - 1.178
    * - 7
-     - 5.777
-     - 1.259
+     - 5.923
+     - 1.145
 
 The request is the worst path into the SRAM's address, data, mask and enable pins, and the
 return the worst path through its read data to the register that takes it.
@@ -329,27 +328,12 @@ return the worst path through its read data to the register that takes it.
 Open items
 ----------
 
-Every sign-off check of both levels passed, in ``make signoff`` and in the release runs of
-``make release`` at commit e0e1c89. The item below stands open, in the pending list of the
-sign-off configuration under the key given, as the project's own item, with the figure of
-the run named above. A later run that changes a figure changes its row here.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - figure
-     - limit
-     - pending key
-   * - clock tree targets
-     - clk_core insertion 3.18 ns (3.23 ns in scan shift), skew between communicating
-       registers 0.457 ns (0.512 ns in scan shift), smp_clk skew 0.522 ns, SRAM leads -0.050
-       to 0.517 ns
-     - 3.0 ns, 0.3 ns, 0 to 0.5 ns
-     - clock_tree
-
-The clock pins' slew, open before the ECO at 327 ps on 34 pins, is now at most 105.6 ps at
-the typical corner against 150 ps.
+None. Every sign-off check of both levels passed in ``make signoff`` of commit e8c4fec, and
+so did the project's own checks, the clock tree's targets among them (clk_core insertion
+2.933 ns against 3.0 ns at the slow corner, skew between communicating registers 0.230 ns,
+0.229 ns in scan shift, against 0.3 ns, smp_clk skew 0.169 ns, SRAM leads 0.014 to 0.389 ns
+against 0 to 0.5 ns). The clock pins' slew, open before the ECO at 327 ps on 34 pins, is at
+most 105.6 ps at the typical corner against 150 ps.
 
 Every timing, electrical and board margin is met, in both modes and at every corner.
 

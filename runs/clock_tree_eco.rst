@@ -1,6 +1,10 @@
 Chip clock tree: trunk, setup margin and branch balance in the ECO
 ==================================================================
 
+The tree's targets were met and both levels signed off with the sixth attempt
+(commit e8c4fec, section Sixth attempt below): the fifth attempt's ECO with a
+fix for each item that failed its sign-off.
+
 The fifth attempt at the specification's tree targets (section Clock tree,
 Tree targets). The fourth, a trial beside the flow (``clock_balance_trial.rst``),
 balanced the gate branches on the routed layout and left four branches late,
@@ -12,7 +16,8 @@ three steps, each aimed at one of those causes. It was in the flow from commit
 ``eco_shift_balance.tcl``, the ECO's common session set-up and clock procedures in
 ``eco_common.tcl``). Its layout met every tree target, but its sign-off run
 failed on four other items (below), so the flow was set back to that of
-release 1.0, whose stage stamps the release build matches.
+release 1.0, whose stage stamps the release build matches, until the sixth
+attempt.
 
 Causes read on the release layout
 ---------------------------------
@@ -265,3 +270,132 @@ extraction:
 DRC, LVS and the other groups were not run on that layout. Left open: the
 antenna net (the ECO must stop or repair on it) and the halfway leaf buffers'
 slew (a split that keeps the far pins' slew within the bound).
+
+Sixth attempt: the fixes in the flow
+------------------------------------
+
+Commit e8c4fec puts the fifth attempt's ECO back into the flow with the three
+fixes above and two more, one for each item that the trial left open:
+
+- Leaf buffers. The slew at ``pointer_sync[3].read_to_write.stage1_reg`` came
+  from its leaf buffer: halfway between the leaf's driver (in the channel
+  between bank 0 and bank 2) and its four registers (south of the Viterbi
+  metric SRAM), the buffer stood between bank 0 and the metric SRAM, and its
+  route to the registers had to go round one end of that SRAM. Its net
+  carried
+  194 fF of wire against 12 fF of pins, and the buffer's sg13g2_buf_8 gave
+  190.5 ps. The macros block Metal2 to Metal4 and Metal5 runs east and west,
+  so a route can cross a macro from side to side but not from top to bottom.
+  ``eco_leaves.tcl`` now tests both halves of the straight split for a macro
+  that cuts across them from west to east, and where one does, it puts the
+  buffer on a 10 um grid point, outside the macros and placement blockages,
+  whose longer half (the Manhattan length plus the detour round the nearest
+  macro corner) is shortest. Twelve of the thirteen leaf buffers moved so.
+- Antennas. ``eco_antennas.tcl`` checks the whole routed chip after the
+  repair's routing, puts an sg13g2_antennanp beside each gate pin that the
+  report names as violated, and ``eco_route.tcl`` routes the diodes' nets,
+  up to three rounds; the ECO fails if a violation is left.
+
+Development run
+~~~~~~~~~~~~~~~
+
+The ECO, final and GDS stages ran on a copy of the release build (the
+working copy of the fix trial with these changes, eight threads, 2,850 s to
+the GDS), then ``signoff run signoff/baitfish_rx.toml --only
+antenna,slack,clocks,electrical`` (115 s) and ``scripts/clock_tree_check.sh``
+on that run's netlist and parasitics.
+
+- The ECO: 13 leaf buffers, 30 stages out and 23 in for the balance, eight
+  sample clock chains, two stages out at the sample clock multiplexer and its
+  sg13g2_mux2_2, none added; hold repaired from -0.011 to +0.041 ns (func,
+  fast), +0.020 to +0.041 ns (shift, fast), +0.107 ns with nothing to repair
+  (shift, slow), setup +0.204 ns. The first antenna round found net18563 and
+  gave hold23251/A a diode; the second round found none.
+- Sign-off, the four groups: PASS. Setup +0.204 ns, hold +0.041 ns, clock
+  pins' slew at most 105.6 ps at the typical corner (0 of 6,613 pins over),
+  port register skew in shift 1.134 ns against 1.2, no antenna violation, no
+  slew, capacitance or fanout miss.
+- ``scripts/clock_tree_check.sh``: PASS, every target at every corner in both
+  modes: clk_core insertion 2.933 ns, skew 0.230 ns (0.229 ns in shift), smp_clk
+  1.657 ns and 0.169 ns, SRAM leads 0.014 to 0.389 ns.
+- ``scripts/eco_wires_check.sh``: PASS, 59,817 other nets unchanged, 216 ECO
+  nets routed, 32 removed nets gone.
+
+Sign-off run
+~~~~~~~~~~~~
+
+``make signoff`` ran in a clean clone of commit e8c4fec, with ``build/``
+holding the stages of release 1.0's empty-build run (commit 7db0b91): every
+stage up to the chip's routing, and the partition's, matched its stamp, and
+the chip's ECO, final and GDS stages were rebuilt (2,769 s, the ECO at eight
+threads). Every ECO log of the run equals that of the development run, and
+so do the figures below. Excerpts are in ``clock_tree_eco_sixth_signoff.txt``.
+
+- viterbi_acs: SIGNOFF PASS (26 checks, 296 s).
+- baitfish_rx: SIGNOFF PASS (29 groups, 4,621 s). Setup +0.204 ns, hold
+  +0.041 ns at the fast corner in both modes and +0.107 ns in shift at the
+  slow corner (was -0.044 ns), clock pins' slew 105.6 ps (was 190.5 ps),
+  shift port register skew 1.134 ns (was 1.247 ns), no antenna violation
+  (was one), DRC (the kit's deck, 863 rules and density), LVS 26 of 26, IR
+  0.39% and 0.31%, 28.81 mW.
+- The own checks: 21 of 21 steps passed, each bad input failing as it must
+  (``make signoff``: 25 passed, 0 failed). Scan shift, four-state, flat
+  timing (setup +0.204 ns, hold +0.041 ns), bank slack (return +0.302 ns at
+  bank 2, the worst), the board timing sheet, the ECO wire check (59,817
+  other nets unchanged, 216 ECO nets routed, 32 removed nets gone), the chip
+  targets and the hand-off all passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ns, slow corner unless named, no derates)
+     - target
+     - release 1.0
+     - commit 4b1e884
+     - commit e8c4fec
+   * - clk_core insertion, func / shift
+     - 3.0
+     - 3.183 / 3.226
+     - 2.962 / 2.962
+     - 2.933 / 2.933
+   * - clk_core skew, func slow / typ / fast
+     - 0.3
+     - 0.457 / 0.348 / 0.271
+     - 0.257 / 0.185 / 0.159
+     - 0.230 / 0.172 / 0.159
+   * - clk_core skew, shift slow / typ / fast
+     - 0.3
+     - 0.512 / - / -
+     - 0.249 / 0.184 / 0.139
+     - 0.229 / 0.182 / 0.138
+   * - smp_clk insertion and skew
+     - 2.5, 0.3
+     - -, 0.522
+     - 1.747, 0.279
+     - 1.657, 0.169
+   * - SRAM leads, every corner, both modes
+     - 0 to 0.5
+     - -0.050 to 0.517
+     - 0.014 to 0.391
+     - 0.014 to 0.389
+   * - chip sign-off
+     - PASS
+     - PASS
+     - FAIL (4 items)
+     - PASS
+
+``signoff/pending`` held the clock_tree row alone, and is removed with it.
+
+Attempts
+~~~~~~~~
+
+1. Cloned clock gates with the tree builder's balance (chip tree runs c to i).
+2. Location rules for the far pins (runs j and k).
+3. The ECO's leaf buffers (chip ECO record).
+4. The branch balance on the routed layout, beside the flow
+   (``clock_balance_trial.rst``).
+5. The balance in the ECO with a trunk, a setup margin step and a scan shift
+   balance (commit 4b1e884): every tree target met, sign-off failed on four
+   other items.
+6. The fifth with a fix for each of those items (commit e8c4fec): every tree
+   target met and both levels signed off.

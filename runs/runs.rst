@@ -332,19 +332,29 @@ reach is left empty.
      - clean (kit's deck)
      -
      - 4b1e884
+   * - both
+     - clock_tree_eco, sixth attempt: the fifth with leaf buffers midway along the detour, buf_8 chain ends, no stage added in shift, shift hold at the slow corner, antenna diodes (make signoff; the chip's stages up to routing matched their stamps)
+     - finished GDS, full sign-off, SIGNOFF PASS at both levels; every tree target met; own checks 21 of 21
+     - 0 (+0.204)
+     - 0
+     - +0.041 (fast)
+     - 0 (routed)
+     - clean (kit's deck)
+     -
+     - e8c4fec
 
 A WNS of 0 is followed by the worst slack in parentheses. The partition's hold
 after the tree is the tree step's report, read before the hook that repairs it
 (the hook's repair then found no hold violation). The flow as it now stands is
-that of chip tree run i with the filler rows open and the ECO of the chip ECO
-record (0041158), which is the reference for the next runs. The commit column gives the RTL, and the flow settings are
+that of chip tree run i with the filler rows open and the ECO of the clock tree
+ECO record's sixth attempt (e8c4fec), which is the reference for the next runs. The commit column gives the RTL, and the flow settings are
 those that each record describes.
 
 Pictures of the placed levels: ``baitfish_rx_place.png`` and
 ``viterbi_acs_place.png`` (``make pictures``); of the routed levels:
-``baitfish_rx_route.png`` (``make route-picture``, from run i of the chip tree
-record with the filler rows open, which shows the empty rows north of the
-ladder) and ``viterbi_acs_route.png``. ``signoff.csv`` is
+``baitfish_rx_route.png`` (``make route-picture``, from the sign-off run of
+commit e8c4fec, run i of the chip tree record with the filler rows open and the
+clock tree ECO) and ``viterbi_acs_route.png``. ``signoff.csv`` is
 written by ``signoff run --record`` and holds the figures that the record check
 compares.
 
