@@ -2,10 +2,11 @@ Chip clock tree: branch balance on the routed layout (trial)
 =============================================================
 
 The fourth attempt at the specification's tree targets (section Clock tree,
-Tree targets). It is a trial beside the flow, not a step of it: the signed
-layout does not contain it. The fifth attempt (``clock_tree_eco.rst``) took
-its steps into the ECO with three more, met every tree target and failed the
-chip's sign-off on four other items.
+Tree targets). It ran as a trial beside the flow, on the layout of release 1.0.
+Its steps have since joined the ECO, with a clock trunk, a setup margin step and
+a scan shift step added (the fifth and sixth attempts, ``clock_tree_eco.rst``,
+the sixth signed off); its script, ``eco_balance_trial.sh``, was then removed
+and stands in commit d2c82bd.
 
 Cause read before the trial
 ---------------------------

@@ -30,6 +30,9 @@ there is unchanged, and the chip's ECO, final and GDS stages were rebuilt (2,769
 - The own checks: 21 of 21 steps pass, each with its bad input failing as it must, among them
   `scripts/clock_tree_check.sh` (clk_core insertion 2.933 ns, skew 0.230 ns, 0.229 ns in scan
   shift, smp_clk skew 0.169 ns, SRAM leads 0.014 to 0.389 ns) and the ECO wire check.
+- `make release` in a clean clone of commit d5af62c, which commits that run's record, on the
+  same build: `signoff run --release` gives SIGNOFF PASS at viterbi_acs (27 checks, the record
+  check 20 of 20) and at baitfish_rx (30 groups, the record check 21 of 21; 2,057 s for both).
 - Setup +0.204 ns, hold +0.041 ns (fast, both modes), the clock pins' slew at most 105.6 ps
   at the typical corner against 150 ps, IR drop 0.39% and 0.31%, 28.81 mW on the workload.
 
@@ -86,8 +89,8 @@ did on the earlier commits named in the runs table.
 | signal layers | Metal1 to Metal5 | no signal wire above Metal5, every port shape above it on a bond pad (`scripts/chip_targets.sh`, which stands in for the chip) | met |
 | scan chains | four, balanced, every chain shifts | four of 1,879 to 1,880 flops, each shifting through the final netlist; chains 1 and 2 lead with falling-edge flops and shift in 1,878 cycles (`scripts/scan_shift_check.sh`) | met |
 | no control output unknown after reset | four-state check | passes on both final netlists | met |
-| viterbi_acs full sign-off on its routed GDS | SIGNOFF PASS | PASS in `make signoff`, 26 checks (setup +0.837 ns, hold +0.138 ns, 0.734 mW) | met |
-| baitfish_rx full sign-off on its finished GDS | SIGNOFF PASS | PASS in `make signoff`, 29 groups (lvs 26 of 26 and levels included) | met |
+| viterbi_acs full sign-off on its routed GDS | SIGNOFF PASS | PASS in `make signoff`, 26 checks (setup +0.837 ns, hold +0.138 ns, 0.734 mW), and `signoff run --release` PASS, 27 checks (`make release` at d5af62c) | met |
+| baitfish_rx full sign-off on its finished GDS | SIGNOFF PASS | PASS in `make signoff`, 29 groups (lvs 26 of 26 and levels included), and `signoff run --release` PASS, 30 groups, the record check included (`make release` at d5af62c) | met |
 | chip setup, func, slow corner, extracted | slack at least 0 | +0.204 ns (sign-off and flat timing) | met |
 | chip hold, func, all corners | slack at least 0 | +0.041 ns (fast), +0.070 ns (typical), +0.115 ns (slow) | met |
 | chip hold, shift, all corners | slack at least 0 | +0.041 ns (fast), +0.070 ns (typical), +0.107 ns (slow), recovery and removal met | met |
