@@ -63,14 +63,14 @@ review finding or a failing test, and its commit names it.
 Figures at 8.333 ns and the slow corner (1.08 V, 125 C) with 5% derates and 250 ps of setup
 uncertainty. The chip's and the partition's figures come from the sign-off runs of `make
 signoff` in a clean clone of commit e8c4fec (`signoff run signoff/NAME.toml -j 8 --record`,
-figures in runs/signoff.csv, recorded at the commit after it), whose `build/` held the
+figures in runs/signoff.csv, recorded at commit d5af62c), whose `build/` held the
 stages of release 1.0's empty-build run up to the chip's routing, each matching its stamp,
 and rebuilt the chip's ECO, final and GDS stages: the chip's layout is that of run i with the
 ECO of the clock tree ECO record, the partition's that of commit fa526cb. The own checks are
 the same run's steps. Bench and mutant figures are from the chip's run. Placement figures
 are from the runs in [runs/runs.rst](runs/runs.rst) on commit 47efb57. `make ci` (`.ci/run`)
-in a clean clone of commit e8c4fec with an empty HOME passed 11 of 11 steps (1,005 s), as it
-did on the earlier commits named in the runs table.
+in clean clones of commits e8c4fec and 56584f5 with an empty HOME passed 11 of 11 steps
+(1,005 s and 1,107 s); later commits change only the README.
 
 | target | limit | measured | state |
 |---|---|---|---|
