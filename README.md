@@ -16,8 +16,9 @@ are in [doc/interface.rst](doc/interface.rst), the review findings with their te
 board and testing it are in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 [runs/](runs/runs.rst).
 
-**State: both levels are signed off (SIGNOFF PASS), and the clock tree meets the
-specification's own tree targets.** `make signoff` ran in a clean clone of commit e8c4fec
+**State: release 1.1. Both levels are signed off (SIGNOFF PASS), and the clock tree meets the
+specification's own tree targets.** Release 1.1 is the layout of commit e8c4fec, on which
+`make release` passed at commit d5af62c. `make signoff` ran in a clean clone of commit e8c4fec
 and passed every step (25 of 25). Its `build/` held the stages of the empty-build run of
 release 1.0 (commit 7db0b91, which rebuilt both levels from synthesis): every stage up to
 the chip's routing and the partition's final stage matched its stamp, so the flow up to
@@ -35,9 +36,16 @@ there is unchanged, and the chip's ECO, final and GDS stages were rebuilt (2,769
   check 20 of 20) and at baitfish_rx (30 groups, the record check 21 of 21; 2,057 s for both).
 - Setup +0.204 ns, hold +0.041 ns (fast, both modes), the clock pins' slew at most 105.6 ps
   at the typical corner against 150 ps, IR drop 0.39% and 0.31%, 28.81 mW on the workload.
+- The rebuild from an empty build that this sign-off lacked followed: `make signoff` in a
+  clean checkout of commit a5d47da (the same flow and RTL) with an empty `build/` rebuilt both
+  levels from synthesis and passed 25 of 25 steps in 279 minutes, viterbi_acs SIGNOFF PASS (27
+  checks, the lock included) and baitfish_rx SIGNOFF PASS (30 checks). Setup +0.204 ns, hold
+  +0.041 ns, 28.81 mW, the per-bank table and the clock tree's figures equalled those above,
+  runs/signoff.csv came out unchanged, and the board timing sheet differed only in the commit
+  that it names.
 
 Release 1.0 (commit 8564dec, its layout signed off with the tree targets open) is kept in
-the history; the layout of commit e8c4fec replaces it. The tree was closed in the ECO on the
+the history; release 1.1, the layout of commit e8c4fec, replaces it. The tree was closed in the ECO on the
 routed chip (the clock tree ECO record, [runs/clock_tree_eco.rst](runs/clock_tree_eco.rst)):
 a trunk of repeaters from the clk_core pad, a setup margin step for the late branches, the
 branch balance on the extracted layout, chains for smp_clk's early registers, a scan shift
