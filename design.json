@@ -34,6 +34,7 @@
     "rtl/reset_sync.sv",
     "rtl/sample_fifo.sv",
     "rtl/sample_writer.sv",
+    "rtl/scan_enable_gate.sv",
     "rtl/spi_slave.sv",
     "rtl/spreading_map.sv",
     "rtl/survivor_sram.sv",

@@ -397,9 +397,16 @@ The functional mode is ``func``. The scan shift mode is ``shift``, in which test
 scan_en are high, every register is clocked from clk_core at 25 MHz through clock muxes, the
 divider is bypassed, the synchronizers are bypassed for resets, and the soft reset is held off.
 Full scan has four balanced chains. Every unit has its own clock gate (sg13g2_slgcp_1) whose
-test enable is scan_en. scan_out is gated by test_mode, so it is constant in functional mode.
-scan_en is gated with test_mode behind its pad, ahead of its buffer tree, so a scan_en that
-moves in functional mode leaves every scan flop on its functional input.
+test enable is the gated scan enable described below. scan_out is gated by test_mode, so it is
+constant in functional mode.
+
+Behind its pad, scan_en is ANDed with test_mode by an sg13g2_and2_2 in the RTL (module
+scan_enable_gate, instance u_scan_enable_gate), ahead of the buffer tree that placement builds.
+The core, the partition's scan_en port, every clock gate's test enable and every scan flop's SCE
+pin take the gated enable and never the pad's own net. A scan_en that moves in functional mode
+therefore opens no clock gate and leaves every scan flop on its functional input. This matters
+for function as well as for scan, because the output staging register has no load enable of its
+own and would load in every clk_core cycle with its gate held open.
 
 The stitch takes the flops along 60 um bands and puts each chain's falling-edge flops (the
 output port's and the SPI shifter's) at its head. The tester moves scan_in a quarter period

@@ -50,6 +50,7 @@ module baitfish_rx (
   logic [3:0]  core_scan_out;
   logic        core_scan_en;
   logic        core_test_mode;
+  logic        core_scan_en_gated;
 
   // Input pads are inout ports, as the pad cell's pin is. The supply pins of every pad cell
   // are joined to the ring nets by the flow's global connections.
@@ -145,6 +146,15 @@ module baitfish_rx (
 
   /* verilator lint_on PINMISSING */
 
+  // SCAN ENABLE GATE
+  // scan_en reaches the core only through this gate, so that while test_mode is low it
+  // opens no clock gate and shifts no chain.
+  scan_enable_gate u_scan_enable_gate (
+    .scan_en       (core_scan_en),
+    .test_mode     (core_test_mode),
+    .scan_en_gated (core_scan_en_gated)
+  );
+
   // CORE
   baitfish_core u_core (
     .smp_clk    (core_smp_clk),
@@ -169,7 +179,7 @@ module baitfish_rx (
     .ovf        (core_ovf),
     .scan_in    (core_scan_in),
     .scan_out   (core_scan_out),
-    .scan_en    (core_scan_en),
+    .scan_en    (core_scan_en_gated),
     .test_mode  (core_test_mode)
   );
 

@@ -1295,6 +1295,52 @@ module baitfish_tb;
     expect_register(RegFrameCount, 8'hFF, 8'h00);
   endtask
 
+  // SCAN ENABLE HELD IN FUNCTIONAL MODE
+  // scan_en stays high with test_mode low while short frames decode on every channel and
+  // scan_in moves. The output staging register has no load enable of its own, so a clock gate
+  // opened by scan_en would load it in every clk_core cycle and records would be lost.
+  task automatic test_scan_held();
+    bit scan_done;
+    logic [7:0] memtest_words [4];
+
+    watchdog_limit = $realtime + 3_000_000.0;
+    scan_done = 1'b0;
+    scan_en = 1'b1;
+    fork
+      while (!scan_done) begin
+        #(real'($urandom_range(100, 20)));
+        scan_in = 4'($urandom);
+      end
+    join_none
+
+    // Register writes with scan_en high
+    write_register(RegIrqEnable, 8'h3F);
+    write_register(RegTrackShift, 8'h03);
+    foreach (memtest_words[part]) begin
+      memtest_words[part] = 8'($urandom);
+      write_register(RegMemtestData + 7'(part), memtest_words[part]);
+    end
+
+    for (int chan = 0; chan < 8; chan++) begin
+      push_noise(chan, $urandom_range(40));
+      send_short(chan, 1'b0);
+    end
+    wait_outputs(16 * SymbolPeriod, "scan_en held high");
+
+    expect_counters();
+    check_irq(8'h00, 8'h3F);
+    expect_register(RegControl, 8'h03, ControlRxEnable);
+    expect_register(RegTrackShift, 8'h07, 8'h03);
+    expect_register(RegOverrunCount, 8'hFF, 8'h00);
+    foreach (memtest_words[part]) expect_register(RegMemtestData + 7'(part), 8'hFF, memtest_words[part]);
+    for (int chan = 0; chan < 8; chan++) expect_register(RegChannelStatus + 7'(chan), 8'h07, 8'h00);
+    if (monitor.frames_done != 8) fail($sformatf("%0d frames decoded with scan_en held high, expected 8", monitor.frames_done));
+
+    scan_done = 1'b1;
+    scan_en = 1'b0;
+    scan_in = 4'd0;
+  endtask
+
   initial begin : main
     if (!$value$plusargs("test=%s", test)) test = "workload";
     $display("bench: test %s, clk_core period %0.3f ns", test, period_ns);
@@ -1311,7 +1357,10 @@ module baitfish_tb;
       "resets": test_resets();
       "soft_reset": test_soft_reset();
       "spi": test_spi();
-      "scan_idle": test_scan_idle();
+      "scan_idle": begin
+        test_scan_idle();
+        test_scan_held();
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
 
