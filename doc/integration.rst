@@ -325,6 +325,37 @@ files of the last sign-off run:
 The request is the worst path into the SRAM's address, data, mask and enable pins, and the
 return the worst path through its read data to the register that takes it.
 
+Metal fixes and spare cells
+---------------------------
+
+The base layers hold about 100 clusters of spare cells on a 200 um grid over the
+standard-cell area and a 100 um grid between the bank ladder and viterbi_acs, where the
+sequencer, the register file with the SPI slave and the crossbar's arbitration are placed.
+Each cluster has two sg13g2_dfrbpq_1, an sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_a21oi_1,
+sg13g2_o21ai_1 and sg13g2_mux2_1, two sg13g2_inv_1 and an sg13g2_buf_2, named
+``spare_xXXXX_yYYYY_CELL_N`` after the cluster's grid point in um from the core's southwest
+corner. runs/spare_cells.rst has their map. A fix in metal alone goes as follows.
+
+- Synthesize the changed RTL and compare it with the final netlist to find the logic that
+  changed. Pick the nearest cluster with the cells that the change needs.
+- In an ECO session on the routed database, disconnect the chosen cells' inputs from their
+  tie nets and connect them, and their outputs, to the nets of the fix. A tie cell whose
+  loads are all gone is left in place, unconnected.
+- Destroy the wires of every net whose pins changed, route those nets incrementally, and
+  keep every other wire, as the flow's own ECO does (``flow/baitfish_rx/eco_route.tcl``).
+  Only the metal and via layers change.
+- A spare flop takes its clock from the nearest leaf net of the tree in its clock's domain
+  (the net that drives the neighbouring registers' CLK pins), and its reset from the reset
+  net of the unit that the fix is in. The leaf driver then has one more load, which adds a
+  few ps at that leaf and a little slew. Time the result at both corners and in both modes,
+  and check the clock pin's slew against the 150 ps limit. A leaf buffer already at its
+  fanout limit of 8 needs a neighbouring leaf instead.
+- The spare flops are not scan flops and stay out of the chains, so a fix that uses one
+  leaves the chain order and every chain's length unchanged, and that flop is not tested by
+  scan. The tester's patterns need no change.
+- Run the sign-off again on the patched layout, equivalence against the changed RTL
+  included.
+
 Open items
 ----------
 

@@ -484,6 +484,63 @@ The SRAMs keep orientation R0 or MX, because their Metal4 supply pins run north 
 are strapped by Metal5, which runs east to west. Over a macro only Metal5 carries signals, so
 nothing crosses a macro from north to south, and we leave gaps between macros for that.
 
+Spare cells
+-----------
+
+The base layers carry clusters of spare cells, so that a fix in the control logic after the
+masks needs new metal and vias only. A typical fix in this design adds a state bit, gates an
+enable or a strobe with a second condition, selects between two values or inverts or
+repowers a signal, so each cluster holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - sg13g2_dfrbpq_1
+     - 2
+     - a register bit with its asynchronous reset
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 1 each
+     - two-input functions
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 each
+     - an enable or a clear combined with a condition
+   * - sg13g2_mux2_1
+     - 1
+     - a choice between two values
+   * - sg13g2_inv_1
+     - 2
+     - polarity
+   * - sg13g2_buf_2
+     - 1
+     - a repowered or delayed signal
+   * - sg13g2_tiehi, sg13g2_tielo
+     - 1, 2
+     - tie cells for the inputs, at most 8 pins each (Liberty's fanout limit)
+
+That is 10 spare cells and 3 tie cells in two rows, 27.84 um wide. Every input is tied (the
+flops' RESET_B high, D and CLK low, the gates' inputs to either tie), and every output is left
+open. The flops are not scan flops, so the stitch leaves them out of the chains, and their
+clock and reset stay inactive. A cluster lies on a regular grid of 200 um over the
+standard-cell area, so that every row position lies within about 150 um of one, and on a grid
+of 100 um between the bank ladder and viterbi_acs, from the Viterbi metric SRAM north to
+100 um above the ladder's middle, where the sequencer's queues, the register file with the SPI
+slave and the crossbar's arbitration are placed. A cluster whose grid point falls on a macro
+goes to the nearest free spot within 90 um, and is left out where there is none. None stands
+in the northeast keep-out or a macro's halo. A row position still over 150 um from a cluster
+would get a cluster of its own. With about 100 clusters, the spares are about 1.8% of the
+chip's 56,000 standard cells (before the tree), within the 1 to 2% that a block of this kind
+carries.
+
+``flow/baitfish_rx/spare_cells.tcl`` places the clusters before global placement, fixed, with
+instance names ``spare_xXXXX_yYYYY_CELL_N`` whose XXXX and YYYY give the grid point in um from
+the core's southwest corner, so an ECO finds a cluster by name. The gates and ties are marked
+dont_touch, so that no repair or buffer removal takes them. The flops are left unmarked, since
+a marked flop stops the tree builder. The blockage north of the ladder is cut around the
+clusters that stand in it, since the detailed placer takes a hard blockage out of the rows.
+
 Power grid
 ----------
 
@@ -505,7 +562,13 @@ arrive up to 2.5 ns after the root's own registers. The tree is built in three s
   box at the median, so each is compact and about as large as the next, and each clone is
   placed at its group's centre (``flow/baitfish_rx/clock_gate_clones.tcl``). The nine large
   gates become 66, with the same enable and scan enable.
-- The tree builder gives the pad's net an H-tree of sg13g2_buf_16, one buffer every 200 um,
+- The trunk from the pad to the middle of the root's loads, about 0.9 mm, gets an
+  sg13g2_buf_16 repeater just inside the core at the pad and one for each further 450 um
+  (``flow/baitfish_rx/pre_cts.tcl``). Built as one wire it handed the root buffers a slew of
+  about 0.6 ns at the slow corner. The builder leaves the trunk's segments alone, and builds
+  the tree on the net that the last repeater drives, so that the branch balance below measures
+  the tree with the trunk in it.
+- The tree builder gives the trunk's last net an H-tree of sg13g2_buf_16, one buffer every 200 um,
   down to the gates and clones, the test clock multiplexers, the synchronizers, the
   divider's register and the partition's clock pin. Below each gate it builds a short tree,
   with the unit's SRAM clock pins on a tree of their own. The branches then arrive within
@@ -541,10 +604,6 @@ and corrects it, each step a session of its own whose changed nets alone are rou
   (``eco_leaves.tcl``). It splits the route in two: halfway between the leaf's driver and the
   pins, or, where a macro lies across that way, midway along the detour round the macro's
   corner, since the macros block Metal2 to Metal4 and Metal5 runs east and west only.
-- clk_core's pad drives the root buffers at the core's centre over about 0.9 mm of wire,
-  which hands the first of them a slew of about 0.6 ns. The trunk gets an sg13g2_buf_16
-  repeater just inside the core at the pad and one for each further 450 um
-  (``eco_trunk.tcl``); every clk_core register gains the same.
 - The paths into the latest branches are repaired to 0.3 ns of setup slack at the slow corner
   (setup only), so that the balance can move those branches.
 - Each gate branch's chain of sg13g2_buf_2 loses or gains a stage a round until the branch's

@@ -82,7 +82,8 @@ floorplan-baitfish_rx: synth-baitfish_rx
 	  $(BAITFISH_RX_ORFS) do-floorplan
 
 global-place-baitfish_rx: floorplan-baitfish_rx
-	@$(STAGE) $(BAITFISH_RX_BUILD)/global_place.stamp $(BAITFISH_RX_BUILD)/floorplan.stamp -- \
+	@$(STAGE) $(BAITFISH_RX_BUILD)/global_place.stamp $(BAITFISH_RX_BUILD)/floorplan.stamp \
+	  flow/baitfish_rx/spare_cells.tcl -- \
 	  $(BAITFISH_RX_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place-baitfish_rx: global-place-baitfish_rx
@@ -125,10 +126,10 @@ route-baitfish_rx: grt-baitfish_rx
 	    PRE_FILLCELL_TCL=$(CURDIR)/flow/baitfish_rx/fill_cells.tcl
 
 # ECO on the routed database (eco.sh): far clock leaves are buffered, the
-# clk_core trunk gets repeaters, the clock branches are balanced on the
-# extracted layout (clk_core's gate branches, smp_clk's early registers, the
-# test clock multiplexers in scan shift), timing is repaired on the
-# extracted layout, one mode and corner a session, and nets over the antenna
+# paths into the latest branches get setup margin, the clock branches are
+# balanced on the extracted layout (clk_core's gate branches, smp_clk's early
+# registers, the test clock multiplexers in scan shift), timing is repaired on
+# the extracted layout, one mode and corner a session, and nets over the antenna
 # ratio get diodes.
 # Only the nets that the ECO changed are routed again; every other wire is
 # kept. BAITFISH_RX_ECO=0 gives the final stage the router's database as it is.
@@ -136,7 +137,7 @@ BAITFISH_RX_ECO ?= 1
 BAITFISH_RX_ECO_WORK = $(BAITFISH_RX_BUILD)/eco
 BAITFISH_RX_BEFORE_FINAL = $(if $(filter 1,$(BAITFISH_RX_ECO)),eco,route)
 BAITFISH_RX_ECO_SCRIPTS = flow/baitfish_rx/eco.sh \
-  $(foreach script,eco_common eco_extract eco_leaves eco_trunk eco_balance eco_sample_balance eco_shift_balance eco_repair eco_route eco_antennas,flow/baitfish_rx/$(script).tcl)
+  $(foreach script,eco_common eco_extract eco_leaves eco_balance eco_sample_balance eco_shift_balance eco_repair eco_route eco_antennas,flow/baitfish_rx/$(script).tcl)
 
 eco-baitfish_rx: route-baitfish_rx
 	@$(STAGE) $(BAITFISH_RX_BUILD)/eco.stamp $(BAITFISH_RX_BUILD)/route.stamp $(BAITFISH_RX_ECO_SCRIPTS) \

@@ -75,8 +75,10 @@ export PDN_TCL = $(FLOW_DIR)/baitfish_rx/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/baitfish_rx/spare_cells.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/post_global_place.tcl
 export SCAN_CHAINS = 4
+export SCAN_ENABLE_GATE = u_scan_enable_gate.u_cell
 VITERBI_ACS_SCAN_LENGTH ?= $(shell sed -n 's/^chain 0 length \([0-9]*\).*/\1/p' \
   $(PROJECT_DIR)/build/viterbi_acs/reports/ihp-sg13g2/viterbi_acs/base/scan_chains.txt 2>/dev/null)
 export SCAN_SEGMENTS = viterbi_acs $(VITERBI_ACS_SCAN_LENGTH)

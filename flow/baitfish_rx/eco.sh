@@ -5,21 +5,19 @@
 # the final stage starts from. Each step is a session of its own, logged in
 # WORK_DIR, and eco_route.tcl routes the nets that it changed:
 #   1. eco_leaves.tcl         buffers the clock pins that the extracted layout
-#                             gives too much slew;
-#   2. eco_trunk.tcl          sets repeaters on clk_core's trunk from its pad to
-#                             the tree's root buffers, and eco_repair.tcl
-#                             repairs setup to a margin for the balance;
-#   3. eco_balance.tcl        moves clk_core's gate branches towards the median
+#                             gives too much slew, and eco_repair.tcl repairs
+#                             setup to a margin for the balance;
+#   2. eco_balance.tcl        moves clk_core's gate branches towards the median
 #                             branch on the extracted layout, within setup;
-#   4. eco_sample_balance.tcl chains smp_clk's early registers towards its
+#   3. eco_sample_balance.tcl chains smp_clk's early registers towards its
 #                             gated registers;
-#   5. eco_shift_balance.tcl  moves the test clock multiplexers' branches
+#   4. eco_shift_balance.tcl  moves the test clock multiplexers' branches
 #                             towards clk_core's median in scan shift;
-#   6. eco_repair.tcl         repairs hold in the functional and shift modes at
+#   5. eco_repair.tcl         repairs hold in the functional and shift modes at
 #                             the fast corner, in shift at the slow corner,
 #                             then setup and hold in the functional mode at
 #                             the slow corner, each on the extracted layout;
-#   7. eco_antennas.tcl       puts diodes on the nets that break the antenna
+#   6. eco_antennas.tcl       puts diodes on the nets that break the antenna
 #                             rule.
 # Every other wire is kept. Needs FLOW_DIR, VITERBI_ACS_VIEWS and OR_SEED.
 set -e
@@ -79,29 +77,24 @@ route() {
 
 export ECO_WORK="$work" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 
-# 1. Clock leaves
-ECO_INPUT="$results/5_3_fillcell.odb" ECO_SDC="$results/5_route.sdc" \
-  ECO_NETS="$work/leaves_nets.txt" ECO_OUTPUT="$work/leaves.odb" session leaves eco_leaves.tcl
-route "$work/leaves.odb" "$work/leaves_routed.odb" "$work/leaves_nets.txt" leaves_route "$results/5_3_fillcell.odb"
-
-# 2. Clock trunk, then setup margin for the balance: the paths into the
+# 1. Clock leaves, then setup margin for the balance: the paths into the
 # latest branches are repaired to 0.3 ns of setup slack at the slow corner
 # (setup only), so that the balance can move those branches earlier. It runs
-# on the trunk session's database: on a database that eco_route.tcl wrote,
+# on the leaves session's database: on a database that eco_route.tcl wrote,
 # the resizer's cell swaps crash in the global router's callback (signal 11 in
-# GlobalRouter::addDirtyNet). Its nets join the trunk's list.
-ECO_INPUT="$work/leaves_routed.odb" ECO_SDC="$FLOW_DIR/constraints/baitfish_rx_func.sdc" \
-  ECO_NETS="$work/trunk_nets.txt" ECO_OUTPUT="$work/trunk.odb" session trunk eco_trunk.tcl
+# GlobalRouter::addDirtyNet). Its nets join the leaves' list.
+ECO_INPUT="$results/5_3_fillcell.odb" ECO_SDC="$results/5_route.sdc" \
+  ECO_NETS="$work/leaves_nets.txt" ECO_OUTPUT="$work/leaves.odb" session leaves eco_leaves.tcl
 ECO_SESSION=setup_margin ECO_CORNER=slow ECO_SETUP=1 ECO_SETUP_MARGIN=0.3 ECO_HOLD=0 ECO_HOLD_MARGIN=0 \
-  ECO_SDC="$results/5_route.sdc" ECO_INPUT="$work/trunk.odb" ECO_OUTPUT="$work/setup_margin.odb" \
-  ECO_NETS="$work/trunk_nets.txt" session setup_margin eco_repair.tcl
-route "$work/setup_margin.odb" "$work/trunk_routed.odb" "$work/trunk_nets.txt" trunk_route "$work/leaves_routed.odb"
+  ECO_SDC="$results/5_route.sdc" ECO_INPUT="$work/leaves.odb" ECO_OUTPUT="$work/setup_margin.odb" \
+  ECO_NETS="$work/leaves_nets.txt" session setup_margin eco_repair.tcl
+route "$work/setup_margin.odb" "$work/leaves_routed.odb" "$work/leaves_nets.txt" leaves_route "$results/5_3_fillcell.odb"
 
-# 3 to 5. Clock branch balance, each step on the routed result of the one
+# 2 to 4. Clock branch balance, each step on the routed result of the one
 # before it
-ECO_INPUT="$work/trunk_routed.odb" ECO_SDC="$FLOW_DIR/constraints/baitfish_rx_func.sdc" \
+ECO_INPUT="$work/leaves_routed.odb" ECO_SDC="$FLOW_DIR/constraints/baitfish_rx_func.sdc" \
   ECO_NETS="$work/balance_nets.txt" ECO_OUTPUT="$work/balance.odb" session balance eco_balance.tcl
-route "$work/balance.odb" "$work/balance_routed.odb" "$work/balance_nets.txt" balance_route "$work/trunk_routed.odb"
+route "$work/balance.odb" "$work/balance_routed.odb" "$work/balance_nets.txt" balance_route "$work/leaves_routed.odb"
 ECO_INPUT="$work/balance_routed.odb" ECO_SDC="$FLOW_DIR/constraints/baitfish_rx_func.sdc" \
   ECO_NETS="$work/sample_nets.txt" ECO_OUTPUT="$work/sample.odb" session sample eco_sample_balance.tcl
 route "$work/sample.odb" "$work/sample_routed.odb" "$work/sample_nets.txt" sample_route "$work/balance_routed.odb"
@@ -109,7 +102,7 @@ ECO_INPUT="$work/sample_routed.odb" ECO_SDC="$FLOW_DIR/constraints/baitfish_rx_s
   ECO_NETS="$work/shift_nets.txt" ECO_OUTPUT="$work/shift.odb" session shift eco_shift_balance.tcl
 route "$work/shift.odb" "$work/shift_routed.odb" "$work/shift_nets.txt" shift_route "$work/sample_routed.odb"
 
-# 6. Timing repair, one mode and corner a session
+# 5. Timing repair, one mode and corner a session
 export ECO_NETS="$work/repair_nets.txt" ECO_HOLD_MARGIN=0.03 ECO_SETUP_MARGIN=0.02
 : > "$ECO_NETS"
 ECO_SESSION=func_fast ECO_CORNER=fast ECO_SDC="$results/5_route.sdc" \
@@ -122,7 +115,7 @@ ECO_SESSION=func_slow ECO_CORNER=slow ECO_SETUP=1 ECO_SDC="$results/5_route.sdc"
   ECO_INPUT="$work/shift_slow.odb" ECO_OUTPUT="$work/func_slow.odb" session func_slow eco_repair.tcl
 route "$work/func_slow.odb" "$work/repair_routed.odb" "$ECO_NETS" repair_route "$work/shift_routed.odb"
 
-# 7. Antenna diodes on the routed result, up to three rounds. The nets that
+# 6. Antenna diodes on the routed result, up to three rounds. The nets that
 # each round routed (its held nets released included) join
 # antennas_route_nets.txt, and its removed nets antennas_nets.txt.removed,
 # which scripts/eco_wires_check.sh reads.
@@ -148,4 +141,4 @@ while :; do
   round=$((round + 1))
 done
 cp "$routed" "$results/5_route.odb"
-echo "eco.sh: $(cat "$work"/leaves_nets.txt "$work"/trunk_nets.txt "$work"/balance_nets.txt "$work"/sample_nets.txt "$work"/shift_nets.txt | sort -u | wc -l) clock nets and $(sort -u "$ECO_NETS" | wc -l) repaired nets routed"
+echo "eco.sh: $(cat "$work"/leaves_nets.txt "$work"/balance_nets.txt "$work"/sample_nets.txt "$work"/shift_nets.txt | sort -u | wc -l) clock nets and $(sort -u "$ECO_NETS" | wc -l) repaired nets routed"

@@ -29,8 +29,10 @@ eco_snapshot
 # CLOCK LEAVES
 # A register's clock pin whose slew at the typical corner is over the bound
 # (150 ps at sign-off) lies at the end of a long leaf route. The far pins of a
-# net are grouped by location (100 um), and each group gets a buffer at its
-# centre, so that only the buffer's input is left at the end of the long wire.
+# net are grouped by location (100 um), and each group gets a buffer halfway
+# along the route from the net's driver to the group's centre, or at the
+# detour point where a macro lies across that route, so that each half of the
+# long wire carries a buffer's load alone.
 set leaf_slew_bound 0.13
 set leaf_group [ord::microns_to_dbu 100.0]
 set far_pins {}

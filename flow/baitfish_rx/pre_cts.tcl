@@ -7,53 +7,104 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# SCAN ENABLE
-# The stitch joins every scan flop's SCE pin to scan_en, so a scan_en that
-# moved in functional mode would shift the chains. Behind its pad it is gated
-# with test_mode, ahead of the buffer tree that placement built for it.
 set block [ord::get_db_block]
-
-proc pad_output_net {port} {
-  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isPad]} {
-      return [[[$iterm getInst] findITerm p2c] getNet]
-    }
-  }
-  error "no pad at port $port"
-}
-
-set scan_enable [pad_output_net scan_en]
-set loads {}
-foreach iterm [$scan_enable getITerms] {
-  if {![$iterm isOutputSignal]} {
-    lappend loads $iterm
-  }
-}
-set scan_gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_2] scan_enable_gate]
-set gated_enable [odb::dbNet_create $block scan_enable_gated]
-foreach iterm $loads {
-  $iterm disconnect
-  $iterm connect $gated_enable
-}
-[$scan_gate findITerm A] connect $scan_enable
-[$scan_gate findITerm B] connect [pad_output_net test_mode]
-[$scan_gate findITerm X] connect $gated_enable
-lassign [[[lindex $loads 0] getInst] getLocation] x y
-$scan_gate setLocation $x $y
-$scan_gate setPlacementStatus PLACED
-puts "Gated scan_en with test_mode ahead of [llength $loads] loads"
 
 # NORTH OF THE LADDER
 # Placement is done, so the blockage that kept the datapath east of the bank
-# ladder is lifted. Clock and repair buffers on the long nets across it can
-# then sit on their route instead of being legalized around it.
+# ladder is lifted, in the pieces that the spare clusters left of it. Clock
+# and repair buffers on the long nets across it can then sit on their route
+# instead of being legalized around it. The area is the one that keepout.tcl
+# blocked, from 20 um north and east of the ladder.
 set core [$block getCoreArea]
+set ladder_margin [ord::microns_to_dbu 20.0]
+set ladder_east [$core xMin]
+set ladder_north [$core yMin]
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_1P_512x32_* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    set ladder_east [expr {max($ladder_east, [$box xMax])}]
+    set ladder_north [expr {max($ladder_north, [$box yMax])}]
+  }
+}
+set released 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {[$box xMin] == [$core xMin] && [$box yMax] == [$core yMax]} {
-    puts "Released the placement blockage north of the ladder"
+  if {[$box xMin] >= [$core xMin] && [$box xMax] <= $ladder_east + $ladder_margin
+      && [$box yMin] >= $ladder_north + $ladder_margin && [$box yMax] <= [$core yMax]} {
     odb::dbBlockage_destroy $blockage
+    incr released
+  }
+}
+puts "Released the placement blockage north of the ladder ($released pieces)"
+
+uplevel #0 [list source $::env(FLOW_DIR)/baitfish_rx/clock_gate_clones.tcl]
+
+# CLOCK TRUNK
+# The clk_core pad sits on the south edge and the tree's root at the middle of
+# its loads, about 0.9 mm away. Built as one wire, the root buffers saw about
+# 0.6 ns of input slew at the slow corner. sg13g2_buf_16 repeaters, the first
+# just inside the core at the pad and then one for each further 450 um, carry
+# the trunk, so that the tree builder and the branch balance see it.
+set trunk_buffer sg13g2_buf_16
+set trunk_span 450.0
+
+set clock_pad NULL
+foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
+  if {[[[$iterm getInst] getMaster] isPad]} {
+    set clock_pad [$iterm getInst]
+  }
+}
+set trunk_net [[$clock_pad findITerm p2c] getNet]
+set trunk_loads {}
+set x_sum 0
+set y_sum 0
+foreach iterm [$trunk_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set inst [$iterm getInst]
+    lappend trunk_loads [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set box [$inst getBBox]
+    incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
   }
 }
 
-uplevel #0 [list source $::env(FLOW_DIR)/baitfish_rx/clock_gate_clones.tcl]
+set pad_box [$clock_pad getBBox]
+set margin [ord::microns_to_dbu 5.0]
+set start_x [expr {min(max(([$pad_box xMin] + [$pad_box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
+set start_y [expr {min(max(([$pad_box yMin] + [$pad_box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
+set end_x [expr {$x_sum / [llength $trunk_loads]}]
+set end_y [expr {$y_sum / [llength $trunk_loads]}]
+set trunk_length [ord::dbu_to_microns [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]]
+set repeater_count [expr {max(1, int(round($trunk_length / $trunk_span)))}]
+puts [format "Clock trunk: %.0f um from (%.0f, %.0f) to the centre of %d loads (%.0f, %.0f), %d repeaters" \
+  $trunk_length [ord::dbu_to_microns $start_x] [ord::dbu_to_microns $start_y] [llength $trunk_loads] \
+  [ord::dbu_to_microns $end_x] [ord::dbu_to_microns $end_y] $repeater_count]
+
+# The repeater nearest the loads goes in first, and each one drives the one
+# inserted before it.
+set targets $trunk_loads
+for {set index [expr {$repeater_count - 1}]} {$index >= 0} {incr index -1} {
+  set fraction [expr {double($index) / $repeater_count}]
+  set x [ord::dbu_to_microns [expr {round($start_x + $fraction * ($end_x - $start_x))}]]
+  set y [ord::dbu_to_microns [expr {round($start_y + $fraction * ($end_y - $start_y))}]]
+  insert_buffer -buffer_cell $trunk_buffer -load_pins $targets -location [list $x $y] \
+    -buffer_name clock_trunk -net_name clock_trunk
+  # The command numbers the names, so the repeater is found from its load.
+  set trunk_segment [[sta::sta_to_db_pin [lindex $targets 0]] getNet]
+  foreach iterm [$trunk_segment getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set repeater [$iterm getInst]
+    }
+  }
+  set repeater_name clock_trunk_$index
+  $repeater rename $repeater_name
+  $trunk_segment rename clock_trunk_net_$index
+  puts [format "  %s at (%.0f, %.0f)" $repeater_name $x $y]
+  set targets [list [sta::find_pin "$repeater_name/A"]]
+}
+# The tree builder skips every net on a buffer that the resizer inserted, so
+# the trunk's segments keep their repeaters alone. The last repeater counts as
+# the netlist's, so that the builder does build the tree on the net it drives.
+[$block findInst clock_trunk_[expr {$repeater_count - 1}]] setSourceType NETLIST
+global_connect
+

@@ -153,7 +153,18 @@ foreach element $elements {
 lappend chains $chain
 
 # STITCH
-set scan_enable [core_net scan_en]
+# A design that gates the enable with test_mode in its RTL names the gate's
+# cell (SCAN_ENABLE_GATE), and the flops take the gated enable.
+if {[info exists ::env(SCAN_ENABLE_GATE)]} {
+  set enable_gate [$block findInst $::env(SCAN_ENABLE_GATE)]
+  if {$enable_gate eq "NULL" || [[$enable_gate findITerm X] getNet] eq "NULL"} {
+    puts "Error: no scan enable gate $::env(SCAN_ENABLE_GATE) with a driven output"
+    exit 1
+  }
+  set scan_enable [[$enable_gate findITerm X] getNet]
+} else {
+  set scan_enable [core_net scan_en]
+}
 set test_mode [core_net test_mode]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set index 0} {$index < $chain_count} {incr index} {
