@@ -358,9 +358,28 @@ proc next_scan_input {net depth} {
   return NULL
 }
 
+# Spare flops stay out of the chains: their clock is on a low tie and their
+# output is open (specification, Spare cells).
+proc spare_flop {inst} {
+  if {![string match spare_x* [$inst getName]] || [[$inst findITerm Q] getNet] ne "NULL"} {
+    return 0
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$clock getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set scan_flops 0
 set stitched 0
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_sdf* $master]} {
@@ -369,10 +388,15 @@ foreach inst [$block getInsts] {
       incr stitched
     }
   } elseif {[string match sg13g2_df* $master]} {
-    incr plain_flops
+    if {[spare_flop $inst]} {
+      incr spare_flops
+    } else {
+      incr plain_flops
+    }
   }
 }
-result [expr {$plain_flops == 0}] scan_replaced "$scan_flops scan flops, $plain_flops flops without scan"
+result [expr {$plain_flops == 0}] scan_replaced \
+  "$scan_flops scan flops, $plain_flops flops without scan, $spare_flops spare flops with tied clocks"
 
 if {$stitched == 0} {
   result 0 scan_chains "no scan flop is stitched"

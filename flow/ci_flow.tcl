@@ -51,6 +51,22 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
+proc spare_clock_tied {pin_name} {
+  if {![regexp {^(spare_x\d+_y\d+\S*)/CLK$} $pin_name -> inst_name]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set findings {}
 set section ""
 foreach line [split $setup "\n"] {
@@ -59,6 +75,10 @@ foreach line [split $setup "\n"] {
   }
   set name [string trim $line]
   if {$name eq "" || ([string match "*unconstrained endpoint*" $section] && $name in $clock_ports)} {
+    continue
+  }
+  # A spare flop's clock is tied low on purpose (specification, Spare cells).
+  if {[string match "*unclocked register*" $section] && [spare_clock_tied $name]} {
     continue
   }
   lappend findings "$section $name"
