@@ -530,9 +530,8 @@ of 100 um between the bank ladder and viterbi_acs, from the Viterbi metric SRAM 
 slave and the crossbar's arbitration are placed. A cluster whose grid point falls on a macro
 goes to the nearest free spot within 90 um, and is left out where there is none. None stands
 in the northeast keep-out or a macro's halo. A row position still over 150 um from a cluster
-would get a cluster of its own. With about 100 clusters, the spares are about 1.8% of the
-chip's 56,000 standard cells (before the tree), within the 1 to 2% that a block of this kind
-carries.
+would get a cluster of its own. The 102 clusters hold 1,020 spare cells, 1.7% of the 60,000
+standard cells of the finished layout, within the 1 to 2% that a block of this kind carries.
 
 ``flow/baitfish_rx/spare_cells.tcl`` places the clusters before global placement, fixed, with
 instance names ``spare_xXXXX_yYYYY_CELL_N`` whose XXXX and YYYY give the grid point in um from

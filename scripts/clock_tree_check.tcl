@@ -118,6 +118,21 @@ set latency {}
 set srams {}
 set other_cells {}
 set unclocked {}
+set spare_flops {}
+
+# A spare flop's clock is tied low on purpose (specification, Spare cells).
+proc spare_clock_tied {pin} {
+  if {![string match spare_x* [get_full_name [get_cells -of_objects $pin]]]} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    if {[get_property [get_cells -of_objects $driver] ref_name] eq "sg13g2_tielo"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set instance [get_cells -of_objects $pin]
   set reference [get_property $instance ref_name]
@@ -128,6 +143,9 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     } else {
       continue
     }
+  } elseif {[string match sg13g2_dfrbpq_* $reference] && [spare_clock_tied $pin]} {
+    lappend spare_flops [get_full_name $pin]
+    continue
   } elseif {![string match sg13g2_sdfrbpq_* $reference] || $port ne "CLK"} {
     lappend other_cells "[get_full_name $pin] ($reference)"
     continue
@@ -144,6 +162,9 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 if {[llength $other_cells]} {
   puts "ERROR [llength $other_cells] clock pins of unexpected cells, [lrange $other_cells 0 9]"
+}
+if {[llength $spare_flops]} {
+  puts "NOTE [llength $spare_flops] spare flops with their clock tied low, not counted"
 }
 if {[llength $unparsed]} {
   puts "ERROR [llength $unparsed] clock arrivals not parsed, [lrange $unparsed 0 4]"
