@@ -328,7 +328,8 @@ return the worst path through its read data to the register that takes it.
 Metal fixes and spare cells
 ---------------------------
 
-The base layers hold 102 clusters of spare cells on a 200 um grid over the
+The flow places spare cells from commit 1245bd3 on, so release 1.1's layout has none. The
+base layers hold 102 clusters of spare cells on a 200 um grid over the
 standard-cell area and a 100 um grid between the bank ladder and viterbi_acs, where the
 sequencer, the register file with the SPI slave and the crossbar's arbitration are placed.
 Each cluster has two sg13g2_dfrbpq_1, an sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_a21oi_1,

@@ -342,12 +342,34 @@ reach is left empty.
      - clean (kit's deck)
      -
      - e8c4fec
+   * - both
+     - spare_cells and clock_trunk, first attempt: spare clusters, the RTL scan enable gate, the clk_core trunk before the tree (make signoff, development build; the chip from synthesis, the partition from its floorplan)
+     - finished GDS, full sign-off, SIGNOFF PASS at both levels; own clock tree check fails (insertion 3.452 ns, skew 0.624 ns)
+     - 0 (+0.248)
+     - 0
+     - +0.031 (fast)
+     - 0 (routed)
+     - clean (kit's deck)
+     - 977,904
+     - 1245bd3
+   * - baitfish_rx
+     - clock_trunk, second attempt: trunks for all three clock pads, test clock multiplexers at their loads (development run on the first attempt's placement, not taken)
+     - stopped in the ECO's balance (target 3.079 ns derated, sample FIFO 2.437 ns)
+     - 0 (+0.093, global route)
+     - 0
+     - +0.059 (fast, global route)
+     - 0
+     -
+     -
+     - 1245bd3 with its own hook
 
 A WNS of 0 is followed by the worst slack in parentheses. The partition's hold
 after the tree is the tree step's report, read before the hook that repairs it
 (the hook's repair then found no hold violation). The flow as it now stands is
 that of chip tree run i with the filler rows open and the ECO of the clock tree
-ECO record's sixth attempt (e8c4fec), which is the reference for the next runs. The commit column gives the RTL, and the flow settings are
+ECO record's sixth attempt (e8c4fec), which is the reference for the next runs,
+with the spare cells, the RTL scan enable gate and the clk_core trunk before the
+tree added at commit 1245bd3 (spare cell and clock trunk records). The commit column gives the RTL, and the flow settings are
 those that each record describes.
 
 Pictures of the placed levels: ``baitfish_rx_place.png`` and

@@ -44,6 +44,21 @@ there is unchanged, and the chip's ECO, final and GDS stages were rebuilt (2,769
   runs/signoff.csv came out unchanged, and the board timing sheet differed only in the commit
   that it names.
 
+**Release 1.2 is in progress and not signed off.** The flow on main adds three changes to
+release 1.1: clusters of spare cells in the base layers for a fix in metal alone (the spare
+cell record, [runs/spare_cells.rst](runs/spare_cells.rst)), the scan enable gate moved from
+the layout flow into the RTL (`rtl/scan_enable_gate.sv`, with a bench run that holds scan_en
+high in functional mode), and the clk_core trunk built before the tree instead of in the ECO
+(the clock trunk record, [runs/clock_trunk.rst](runs/clock_trunk.rst)). A development `make
+signoff` of that flow (commit 1245bd3's, the chip rebuilt from synthesis, in a build that is
+not a clean checkout) gave SIGNOFF PASS at both levels with the spares in (LVS, equivalence,
+gate-level simulation and power among the checks; setup +0.248 ns, hold +0.031 ns, 29.30 mW),
+but the own clock tree check failed: clk_core insertion 3.452 ns against 3.0 (3.736 ns in scan
+shift), skew 0.624 ns against 0.3, smp_clk skew 0.568 ns. That miss stands in
+signoff/pending after two attempts. Release 1.1 stays the signed-off state and rebuilds from
+its commit (e8c4fec, records at d5af62c), and the table below is its. The routed picture of the
+development run is [runs/baitfish_rx_route_spares.png](runs/baitfish_rx_route_spares.png).
+
 Release 1.0 (commit 8564dec, its layout signed off with the tree targets open) is kept in
 the history; release 1.1, the layout of commit e8c4fec, replaces it. The tree was closed in the ECO on the
 routed chip (the clock tree ECO record, [runs/clock_tree_eco.rst](runs/clock_tree_eco.rst)):
@@ -88,7 +103,7 @@ in clean clones of commits e8c4fec and 56584f5 with an empty HOME passed 11 of 1
 | read latency, every bank (bench_read_latency) | at most 6 cycles, equal for all banks | 4 on all eight banks | met |
 | mutants caught, baitfish_rx | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | met |
 | mutants caught, viterbi_acs | 26 of 30, 14 of 20 in control | 29 of 30, 15 of 20 | met |
-| coverage, both levels, in CI | 90% of lines and branches | chip 99.08% lines, 98.32% branches; partition 100% | met |
+| coverage, both levels, in CI | 90% of lines and branches | chip 99.08% lines, 98.32% branches (98.12% with the RTL scan enable gate, commit 930a0bc on: two idle branches of the sample FIFO were reached only while scan_en opened its clock gates); partition 100% | met |
 | synthesized cells, baitfish_rx | at most 1.5 x 49,000 | 98,072 with Yosys buffers, about 46,000 without | met (size check) |
 | synthesized cells, viterbi_acs | at most 1.5 x 15,000 | 9,430 at ACS_UNITS 32 | met (size check) |
 | die outline (die_area_um2) | at most 6,932,700 um2 | 2,633 x 2,633 um | met |
@@ -171,6 +186,9 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in
 | `python3 model/baitfish_model.py check` | the model on every committed case |
 | `scripts/four_state_check.sh` | four-state reset check of the synthesized chip |
 | `scripts/board_timing.sh` | every pin's board margins at three corners, and the tables of doc/board_timing.rst |
+| `flow/stage_timing.sh DB OUT [global_route]` | both modes at both corners on a stage's database, one corner's Liberty a session |
+| `scripts/clock_eco_changes.py OUT LABEL=DB ...` | the clock network's cells that each ECO step added, removed and resized |
+| `scripts/spare_cells.tcl`, `scripts/spare_map.py` | the spare clusters' figures and map from a database |
 
 The hand-off views, their sources and how each is checked are listed in
 [doc/handoff.rst](doc/handoff.rst).
