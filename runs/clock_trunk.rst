@@ -36,8 +36,8 @@ drives:
     [INFO CTS-0011]  Clock net "clock_trunk_net_1" for macros has 70 sinks.
     [INFO CTS-0011]  Clock net "clock_trunk_net_1_regs" for registers has 23 sinks.
 
-At the tree, on the placement estimate at the slow corner (no derate), the
-root buffer's input slew fell from 0.756 to 0.176 ns and the H-tree's first
+At the tree, on the placement estimate at the slow corner with the functional
+mode's constraints, the root buffer's input slew fell from 0.756 to 0.176 ns and the H-tree's first
 level clocks 0.1 ns earlier:
 
 .. list-table::
@@ -45,7 +45,7 @@ level clocks 0.1 ns earlier:
 
    * - pin
      - release 1.1 (ns)
-     - this run (ns)
+     - first attempt (ns)
    * - pad p2c
      - 0.273
      - 0.140
@@ -170,8 +170,8 @@ median after the balance moved from 2.78 to 2.92 ns. On the extracted layout
 every unit's mean arrival is 0.1 to 0.2 ns later than in release 1.1, and a few
 registers are far later still (the FFT's latest at 3.452 ns, the crossbar's at
 3.276 ns, bank 5's SRAM clock 0.44 ns after the other banks'). The ECO's
-balance took 51 stages out to pull the branches down, against 30 in release
-1.1, so the ECO changes more of the clock network, not less.
+balance removed 51 clock cells to pull the branches down, against 30 in
+release 1.1, so the ECO changes more of the clock network, not less.
 
 A second cause is smp_clk. Its test clock multiplexer now sits south of bank
 0, at (554, 730) against (555, 949) in release 1.1, and the pad at (140, 1220)

@@ -48,9 +48,9 @@ final database.
   sg13g2_nor2_1, sg13g2_a21oi_1, sg13g2_o21ai_1 and sg13g2_mux2_1, two
   sg13g2_inv_1 and one sg13g2_buf_2 (10 spare cells), with one sg13g2_tiehi
   and two sg13g2_tielo, in two rows 27.84 um wide.
-- 18 grid points fell on macros with no free spot within 90 um. No row position was over 150 um from a cluster (149 um at most, on a
-  row sampled every 10 um along every third row), so no cluster was added for
-  reach.
+- 18 grid points fell on macros with no free spot within 90 um. No row
+  position was over 150 um from a cluster (149 um at most, sampled every 10 um
+  along every third row), so no cluster was added for reach.
 - 15 clusters stand in the area north of the bank ladder. The placement
   blockage there was cut into 20 pieces around them: the first run with the
   clusters inside the whole blockage stopped in detailed placement with
@@ -79,8 +79,7 @@ Sign-off
 ``make signoff`` of the development build (commit 1245bd3's flow, the chip
 rebuilt from synthesis, the partition from its floorplan) treated the spares as
 intended. ``signoff run signoff/baitfish_rx.toml -j 8 --record`` gave SIGNOFF
-PASS (4,475 s) with all of them in: lvs (26 of 26 items, the spares' open
-outputs and tied inputs included), equiv (proved against the synthesized
+PASS (4,475 s) with all of them in: lvs (26 of 26 items), equiv (proved against the synthesized
 netlist, which has no spares), rtl, gatesim (every bench run from three random
 starts and from all ones on the final netlist), structure, constrained (41,964
 timed endpoints), power (29.30 mW against 28.81 in release 1.1, spares idle)
@@ -88,8 +87,8 @@ and drc. The project's clock tree check noted the 204 spare flops and left them
 out (``NOTE 204 spare flops with their clock tied low, not counted``); with
 one spare flop's CLK moved to its cluster's high tie in a copy of the final
 netlist it failed with ``ERROR 1 clock pins of unexpected cells``. The same
-run's tree figures miss the specification's targets, for reasons of the clock
-trunk (its record), not of the spares.
+run's tree figures miss the specification's targets, for the reasons that the
+clock trunk record gives.
 
 Not done
 --------
