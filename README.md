@@ -16,8 +16,9 @@ are in [doc/interface.rst](doc/interface.rst), the review findings with their te
 board and testing it are in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 [runs/](runs/runs.rst).
 
-**State: release 1.1. Both levels are signed off (SIGNOFF PASS), and the clock tree meets the
-specification's own tree targets.** Release 1.1 is the layout of commit e8c4fec, on which
+**State: release 1.1 is signed off at both levels (SIGNOFF PASS), its clock tree meeting the
+specification's own tree targets. The flow on main is release 1.2 in development and is not
+signed off (below).** Release 1.1 is the layout of commit e8c4fec, on which
 `make release` passed at commit d5af62c. `make signoff` ran in a clean clone of commit e8c4fec
 and passed every step (25 of 25). Its `build/` held the stages of the empty-build run of
 release 1.0 (commit 7db0b91, which rebuilt both levels from synthesis): every stage up to
@@ -93,7 +94,7 @@ ECO of the clock tree ECO record, the partition's that of commit fa526cb. The ow
 the same run's steps. Bench and mutant figures are from the chip's run. Placement figures
 are from the runs in [runs/runs.rst](runs/runs.rst) on commit 47efb57. `make ci` (`.ci/run`)
 in clean clones of commits e8c4fec and 56584f5 with an empty HOME passed 11 of 11 steps
-(1,005 s and 1,107 s); later commits change only the README.
+(1,005 s and 1,107 s), and on the release 1.2 development flow at commit 15d88d6 (1,156 s).
 
 | target | limit | measured | state |
 |---|---|---|---|
