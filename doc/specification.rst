@@ -567,11 +567,28 @@ arrive up to 2.5 ns after the root's own registers. The tree is built in three s
   about 0.6 ns at the slow corner. The builder leaves the trunk's segments alone, and builds
   the tree on the net that the last repeater drives, so that the branch balance below measures
   the tree with the trunk in it.
+- The partition's clock pin gets a repeater of its own, an sg13g2_buf_16 on the trunk's first
+  segment beside the second repeater (``pre_cts.tcl``). The partition lies south-east of the
+  root, and its own tree clocks its registers about 1.0 ns after its pin, against about 0.7 ns
+  below a median gate. Hung on the H-tree at the root, its branch came 0.5 ns after a median
+  gate's and set the balance target for every branch (2.93 ns on the placement estimate).
+- Channels narrower than 40 um between two macros are blocked before the tree is built, and
+  the few cells that the placer left in them are legalized out (``pre_cts.tcl``). The halos
+  south of banks 0 and 1 leave a strip 6 um high, into which the legalizer moved the tree
+  roots whose registers' middle fell inside a bank: the sample FIFO's root and two of its
+  gates, the sample writer's root and the smp_clk multiplexer. Routed out of that 26 um
+  channel between two SRAMs, the sample FIFO's tree came 0.8 ns late.
 - The tree builder gives the trunk's last net an H-tree of sg13g2_buf_16, one buffer every 200 um,
-  down to the gates and clones, the test clock multiplexers, the synchronizers, the
-  divider's register and the partition's clock pin. Below each gate it builds a short tree,
+  down to the gates and clones, the test clock multiplexers, the synchronizers and the
+  divider's register. Below each gate it builds a short tree,
   with the unit's SRAM clock pins on a tree of their own. The branches then arrive within
   about 0.6 ns of each other, and the root's registers about 1.5 ns early.
+- A clock gate or test clock multiplexer whose output reaches a load more than 100 um away
+  gets an sg13g2_buf_16 beside it for its far loads (``clock_gate_drive.tcl``). The builder
+  puts a gate's root buffer at the middle of the gate's registers, and where a macro splits
+  them the legalizer moves it away: an sg13g2_slgcp_1 driving 250 to 420 um to its root gave
+  about 1 ns of slew and 0.8 ns of delay, and those branches held the latest registers once
+  routed (3.45 ns).
 - Every branch that is still early is delayed at its root pin by a chain of sg13g2_buf_2
   until the mean arrival at its registers lies within about 0.1 ns of the latest branch
   (``flow/baitfish_rx/clock_balance.tcl``, run before the tree's timing repair). The root's

@@ -172,8 +172,13 @@ proc branch_arrival {name} {
 # TARGET
 # Cloned gates keep every branch short, so the latest branch sets the target.
 set arrivals {}
+set named {}
 dict for {name branch} $branches {
   lappend arrivals [branch_arrival $name]
+  lappend named [list $name [lindex $arrivals end]]
+}
+foreach item [lrange [lsort -real -decreasing -index 1 $named] 0 5] {
+  puts [format "Clock branch before the balance: %-50s %.3f ns" {*}[lreplace $item 1 1 [expr {[lindex $item 1] * 1e9}]]]
 }
 set arrivals [lsort -real -decreasing $arrivals]
 set target [lindex $arrivals 0]
@@ -194,7 +199,13 @@ for {set round 0} {$round < $balance_limit} {incr round} {
     set x 0
     set y 0
     foreach pin $load_pins {
-      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
+      # A block's pin can lie far from its origin, so its chain goes to the pin.
+      set pin_inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$pin_inst getMaster] isBlock]} {
+        lassign [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2] pin_x pin_y
+      } else {
+        lassign [$pin_inst getLocation] pin_x pin_y
+      }
       incr x $pin_x
       incr y $pin_y
     }

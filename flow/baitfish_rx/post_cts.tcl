@@ -5,6 +5,7 @@ set_propagated_clock [all_clocks]
 # The platform's Metal5 capacitance is a third of what extraction gives on this
 # chip's long nets, so the estimate uses values fitted to the chip's own layout.
 uplevel #0 [list source $::env(FLOW_DIR)/baitfish_rx/layer_rc.tcl]
+uplevel #0 [list source $::env(FLOW_DIR)/baitfish_rx/clock_gate_drive.tcl]
 estimate_parasitics -placement
 uplevel #0 [list source $::env(FLOW_DIR)/baitfish_rx/clock_fanout.tcl]
 estimate_parasitics -placement

@@ -37,6 +37,47 @@ foreach blockage [$block getBlockages] {
 }
 puts "Released the placement blockage north of the ladder ($released pieces)"
 
+# NARROW CHANNELS
+# South of banks 0 and 1 the halos of the banks and of the metric SRAM leave
+# a strip 6 um high. The tree builder's roots, which sit at the middle of
+# their registers, were legalized into it wherever that middle fell inside a
+# bank: the sample FIFO's root and two of its gates, the sample writer's
+# root, and the smp_clk multiplexer. Routed out of a 26 um channel between
+# two SRAMs, the sample FIFO's tree arrived 0.8 ns later than in release 1.1.
+# Every channel narrower than strip_limit between two macros is blocked
+# before the tree is built, and the few cells that the placer put there are
+# legalized out of it.
+set strip_limit [ord::microns_to_dbu 40.0]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set strips 0
+foreach lower $macro_boxes {
+  foreach upper $macro_boxes {
+    # One above the other
+    set gap [expr {[$upper yMin] - [$lower yMax]}]
+    set x0 [expr {max([$lower xMin], [$upper xMin])}]
+    set x1 [expr {min([$lower xMax], [$upper xMax])}]
+    if {$gap > 0 && $gap < $strip_limit && $x1 > $x0} {
+      odb::dbBlockage_create $block $x0 [$lower yMax] $x1 [$upper yMin]
+      incr strips
+    }
+    # Side by side
+    set gap [expr {[$upper xMin] - [$lower xMax]}]
+    set y0 [expr {max([$lower yMin], [$upper yMin])}]
+    set y1 [expr {min([$lower yMax], [$upper yMax])}]
+    if {$gap > 0 && $gap < $strip_limit && $y1 > $y0} {
+      odb::dbBlockage_create $block [$lower xMax] $y0 [$upper xMin] $y1
+      incr strips
+    }
+  }
+}
+detailed_placement
+puts "Blocked the channels narrower than [ord::dbu_to_microns $strip_limit] um between macros ($strips pieces)"
+
 uplevel #0 [list source $::env(FLOW_DIR)/baitfish_rx/clock_gate_clones.tcl]
 
 # CLOCK TRUNK
@@ -108,3 +149,39 @@ for {set index [expr {$repeater_count - 1}]} {$index >= 0} {incr index -1} {
 [$block findInst clock_trunk_[expr {$repeater_count - 1}]] setSourceType NETLIST
 global_connect
 
+
+# PARTITION TAP
+# viterbi_acs sits east of the trunk, south of the root, and its own tree
+# clocks its registers about 1.0 ns after its clock pin, against 0.7 ns for
+# a median clock gate's branch. Hung on the tree at the root, its pin came
+# 0.5 ns after a median gate's and set the balance target for every branch.
+# A repeater of its own takes the pin from the trunk's first segment, beside
+# the trunk's second repeater, and the branch balance then delays it to the
+# target like any other branch.
+set partition NULL
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "viterbi_acs"} {
+    set partition $inst
+  }
+}
+set partition_clock [$partition findITerm clk]
+set first_segment [$block findNet clock_trunk_net_0]
+set second_repeater [$block findInst clock_trunk_1]
+lassign [$second_repeater getLocation] tap_x tap_y
+insert_buffer -buffer_cell $trunk_buffer -load_pins [list [sta::find_pin "[$partition getName]/clk"]] \
+  -location [list [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns [expr {$tap_y + [[$second_repeater getMaster] getHeight]}]]] \
+  -buffer_name clock_trunk_partition -net_name clock_trunk_partition
+set tap_net [$partition_clock getNet]
+foreach iterm [$tap_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set tap [$iterm getInst]
+  }
+}
+$tap rename clock_trunk_partition
+$tap_net rename clock_trunk_partition_net
+set tap_input [$tap findITerm A]
+$tap_input disconnect
+$tap_input connect $first_segment
+puts [format "Partition tap clock_trunk_partition at (%.0f, %.0f) on %s, driving %s/clk" \
+  [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y] [$first_segment getName] [$partition getName]]
+global_connect
