@@ -620,6 +620,9 @@ and corrects it, each step a session of its own whose changed nets alone are rou
   (``eco_leaves.tcl``). It splits the route in two: halfway between the leaf's driver and the
   pins, or, where a macro lies across that way, midway along the detour round the macro's
   corner, since the macros block Metal2 to Metal4 and Metal5 runs east and west only.
+  Up to three more rounds, each on the routed result of the one before, buffer the pins
+  still over the bound where a leaf's route runs round two macros, until a round buffers
+  nothing.
 - The paths into the latest branches are repaired to 0.3 ns of setup slack at the slow corner
   (setup only), so that the balance can move those branches.
 - Each gate branch's chain of sg13g2_buf_2 loses or gains a stage a round until the branch's

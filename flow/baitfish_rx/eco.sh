@@ -6,7 +6,10 @@
 # WORK_DIR, and eco_route.tcl routes the nets that it changed:
 #   1. eco_leaves.tcl         buffers the clock pins that the extracted layout
 #                             gives too much slew, and eco_repair.tcl repairs
-#                             setup to a margin for the balance;
+#                             setup to a margin for the balance; up to three
+#                             more rounds of eco_leaves.tcl, each on the routed
+#                             result of the one before, take the pins still
+#                             over the bound;
 #   2. eco_balance.tcl        moves clk_core's gate branches towards the median
 #                             branch on the extracted layout, within setup;
 #   3. eco_sample_balance.tcl chains smp_clk's early registers towards its
@@ -89,12 +92,35 @@ ECO_SESSION=setup_margin ECO_CORNER=slow ECO_SETUP=1 ECO_SETUP_MARGIN=0.3 ECO_HO
   ECO_SDC="$results/5_route.sdc" ECO_INPUT="$work/leaves.odb" ECO_OUTPUT="$work/setup_margin.odb" \
   ECO_NETS="$work/leaves_nets.txt" session setup_margin eco_repair.tcl
 route "$work/setup_margin.odb" "$work/leaves_routed.odb" "$work/leaves_nets.txt" leaves_route "$results/5_3_fillcell.odb"
+# Where a leaf's route runs round two macros, the first round's buffer at one
+# detour left its far pins over the bound (16 pins of the sample FIFO at up to
+# 0.255 ns at the typical corner, against 83 pins before it), and a second
+# round left 3 at 0.152 ns. Rounds on the routed result of the one before
+# take the pins still over the bound, up to three more, until one buffers
+# nothing.
+leaves_routed="$work/leaves_routed.odb"
+for round in 2 3 4; do
+  ECO_SESSION=leaves_$round ECO_INPUT="$leaves_routed" ECO_SDC="$results/5_route.sdc" \
+    ECO_NETS="$work/leaves_${round}_nets.txt" ECO_OUTPUT="$work/leaves_$round.odb" session leaves_$round eco_leaves.tcl
+  route "$work/leaves_$round.odb" "$work/leaves_${round}_routed.odb" "$work/leaves_${round}_nets.txt" \
+    leaves_${round}_route "$leaves_routed"
+  leaves_routed="$work/leaves_${round}_routed.odb"
+  if [ ! -s "$work/leaves_${round}_nets.txt" ]; then
+    break
+  fi
+done
+# The lists of rounds that did not run stay empty for scripts/eco_wires_check.sh.
+for round in 2 3 4; do
+  for list in leaves_${round}_nets.txt leaves_${round}_route_nets.txt leaves_${round}_nets.txt.removed; do
+    [ -e "$work/$list" ] || : > "$work/$list"
+  done
+done
 
 # 2 to 4. Clock branch balance, each step on the routed result of the one
 # before it
-ECO_INPUT="$work/leaves_routed.odb" ECO_SDC="$FLOW_DIR/constraints/baitfish_rx_func.sdc" \
+ECO_INPUT="$leaves_routed" ECO_SDC="$FLOW_DIR/constraints/baitfish_rx_func.sdc" \
   ECO_NETS="$work/balance_nets.txt" ECO_OUTPUT="$work/balance.odb" session balance eco_balance.tcl
-route "$work/balance.odb" "$work/balance_routed.odb" "$work/balance_nets.txt" balance_route "$work/leaves_routed.odb"
+route "$work/balance.odb" "$work/balance_routed.odb" "$work/balance_nets.txt" balance_route "$leaves_routed"
 ECO_INPUT="$work/balance_routed.odb" ECO_SDC="$FLOW_DIR/constraints/baitfish_rx_func.sdc" \
   ECO_NETS="$work/sample_nets.txt" ECO_OUTPUT="$work/sample.odb" session sample eco_sample_balance.tcl
 route "$work/sample.odb" "$work/sample_routed.odb" "$work/sample_nets.txt" sample_route "$work/balance_routed.odb"
@@ -141,4 +167,4 @@ while :; do
   round=$((round + 1))
 done
 cp "$routed" "$results/5_route.odb"
-echo "eco.sh: $(cat "$work"/leaves_nets.txt "$work"/balance_nets.txt "$work"/sample_nets.txt "$work"/shift_nets.txt | sort -u | wc -l) clock nets and $(sort -u "$ECO_NETS" | wc -l) repaired nets routed"
+echo "eco.sh: $(cat "$work"/leaves_nets.txt "$work"/leaves_[234]_nets.txt "$work"/balance_nets.txt "$work"/sample_nets.txt "$work"/shift_nets.txt | sort -u | wc -l) clock nets and $(sort -u "$ECO_NETS" | wc -l) repaired nets routed"

@@ -22,7 +22,8 @@ proc report_state {title} {
 }
 
 # EXTRACTION
-eco_extract leaves 1.0
+# A later round (ECO_SESSION leaves_2 and on) extracts under its own name.
+eco_extract [expr {[info exists ::env(ECO_SESSION)] ? $::env(ECO_SESSION) : "leaves"}] 1.0
 report_state "Before the clock leaves:"
 eco_snapshot
 
