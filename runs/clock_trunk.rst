@@ -8,8 +8,9 @@ trunk is fixed by the floorplan (the pad on the south side, the root's loads
 about the core's centre), so it now goes in before the tree
 (``flow/baitfish_rx/pre_cts.tcl``, section CLOCK TRUNK), where the tree builder
 and the branch balance see it, and the ECO's trunk step is gone. This record
-is of two development runs (sections First attempt and Second attempt), against
-release 1.1 (the layout of commit e8c4fec, its build's databases and logs).
+is of three development runs (sections First attempt, Second attempt and Third
+attempt), against release 1.1 (the layout of commit e8c4fec, its build's
+databases and logs).
 
 Trunk
 -----
@@ -220,3 +221,236 @@ branch later. A third attempt should first find the branch that sets the
 balance's target at the tree and why it is later with the trunk than without
 it, and keep the sample clock's multiplexer and root out of the gap south of
 bank 0.
+
+Third attempt: the partition's own repeater, narrow channels blocked, far gate loads buffered
+--------------------------------------------------------------------------------------------
+
+The second attempt's advice was followed first: each branch's arrival before
+the balance was read off the first attempt's tree (the chain of each branch
+traced back to its start, on the tree's database at the slow corner with the
+placement estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch before the balance (first attempt)
+     - arrival at its root (ns)
+     - depth below it (ns)
+     - branch (ns)
+   * - viterbi_acs's clock pin
+     - 1.919
+     - 1.014 (the partition's own tree)
+     - 2.933
+   * - smp_clk's test clock multiplexer
+     - 1.457
+     - 1.469
+     - 2.926
+   * - the crossbar gate's sixth clone
+     - 1.449
+     - 1.408
+     - 2.857
+   * - the sample writer's gate
+     - 1.393
+     - 1.349
+     - 2.742
+   * - median of 70 branches
+     - 1.392
+     - 0.716
+     - 2.105
+
+Three causes came out of it:
+
+- The partition sits south-east of the root, by the pad, and was hung on the
+  H-tree at the core's centre, so its pin came 0.53 ns after a median gate's
+  root pin, and its own tree is 0.3 ns deeper than a median gate's. In release
+  1.1 it was the latest branch too (2.882 ns), only less late.
+- The tree builder puts each gate's root buffer at the middle of its registers.
+  Where a macro splits the registers, the legalizer moves that buffer away, and
+  the gate (an sg13g2_slgcp_1) then drives 250 to 420 um to it: the FFT gate
+  0.157 pF with 0.99 ns of slew and 0.815 ns of delay. On the first attempt's
+  sign-off layout the FFT's latest register, behind that gate with its chain
+  taken out by the ECO, arrived at 3.452 ns: the insertion figure.
+- The halos of banks 0 and 1 and of the metric SRAM leave a strip 6 um high
+  between them. The sample FIFO's root, two of its gates, the sample writer's
+  root and the smp_clk multiplexer were legalized into it.
+
+The third attempt (commit f19c21f, with the ECO's leaf rounds of commit
+1d120cb) answers each: an sg13g2_buf_16 of its own for the partition's clock
+pin on the trunk's first segment, beside the second repeater
+(``pre_cts.tcl``, PARTITION TAP); a hard blockage over each channel narrower
+than 40 um between two macros before the tree, with the 26 cells in them
+legalized out (NARROW CHANNELS); and an sg13g2_buf_16 beside every clock gate
+or test clock multiplexer for its loads more than 100 um away, 16 of them
+(``clock_gate_drive.tcl``). A development run on the first attempt's
+placement went through the ECO, the final stage and the GDS; the chip's
+sign-off ran on it with the first attempt's partition run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - first attempt
+     - third attempt
+   * - tree, branches before the balance: latest, median, earliest (ns, slow, placement estimate)
+     - 2.775, 2.219, 1.138
+     - 2.928, 2.140, 1.066
+     - 2.637, 2.140, 1.082
+   * - tree, balance buffers (sg13g2_buf_2)
+     - 395
+     - 536
+     - 355
+   * - tree, branches after the balance: median, latest (ns)
+     - 2.778, 2.882
+     - 2.921, 3.023
+     - 2.628, 2.674
+   * - at the tree, func setup (slow) and hold (fast) (ns)
+     - +0.143, +0.054
+     - +0.152, +0.051
+     - +0.211, +0.051
+   * - at the tree, shift hold (slow, fast) (ns)
+     - +0.090, +0.050
+     - +0.049, +0.051
+     - +0.098, +0.051
+   * - at global route, func setup (slow): WNS, endpoints below zero, TNS (ns)
+     - -0.404, 8, -1.263
+     - -0.025, 4, -0.061
+     - -0.649, 19, -6.370
+   * - at global route, func hold (fast), shift hold (slow, fast) (ns)
+     - +0.054, +0.086, +0.051
+     - +0.052, +0.067, +0.050
+     - +0.058, +0.076, +0.051
+   * - global route overflow
+     - 0
+     - 0
+     - 0
+   * - ECO clock cells added, removed, resized (all steps)
+     - 60, 32, 1
+     - 66, 52, 1
+     - 73, 23, 1
+   * - clk_core insertion, func and shift (slow, no derate) (ns)
+     - 2.933, 2.933
+     - 3.452, 3.736
+     - 3.331, 3.521
+   * - clk_core skew between communicating registers, func and shift (slow) (ns)
+     - 0.230, 0.229
+     - 0.624, 0.899
+     - 0.771, 0.843
+   * - smp_clk insertion and skew (slow) (ns)
+     - 1.657, 0.169
+     - 2.469, 0.568
+     - 1.877, 0.445
+   * - SRAM leads (slow, request and read) (ns)
+     - 0.014 to 0.389
+     - -0.136 to 0.662
+     - -0.110 to 0.647
+   * - sign-off: chip setup (slow) and hold (fast, both modes) (ns)
+     - +0.204, +0.041
+     - +0.248, +0.031
+     - +0.269, +0.031 (shift slow hold +0.072)
+   * - sign-off: placed cells, wire length
+     - 60,765, 3.954 m
+     - 60,756, 3.772 m
+     - 975,980 um2 of cells, 3.777 m
+   * - sign-off: power on the workload
+     - 28.81 mW
+     - 29.30 mW
+     - 29.07 mW
+   * - sign-off verdicts
+     - PASS, PASS
+     - PASS, PASS (the tree check fails)
+     - chip PASS (lock not compared, see below), the partition's run of the first attempt; the tree check fails
+
+The global route's -0.649 ns was one reset fan-out buffer (an sg13g2_buf_1
+that the repair at global routing added) driving 0.46 pF after the antenna
+jumpers; on the routed and extracted layout the ECO began at +0.149 ns.
+
+The ECO's clock changes per step (``scripts/clock_eco_changes.py``, from the
+router's database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - third attempt: added, removed, resized
+   * - clock leaves, first round
+     - 29, 0, 0
+   * - clock leaves, second and third rounds
+     - 7, 0, 0 and 1, 0, 0 (a fourth buffered nothing)
+   * - gate branch balance
+     - 27, 23, 0
+   * - smp_clk chains
+     - 8, 0, 0
+   * - scan shift balance
+     - 0, 0, 1
+   * - timing repair
+     - 0, 0, 0
+   * - antenna diodes on clock nets
+     - 1, 0, 0
+
+What came back:
+
+- The balance target at the tree fell by 0.29 ns against the first attempt
+  and 0.14 ns against release 1.1, and the gate balance in the ECO removed 23
+  clock cells against 51. On the extracted layout eleven of the thirteen units'
+  mean arrivals lie between 2.55 and 2.66 ns (the sample writer's 2.83 and the
+  partition's 2.87 ns), against 2.83 to 2.96 ns in the first attempt.
+- The sample FIFO's gated registers came back to a mean of 1.658 ns (derated,
+  ECO sample balance; release 1.1 1.793 ns, first attempt 2.621 ns), and
+  smp_clk's insertion to 1.877 ns.
+- With one round of clock leaves, sign-off's clocks check failed on 12 clock
+  pins of the sample FIFO (0.255 ns at the typical corner against 0.150):
+  their leaves reached registers south of the metric SRAM from buffers north
+  of it, round two macros (83 pins over 0.14 ns before that round and 16
+  after it, on the ECO's extraction). The ECO now repeats the leaf step on its
+  routed result until a round buffers nothing (commit 1d120cb). With two
+  rounds sign-off still found 3 pins at 0.152 ns; in this run the rounds
+  buffered 29, 7, 1 and 0 groups of pins, and the clocks check passes.
+
+What still misses the tree targets, from ``scripts/clock_tree_check.sh`` on
+the sign-off parasitics:
+
+- The sample writer's registers arrive up to 3.331 ns (the insertion), against
+  2.56 to 2.66 ns for the crossbar registers that they send to (the skew of
+  0.771 ns). The sample writer's gate takes its clock over a long route from
+  its H-tree leaf (0.231 ns of slew at the typical corner at its CLK pin).
+- The partition's registers arrive at a mean of 2.868 ns, 0.25 ns after the
+  other units'. Its chain was set at the tree on the placement estimate, and
+  the ECO's balance, which measures a branch by the flops below its chain,
+  passes over a chain that drives the partition's pin.
+- In scan shift, smp_clk's test clock multiplexer passes clk_core to the sample
+  FIFO's 295 registers 0.52 ns after clk_core's median (ECO shift balance,
+  derated) with no chain to take out: the shift figures 3.521 and 0.843 ns.
+  The tree builder moved the multiplexer from (872, 1285), where clk_core's
+  H-tree put the leaf for its A1 input, to (408, 786), the middle of its own
+  output's loads, so that leaf drives about 0.95 mm to it. The tree builder
+  of this OpenROAD moves a clock gating cell to the centre of its output
+  net's box; in its log clk_core's nets are built before smp_clk's.
+- Three of the eleven SRAMs lead outside 0 to 0.5 ns (bank 4's request lead
+  0.647 ns at the slow corner, bank 0's -0.111 ns at the typical corner).
+
+The chip's sign-off on the development run (``signoff run
+signoff/baitfish_rx.toml -j 12 --record``, 5,310 s for the DRC deck) gave
+SIGNOFF PASS with 29 checks passing: lvs 26 of 26, levels, the kit's DRC
+deck, routing, antenna, slack, clocks (clock pin slew included), electrical,
+power, IR, gate-level simulation 24 of 24, equivalence, rtl and mutants among
+them. Its lock check was N/A: the run's checkout lay in a folder with no
+lock beside it, so nothing was compared there (the lock passes in the
+project's own checkout and in CI). The partition's run was the first
+attempt's (the partition is unchanged). The check lines, the own checks'
+steps and the tree check's table are in ``clock_trunk_third_signoff.txt``, and
+the routed picture is ``baitfish_rx_route_trunk3.png``.
+
+The own checks (``make signoff-checks`` on the development run) passed 19 of
+21 steps. Besides the tree check, the ECO wire check fails: the routing of the
+ECO's repair step changed one net that no step lists,
+``u_core.u_crossbar.banks[2].bank.mask[28]`` (37 wire segments on the router's
+database and every ECO step's before the repair, 45 after), beside
+``banks[0].bank.mask[28]``, which the repair did list. The chip's other 58,688
+nets kept their wiring.
+
+A fourth attempt would place each test clock multiplexer, before the tree,
+where the tree builder will move it, so that clk_core's leaf for its A1 input
+is built beside it; count the partition's pin as a branch, 1.0 ns deep, in
+the ECO's balance; and give the sample writer's gate its clock from a leaf
+beside it.

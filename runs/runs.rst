@@ -362,6 +362,16 @@ reach is left empty.
      -
      -
      - 1245bd3 with its own hook
+   * - baitfish_rx
+     - clock_trunk, third attempt: the partition's own trunk repeater, narrow macro channels blocked, far clock gate loads buffered, ECO clock leaf rounds (development run on the first attempt's placement)
+     - finished GDS, chip SIGNOFF PASS (lock not compared); own checks 19 of 21 (the tree and the ECO wire checks fail)
+     - 0 (+0.269)
+     - 0
+     - +0.031 (fast)
+     - 0 (routed)
+     - clean (kit's deck)
+     - 975,980
+     - f19c21f, 1d120cb
 
 A WNS of 0 is followed by the worst slack in parentheses. The partition's hold
 after the tree is the tree step's report, read before the hook that repairs it
@@ -369,7 +379,8 @@ after the tree is the tree step's report, read before the hook that repairs it
 that of chip tree run i with the filler rows open and the ECO of the clock tree
 ECO record's sixth attempt (e8c4fec), which is the reference for the next runs,
 with the spare cells, the RTL scan enable gate and the clk_core trunk before the
-tree added at commit 1245bd3 (spare cell and clock trunk records). The commit column gives the RTL, and the flow settings are
+tree added at commit 1245bd3, and the third trunk attempt's changes at commits
+f19c21f and 1d120cb (spare cell and clock trunk records). The commit column gives the RTL, and the flow settings are
 those that each record describes.
 
 Pictures of the placed levels: ``baitfish_rx_place.png`` and

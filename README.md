@@ -45,20 +45,42 @@ there is unchanged, and the chip's ECO, final and GDS stages were rebuilt (2,769
   runs/signoff.csv came out unchanged, and the board timing sheet differed only in the commit
   that it names.
 
-**Release 1.2 is in progress and not signed off.** The flow on main adds three changes to
-release 1.1: clusters of spare cells in the base layers for a fix in metal alone (the spare
-cell record, [runs/spare_cells.rst](runs/spare_cells.rst)), the scan enable gate moved from
-the layout flow into the RTL (`rtl/scan_enable_gate.sv`, with a bench run that holds scan_en
-high in functional mode), and the clk_core trunk built before the tree instead of in the ECO
-(the clock trunk record, [runs/clock_trunk.rst](runs/clock_trunk.rst)). A development `make
-signoff` of that flow (commit 1245bd3's, the chip rebuilt from synthesis, in a build that is
-not a clean checkout) gave SIGNOFF PASS at both levels with the spares in (LVS, equivalence,
-gate-level simulation and power among the checks; setup +0.248 ns, hold +0.031 ns, 29.30 mW),
-but the own clock tree check failed: clk_core insertion 3.452 ns against 3.0 (3.736 ns in scan
-shift), skew 0.624 ns against 0.3, smp_clk skew 0.568 ns. That miss stands in
-signoff/pending after two attempts. Release 1.1 stays the signed-off state and rebuilds from
-its commit (e8c4fec, records at d5af62c), and the table below is its. The routed picture of the
-development run is [runs/baitfish_rx_route_spares.png](runs/baitfish_rx_route_spares.png).
+**Release 1.2 is in progress and not signed off.** The flow on main adds to release 1.1:
+clusters of spare cells in the base layers for a fix in metal alone (the spare cell record,
+[runs/spare_cells.rst](runs/spare_cells.rst)), the scan enable gate moved from the layout
+flow into the RTL (`rtl/scan_enable_gate.sv`, with a bench run that holds scan_en high in
+functional mode), and the clk_core trunk built before the tree instead of in the ECO (the
+clock trunk record, [runs/clock_trunk.rst](runs/clock_trunk.rst)). With the trunk before the
+tree the specification's tree targets are missed, and three attempts have not closed them:
+
+- First (commit 1245bd3's flow, a development `make signoff` with the chip rebuilt from
+  synthesis): SIGNOFF PASS at both levels, 24 of 25 steps, the own clock tree check failing
+  with clk_core insertion 3.452 ns against 3.0 and skew 0.624 ns against 0.3.
+- Second (trunks on all three clock pads, multiplexers at their loads): stopped in the ECO,
+  not taken.
+- Third, the flow on main (commits f19c21f and 1d120cb): the partition's clock pin on a
+  trunk repeater of its own, channels narrower than 40 um between macros blocked before the
+  tree, a buffer beside each clock gate for its far loads, and the ECO's clock leaf step
+  repeated on its routed result. A development run on the first attempt's placement
+  (`signoff run signoff/baitfish_rx.toml -j 12 --record` on it, with the first attempt's
+  partition run) gave SIGNOFF PASS for the chip (29 checks: lvs 26 of 26, levels, the kit's
+  DRC deck, clocks, power, gate-level simulation and equivalence among them; its lock check was
+  N/A, since that checkout had no lock beside it; setup +0.269 ns, hold +0.031 ns, 29.07 mW). The own checks (`make signoff-checks` on that run) passed
+  19 of 21 steps: the board timing sheet, flat timing, the per-bank slack, scan shift and the
+  hand-off checks among them. The clock tree check fails with insertion 3.331 ns (3.521 ns
+  in scan shift), skew 0.771 ns (0.843 ns) and smp_clk skew 0.445 ns; that row stands in
+  signoff/pending with its causes, and the record names a fourth attempt. The ECO wire
+  check fails too: the routing of the ECO's repair step changed one net that no list names
+  (`u_core.u_crossbar.banks[2].bank.mask[28]`), a miss that stays listed.
+
+No `make signoff` of this flow from a clean checkout with an empty build has finished: one
+was started on commit f19c21f and stopped after the partition's layout, once the development
+run showed sign-off's clock slew check failing on that commit (it passes with the leaf
+rounds of commit 1d120cb). `make release` has not run on it. Release 1.1 stays the
+signed-off state and rebuilds from its commit (e8c4fec, records at d5af62c), and the table
+below is its. The routed pictures of the development runs are
+[runs/baitfish_rx_route_spares.png](runs/baitfish_rx_route_spares.png) (first attempt) and
+[runs/baitfish_rx_route_trunk3.png](runs/baitfish_rx_route_trunk3.png) (third).
 
 Release 1.0 (commit 8564dec, its layout signed off with the tree targets open) is kept in
 the history; release 1.1, the layout of commit e8c4fec, replaces it. The tree was closed in the ECO on the
@@ -94,7 +116,8 @@ ECO of the clock tree ECO record, the partition's that of commit fa526cb. The ow
 the same run's steps. Bench and mutant figures are from the chip's run. Placement figures
 are from the runs in [runs/runs.rst](runs/runs.rst) on commit 47efb57. `make ci` (`.ci/run`)
 in clean clones of commits e8c4fec and 56584f5 with an empty HOME passed 11 of 11 steps
-(1,005 s and 1,107 s), and on the release 1.2 development flow at commit 15d88d6 (1,156 s).
+(1,005 s and 1,107 s), and on the release 1.2 development flow at commits 15d88d6 and 1d120cb
+(1,156 s and 1,413 s, the latter beside a layout run).
 
 | target | limit | measured | state |
 |---|---|---|---|
