@@ -572,6 +572,14 @@ arrive up to 2.5 ns after the root's own registers. The tree is built in three s
   root, and its own tree clocks its registers about 1.0 ns after its pin, against about 0.7 ns
   below a median gate. Hung on the H-tree at the root, its branch came 0.5 ns after a median
   gate's and set the balance target for every branch (2.93 ns on the placement estimate).
+- smp_clk's test clock multiplexer takes clk_core at its A1 pin from a repeater of its own,
+  an sg13g2_buf_16 on the trunk's first segment on the south side of the second repeater
+  (``pre_cts.tcl``). In scan shift, clk_core reaches the sample FIFO's registers through that
+  pin, the multiplexer and smp_clk's tree, about 1.2 ns deep. The builder moves the
+  multiplexer to the middle of its output's loads after it has built clk_core's leaf for A1
+  at the multiplexer's old place, and that leaf drove about 0.95 mm to it: the sample FIFO
+  clocked 0.52 ns after clk_core's median in scan shift, with no chain to shorten. The
+  builder leaves the repeater's net alone, and the branch balance delays A1 with a chain.
 - Channels narrower than 40 um between two macros are blocked before the tree is built, and
   the few cells that the placer left in them are legalized out (``pre_cts.tcl``). The halos
   south of banks 0 and 1 leave a strip 6 um high, into which the legalizer moved the tree
@@ -593,7 +601,8 @@ arrive up to 2.5 ns after the root's own registers. The tree is built in three s
   until the mean arrival at its registers lies within about 0.1 ns of the latest branch
   (``flow/baitfish_rx/clock_balance.tcl``, run before the tree's timing repair). The root's
   registers, the divider's output register and the test clock multiplexers' clk_core inputs
-  are branches of their own. The partition's clock pin counts as a branch 1.0 ns deep, its
+  are branches of their own; a multiplexer's depth is counted from the later of its two
+  inputs. The partition's clock pin counts as a branch 1.0 ns deep, its
   own tree's latency at the slow corner (0.88 to 1.13 ns).
 
 With a buffer every 200 um the builder gives a clone's own tree no level below its first
@@ -621,14 +630,17 @@ and corrects it, each step a session of its own whose changed nets alone are rou
   pins, or, where a macro lies across that way, midway along the detour round the macro's
   corner, since the macros block Metal2 to Metal4 and Metal5 runs east and west only.
   Up to three more rounds, each on the routed result of the one before, buffer the pins
-  still over the bound where a leaf's route runs round two macros, until a round buffers
-  nothing.
+  still over the bound where a leaf's route runs round two macros, until a round changes
+  nothing. Where the pins over the bound are all those of an earlier round's leaf buffer,
+  that buffer takes an sg13g2_buf_16 in place of its sg13g2_buf_8 instead of a second buffer
+  in series, which clocked such registers about 0.3 ns after their branch.
 - The paths into the latest branches are repaired to 0.3 ns of setup slack at the slow corner
   (setup only), so that the balance can move those branches.
 - Each gate branch's chain of sg13g2_buf_2 loses or gains a stage a round until the branch's
   mean arrival lies near the median branch, while setup into and out of the branch keeps a
   stage's delay plus 0.03 ns, and its latest register stays within the insertion target
-  (``eco_balance.tcl``).
+  (``eco_balance.tcl``). The partition's chain counts as a branch whose register lies 1.0 ns
+  (with the 5% derate, 1.05 ns) after the partition's pin.
 - smp_clk's registers on its root tree get chains towards the mean of its gated registers
   (``eco_sample_balance.tcl``). The last stage of a chain is an sg13g2_buf_8, which drives the
   registers' leaf wire within the slew limit.
@@ -642,6 +654,11 @@ Hold is then repaired at the fast corner in both modes and at the slow corner in
 where the sample chains delay the sample bus's capture registers, and setup and hold at the
 slow corner in the functional mode. Nets that the ECO routed again and that break the antenna
 rule get a diode beside the gate pin and are routed again (``eco_antennas.tcl``).
+
+Each ECO session lists the nets whose cells it added, changed or removed. A net that had a
+wire at the session's start and lost it with no change of its own is listed too, and named in
+the session's log: the resizer's journal drops the wire of a net that a move it then undid
+had touched.
 
 Tree targets
 ~~~~~~~~~~~~

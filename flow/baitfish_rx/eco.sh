@@ -9,7 +9,8 @@
 #                             setup to a margin for the balance; up to three
 #                             more rounds of eco_leaves.tcl, each on the routed
 #                             result of the one before, take the pins still
-#                             over the bound;
+#                             over the bound (or strengthen the earlier
+#                             round's buffer that drives them all);
 #   2. eco_balance.tcl        moves clk_core's gate branches towards the median
 #                             branch on the extracted layout, within setup;
 #   3. eco_sample_balance.tcl chains smp_clk's early registers towards its
@@ -96,7 +97,7 @@ route "$work/setup_margin.odb" "$work/leaves_routed.odb" "$work/leaves_nets.txt"
 # detour left its far pins over the bound (16 pins of the sample FIFO at up to
 # 0.255 ns at the typical corner, against 83 pins before it), and a second
 # round left 3 at 0.152 ns. Rounds on the routed result of the one before
-# take the pins still over the bound, up to three more, until one buffers
+# take the pins still over the bound, up to three more, until one changes
 # nothing.
 leaves_routed="$work/leaves_routed.odb"
 for round in 2 3 4; do

@@ -11,7 +11,8 @@
 # at the fast corner in both modes.
 #
 # A branch is a chain of clock_balance buffers with everything below it: the
-# gate or leaf buffer that the chain drives, its registers and its SRAMs.
+# gate or leaf buffer that the chain drives, its registers and its SRAMs, or
+# the partition's clock pin.
 # Branches whose registers start a generated clock are left alone.
 source $::env(FLOW_DIR)/baitfish_rx/eco_common.tcl
 eco_open slow
@@ -25,6 +26,14 @@ set setup_margin 0.03e-9
 set stage_buffer sg13g2_buf_2
 set default_stage 0.105e-9
 set rounds 6
+# PARTITION
+# The partition's chain drives its clock pin and no register of the top, so
+# the pin is measured as a register 1.0 ns after it: viterbi_acs's own tree
+# clocks its registers 0.88 to 1.13 ns after its pin at the slow corner (its
+# sign-off netlist and parasitics, as in clock_balance.tcl), scaled by the
+# SDC's 5% late derate like every arrival here. Passed over, the chain kept
+# the third attempt's partition registers 0.25 ns after the other units'.
+set partition_depth [expr {1.0e-9 * 1.05}]
 
 proc report_state {title} {
   puts $title
@@ -144,6 +153,31 @@ proc measure {branch} {
       set data_pin [sta::find_pin "[$inst getName]/$port"]
       if {$data_pin ne "NULL" && $data_pin ne ""} {
         lappend [expr {$port eq "D" ? "data_in" : "data_out"}] $data_pin
+      }
+    }
+  }
+  # The partition's pin counts as one register, partition_depth after the pin.
+  foreach other [dict get $branch members others] {
+    if {[[$other getMaster] getName] ne "viterbi_acs"} {
+      continue
+    }
+    set arrival [clock_arrival [sta::find_pin "[$other getName]/clk"]]
+    if {$arrival eq ""} {
+      continue
+    }
+    set arrival [expr {$arrival + $::partition_depth}]
+    set sum [expr {$sum + $arrival}]
+    set latest [expr {max($latest, $arrival)}]
+    incr count
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] eq "clk"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend data_out [pin_of $iterm]
+      } elseif {[$iterm isInputSignal]} {
+        lappend data_in [pin_of $iterm]
       }
     }
   }

@@ -27,6 +27,13 @@ proc eco_pins {inst} {
 proc eco_snapshot {} {
   set block [ord::get_db_block]
   set ::eco_cells [dict create]
+  # Nets with a wire, to find those that lose it with no change of their own
+  set ::eco_wired [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set ::eco_wired [$net getName] 1
+    }
+  }
   foreach inst [$block getInsts] {
     set pins [eco_pins $inst]
     set nets {}
@@ -139,6 +146,19 @@ proc eco_write_changes {file {access w}} {
       }
     }
   }
+  # A net that had a wire and lost it with no change to its cells or pins: the
+  # resizer's journal drops the wire of a net that a move it undid touched
+  # (one net of bank 2's mask in the third attempt's first hold repair). The
+  # net is routed again like the changed ones, and named here.
+  set lost 0
+  dict for {net_name wired} $::eco_wired {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $changed $net_name]} {
+      dict set changed $net_name 1
+      incr lost
+      puts "ECO: net $net_name lost its wire in this session with no change of its own, listed to be routed again"
+    }
+  }
   set removed_out [open $file.removed $access]
   foreach net_name [lsort [dict keys $removed]] {
     puts $removed_out $net_name
@@ -153,7 +173,7 @@ proc eco_write_changes {file {access w}} {
     puts $out $net_name
   }
   close $out
-  puts "ECO: [dict size $changed] nets on $cells new, changed or removed cells, [dict size $removed] nets removed"
+  puts "ECO: [dict size $changed] nets on $cells new, changed or removed cells ($lost of them without a change, their wires lost), [dict size $removed] nets removed"
 }
 
 # Extraction with the kit's rules, in a session of its own (eco_extract.tcl),
@@ -301,4 +321,32 @@ proc remove_stage {stage} {
   }
   odb::dbInst_destroy $stage
   odb::dbNet_destroy $out_net
+}
+
+# A cell of another master in the same place: the cell is made anew (a
+# master swap on a database that eco_route.tcl wrote crashes in the global
+# router's callback), with the same name and connections; eco_place
+# legalizes it, and global_connect joins its supply pins.
+proc replace_master {inst master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend connections [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set new [odb::dbInst_create $block $master $name]
+  $new setOrient $orient
+  $new setLocation $x $y
+  $new setPlacementStatus PLACED
+  foreach {pin net} $connections {
+    [$new findITerm $pin] connect $net
+  }
+  return $new
 }

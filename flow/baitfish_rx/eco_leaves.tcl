@@ -139,6 +139,47 @@ proc detour_point {driver_x driver_y centre_x centre_y} {
   return [lrange $best 2 3]
 }
 
+# A LATER ROUND
+# Where a net's driver is a leaf buffer of an earlier round, and every clock
+# pin that it drives is over the bound, a buffer in series would add a stage
+# to those registers alone: in the third attempt, two such pairs clocked the
+# sample writer's registers 0.33 ns after their branch, the latest of the tree.
+# The earlier buffer takes the stronger cell in its place instead.
+set leaf_small sg13g2_buf_8
+set leaf_large sg13g2_buf_16
+set strengthened 0
+foreach net_name [dict keys $far_pins] {
+  set net [$block findNet $net_name]
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![string match clock_leaf* [$driver getName]]
+      || [[$driver getMaster] getName] ne $leaf_small} {
+    continue
+  }
+  set clock_pins 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm isClocked]} {
+      incr clock_pins
+    }
+  }
+  set far [llength [dict get $far_pins $net_name]]
+  if {$far < $clock_pins} {
+    continue
+  }
+  set worst 0
+  foreach sink [dict get $far_pins $net_name] {
+    set worst [expr {max($worst, [lindex $sink 3])}]
+  }
+  replace_master $driver $leaf_large
+  dict unset far_pins $net_name
+  incr strengthened
+  puts [format "Clock leaf %s: %d pins, worst typical slew %.3f ns, its buffer %s in place of %s" \
+    $net_name $far $worst $leaf_large $leaf_small]
+}
+if {$strengthened} {
+  global_connect
+}
+puts "Clock leaf buffers strengthened: $strengthened"
+
 set leaf_count 0
 dict for {net_name sinks} $far_pins {
   set groups {}

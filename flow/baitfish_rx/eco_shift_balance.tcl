@@ -95,31 +95,9 @@ set others [lsort -real $others]
 set target [lindex $others [expr {[llength $others] / 2}]]
 puts [format "Shift: %d other clk_core registers, median arrival %.3f ns" [llength $others] [expr {$target * 1e9}]]
 
-# A multiplexer for its drive: the cell is made anew with the other master
-# in the same place (a master swap on a database that eco_route.tcl wrote
-# crashes in the global router's callback), and eco_place legalizes it.
-proc replace_master {inst master_name} {
-  set master [[ord::get_db] findMaster $master_name]
-  set name [$inst getName]
-  lassign [$inst getLocation] x y
-  set orient [$inst getOrient]
-  set connections {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend connections [[$iterm getMTerm] getName] $net
-    }
-  }
-  odb::dbInst_destroy $inst
-  set new [odb::dbInst_create $::block $master $name]
-  $new setOrient $orient
-  $new setLocation $x $y
-  $new setPlacementStatus PLACED
-  foreach {pin net} $connections {
-    [$new findITerm $pin] connect $net
-  }
-  return $new
-}
+# A multiplexer for its drive: replace_master (eco_common.tcl) makes the
+# cell anew with the other master in the same place, and eco_place
+# legalizes it.
 
 set removed 0
 set added 0

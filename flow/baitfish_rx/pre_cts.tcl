@@ -185,3 +185,37 @@ $tap_input connect $first_segment
 puts [format "Partition tap clock_trunk_partition at (%.0f, %.0f) on %s, driving %s/clk" \
   [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y] [$first_segment getName] [$partition getName]]
 global_connect
+
+# SAMPLE CLOCK MULTIPLEXER TAP
+# In scan shift, clk_core reaches the sample FIFO's 295 registers through
+# smp_clk's test clock multiplexer (its A1 pin), the multiplexer and the
+# smp_clk tree below it, about 1.2 ns deep. Hung on a leaf of clk_core's
+# tree, that path has no chain that a balance could shorten. The tree builder
+# also moves the multiplexer to the middle of its own output's loads after it
+# has built clk_core's leaf for A1 at the multiplexer's old place: in the
+# third attempt the leaf then drove about 0.95 mm to it, and the sample FIFO
+# clocked 0.52 ns after clk_core's median in scan shift. Like the partition's
+# pin, A1 takes its own repeater from the trunk's first segment, on the south
+# side of the trunk's second repeater. The tree builder leaves the repeater's
+# net alone, wherever it moves the multiplexer, and the branch balance then
+# delays A1 to the target with a chain that the ECO's shift balance can
+# shorten.
+set smp_mux [$block findInst u_core.u_clock_reset.u_smp_mux.u_cell]
+insert_buffer -buffer_cell $trunk_buffer -load_pins [list [sta::find_pin "[$smp_mux getName]/A1"]] \
+  -location [list [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns [expr {$tap_y - [[$second_repeater getMaster] getHeight]}]]] \
+  -buffer_name clock_trunk_smp -net_name clock_trunk_smp
+set smp_net [[$smp_mux findITerm A1] getNet]
+foreach iterm [$smp_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set smp_tap [$iterm getInst]
+  }
+}
+$smp_tap rename clock_trunk_smp
+$smp_net rename clock_trunk_smp_net
+set smp_input [$smp_tap findITerm A]
+$smp_input disconnect
+$smp_input connect $first_segment
+lassign [$smp_tap getLocation] smp_x smp_y
+puts [format "Sample clock multiplexer tap clock_trunk_smp at (%.0f, %.0f) on %s, driving %s/A1" \
+  [ord::dbu_to_microns $smp_x] [ord::dbu_to_microns $smp_y] [$first_segment getName] [$smp_mux getName]]
+global_connect
