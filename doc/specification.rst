@@ -557,10 +557,13 @@ tracker's over 1.5 mm), so one clock gate per unit would drive a tree across the
 arrive up to 2.5 ns after the root's own registers. The tree is built in three steps.
 
 - Every clock gate with 160 or more registers is cloned, once for each group of at most 128
-  of its registers. The groups come from halving the registers along the longer side of their
+  of its registers whose box is at most 450 um on a side (a group of fewer than 48 registers
+  may be larger). The groups come from halving the registers along the longer side of their
   box at the median, so each is compact and about as large as the next, and each clone is
   placed at its group's centre (``flow/baitfish_rx/clock_gate_clones.tcl``). The nine large
-  gates become 66, with the same enable and scan enable.
+  gates become 85, with the same enable and scan enable. By count alone the sample writer's
+  gate kept 123 registers over 817 by 578 um, under a tree five levels deep whose registers
+  came 0.4 ns after the placement estimate once extracted.
 - The trunk from the pad to the middle of the root's loads, about 0.9 mm, gets an
   sg13g2_buf_16 repeater just inside the core at the pad and one for each further 450 um
   (``flow/baitfish_rx/pre_cts.tcl``). Built as one wire it handed the root buffers a slew of
@@ -601,8 +604,8 @@ arrive up to 2.5 ns after the root's own registers. The tree is built in three s
   until the mean arrival at its registers lies within about 0.1 ns of the latest branch
   (``flow/baitfish_rx/clock_balance.tcl``, run before the tree's timing repair). The root's
   registers, the divider's output register and the test clock multiplexers' clk_core inputs
-  are branches of their own; a multiplexer's depth is counted from the later of its two
-  inputs. The partition's clock pin counts as a branch 1.0 ns deep, its
+  are branches of their own; a multiplexer's depth is counted from the functional clock at
+  A0. The partition's clock pin counts as a branch 1.0 ns deep, its
   own tree's latency at the slow corner (0.88 to 1.13 ns).
 
 With a buffer every 200 um the builder gives a clone's own tree no level below its first

@@ -75,7 +75,10 @@ proc output_net {inst} {
 # BRANCHES
 # A branch of clk_core is rooted at a clock gate's CLK pin. A test clock multiplexer's
 # branch is rooted at its A1 pin, which carries clk_core only in test mode: its
-# depth is taken from the later of its two inputs.
+# depth is taken from the functional clock at A0. (Counted from the later of
+# the two inputs, in the fourth attempt, the SPI clock's multiplexer got a
+# chain of 15 stages; with 5 of them left after the ECO's shift balance, the
+# shift mode's port register skew was 1.251 ns against 1.2.)
 set block [ord::get_db_block]
 sta::worst_slack_cmd max
 set branches {}
@@ -97,12 +100,6 @@ foreach inst [$block getInsts] {
   }
   set mean [mean_arrival $registers]
   set start [clock_arrival $reference]
-  # A register's arrival is the later of the multiplexer's two clocks, so the
-  # branch's depth is counted from the later input. With A1 on its own trunk
-  # repeater, clk_core can be the later one at placement.
-  if {$start ne "" && $reference ne $root && [clock_arrival $root] ne ""} {
-    set start [expr {max($start, [clock_arrival $root])}]
-  }
   if {$mean eq "" || $start eq "" || [clock_arrival $root] eq ""} {
     puts "Clock branch $name left out: no arrival at its root or registers"
     continue

@@ -4,9 +4,16 @@
 # Each large gate is cloned once for every compact group of its registers, so
 # the root tree reaches every clone and every clone's tree is short. The groups
 # come from halving the registers along the longer side at the median until
-# each holds at most clone_group_size.
+# each holds at most clone_group_size, and until none whose box is longer
+# than clone_span on a side holds more than twice clone_span_minimum. By count
+# alone, the sample writer's gate kept 123 registers over 817 by 578 um; its
+# tree was five levels deep, and on the extracted layout its registers came
+# 0.4 ns after the placement estimate that the branch balance used, later than
+# any other branch and with no stage of chain left to take out.
 set clone_group_size 128
 set clone_minimum 160
+set clone_span [ord::microns_to_dbu 450.0]
+set clone_span_minimum 24
 
 set block [ord::get_db_block]
 
@@ -30,15 +37,17 @@ proc sink_point {iterm} {
 }
 
 proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
   set points {}
   foreach sink $sinks {
     lappend points [list $sink {*}[sink_point $sink]]
   }
   set xs [lsort -integer [lmap point $points {lindex $point 1}]]
   set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  set span [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+  if {[llength $sinks] <= $limit
+      && ($span <= $::clone_span || [llength $sinks] < 2 * $::clone_span_minimum)} {
+    return [list $sinks]
+  }
   set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
   set sorted [lsort -integer -index $axis $points]
   set half [expr {[llength $sorted] / 2}]
