@@ -643,7 +643,9 @@ and corrects it, each step a session of its own whose changed nets alone are rou
   mean arrival lies near the median branch, while setup into and out of the branch keeps a
   stage's delay plus 0.03 ns, and its latest register stays within the insertion target
   (``eco_balance.tcl``). The partition's chain counts as a branch whose register lies 1.0 ns
-  (with the 5% derate, 1.05 ns) after the partition's pin.
+  (with the 5% derate, 1.05 ns) after the partition's pin. A stage is added ahead of a chain's
+  tail and taken out next to it, among stages that stand together, so that the tail's route to
+  its loads keeps its extracted parasitics for the next round's measure.
 - smp_clk's registers on its root tree get chains towards the mean of its gated registers
   (``eco_sample_balance.tcl``). The last stage of a chain is an sg13g2_buf_8, which drives the
   registers' leaf wire within the slew limit.

@@ -227,18 +227,25 @@ proc wanted_stages {figures target chain_length} {
   return $best
 }
 
+# A move is made inside the chain, whose stages stand together, so that the
+# extracted parasitics of the nets that the session changes stay near enough
+# for the next round's measure. The tail's output net, which can run far to
+# its loads, keeps its wire and its parasitics: a stage is added ahead of the
+# tail, and taken out next to it. (The third and fourth attempts moved the
+# tail itself. The partition's chain stands 260 um from the leaf buffer at
+# its pin; with its tail taken out, that route hung on the next stage with no
+# parasitics, its pin read 0.35 ns earlier than before, and the balance
+# stopped with the partition's registers 0.27 ns after the other units'.)
 proc add_stage {branch} {
   set tail [lindex [dict get $branch chain] 0]
-  set out_net [[output_iterm $tail] getNet]
-  set loads {}
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [pin_of $iterm]
-    }
-  }
   lassign [$tail getLocation] x y
-  insert_buffer -buffer_cell $::stage_buffer -load_pins $loads -buffer_name clock_balance_eco \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  insert_buffer -buffer_cell $::stage_buffer -load_pins [list [sta::find_pin "[$tail getName]/A"]] \
+    -buffer_name clock_balance_eco -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+proc stage_to_remove {branch} {
+  set chain [dict get $branch chain]
+  return [lindex $chain [expr {[llength $chain] > 1 ? 1 : 0}]]
 }
 
 set added 0
@@ -291,7 +298,7 @@ for {set round 0} {$round < $rounds} {incr round} {
         puts [format "  %s: %d stages wanted, held by setup %.3f ns into it" $name $k [expr {[dict get $measured in] * 1e9}]]
         continue
       }
-      remove_stage [lindex $chain 0]
+      remove_stage [stage_to_remove $branch]
       incr removed
     } elseif {$k > 0} {
       # Later: the paths out of the branch lose a stage.
