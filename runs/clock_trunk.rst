@@ -8,9 +8,9 @@ trunk is fixed by the floorplan (the pad on the south side, the root's loads
 about the core's centre), so it now goes in before the tree
 (``flow/baitfish_rx/pre_cts.tcl``, section CLOCK TRUNK), where the tree builder
 and the branch balance see it, and the ECO's trunk step is gone. This record
-is of three development runs (sections First attempt, Second attempt and Third
-attempt), against release 1.1 (the layout of commit e8c4fec, its build's
-databases and logs).
+is of five development runs (sections First attempt to Fifth attempt),
+against release 1.1 (the layout of commit e8c4fec, its build's databases and
+logs).
 
 Trunk
 -----
@@ -454,3 +454,135 @@ where the tree builder will move it, so that clk_core's leaf for its A1 input
 is built beside it; count the partition's pin as a branch, 1.0 ns deep, in
 the ECO's balance; and give the sample writer's gate its clock from a leaf
 beside it.
+
+Fourth attempt: smp_clk's multiplexer on the trunk, the partition's chain in the ECO balance, no leaf buffers in series
+---------------------------------------------------------------------------------------------------------------------
+
+The third attempt's causes were read on its sign-off parasitics (the clock
+path of the latest register, traced with ``report_checks -format
+full_clock_expanded``) and on its databases:
+
+- The sample writer's latest register (3.331 ns) sat behind two leaf buffers
+  in series, one from the ECO's first leaf round and one from its second,
+  which added about 0.33 ns to those registers alone. Four more such pairs
+  were on the sample FIFO's leaves.
+- smp_clk's multiplexer was moved by the tree builder from (872, 1285) to
+  (408, 786), while its A1 input stayed on the leaf built at the old place
+  (0.95 mm of route).
+- The partition's chain, a branch whose only load is the partition's pin,
+  was passed over by the ECO's balance, which counted flops alone.
+- The ECO wire miss: the first hold repair session (``func_fast``) dropped
+  the wire of ``u_core.u_crossbar.banks[2].bank.mask[28]`` without changing
+  its cells or pins, so no list named it. The session's log shows the hold
+  repair at work on bank 2's mask inputs, and its end state kept that net's
+  cells, places and pins: a move tried and undone there is the likely cause.
+
+The fourth attempt (commit 58b8000): smp_clk's multiplexer takes clk_core at
+A1 from an sg13g2_buf_16 of its own on the trunk's first segment
+(``pre_cts.tcl``, SAMPLE CLOCK MULTIPLEXER TAP), which the tree builder leaves
+alone wherever it moves the multiplexer; the ECO's balance counts the
+partition's pin as a register 1.0 ns (derated, 1.05 ns) after it; a later
+leaf round gives an earlier round's sg13g2_buf_8 an sg13g2_buf_16 in its
+place where all its pins are over the bound, instead of a second buffer in
+series; a net whose wire a session dropped with no change of its own is
+listed and routed again, and named in the session's log; and a test clock
+multiplexer's depth in the tree's balance was counted from the later of its
+two inputs. Each ECO change was first run as a session on the third
+attempt's databases: the repair session named the two nets that it dropped
+(the mask net among them), the leaf round strengthened four buffers, and the
+balance measured the partition's chain at 3.042 ns (derated) against a
+target of 2.758 ns.
+
+A development run on the first attempt's placement went through the ECO and
+the GDS. A ``make signoff`` of the same commit from a clean checkout with an
+empty build ran beside it (HOME empty, build a link to an empty folder). Its
+partition's 6_final.odb, its chip's 3_place.odb (the first attempt's), 4_cts.odb,
+5_3_fillcell.odb and final 6_final.odb were identical, byte for byte, to the
+development run's; the finished GDS files have the same size, and 2,076 of
+their 151,883,926 bytes differ, as the write times that a GDS file's
+structures carry would (not examined further). The flow rebuilds exactly
+from its files at its fixed thread counts. That run's chip layout took
+9,464 s, and its partition's sign-off gave SIGNOFF PASS (26 checks, 523 s;
+the lock N/A, since that clone had no lock beside it). The run was stopped
+before the chip's sign-off, since the development run's timing had failed on
+the same layout (below). The routed picture is
+``baitfish_rx_route_trunk4.png``.
+
+Sign-off's timing checks on the development run (``signoff run
+signoff/baitfish_rx.toml --only parasitics,slack,clocks``, so no sign-off)
+failed on two items:
+
+- setup at the slow corner -0.070 ns, one endpoint: the sample FIFO's
+  ``read_binary[0]`` to the sample writer's ``word_data[7]``, whose D pin
+  carries a 0.97 ns hold delay cell from the fast corner's repair;
+- the scan shift mode's port register skew, 1.251 ns against 1.2 (23 of 6,613
+  registers over): the SPI clock's multiplexer got a 15-stage chain from the
+  depth counted from the later input, and 5 stages of it stayed after the
+  ECO's shift balance.
+
+The tree check (``scripts/clock_tree_check.sh`` on those parasitics; the
+check lines and tables are in ``clock_trunk_fourth_timing.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third attempt
+     - fourth attempt
+   * - tree: balance target, balance buffers, branches after it (median, latest) (ns)
+     - 2.637, 355, 2.628 and 2.674
+     - 2.586, 337, 2.580 and 2.649
+   * - at the tree: func setup (slow), hold (fast); shift hold (slow, fast) (ns)
+     - +0.211, +0.051; +0.098, +0.051
+     - +0.124, +0.053; +0.035, +0.039
+   * - at global route: func setup (slow): WNS, endpoints, TNS; func hold (fast); shift hold (slow, fast) (ns)
+     - -0.649, 19, -6.370; +0.058; +0.076, +0.051
+     - -0.313, 9, -2.455; +0.051; +0.069, +0.050
+   * - ECO clock cells added, removed, resized
+     - 73, 23, 1
+     - 50, 43, 2
+   * - clk_core insertion, func and shift (slow) (ns)
+     - 3.331, 3.521
+     - 3.239, 3.239
+   * - clk_core skew, func and shift (slow) (ns)
+     - 0.771, 0.843
+     - 0.740, 0.679
+   * - smp_clk insertion and skew (slow) (ns)
+     - 1.877, 0.445
+     - 1.843, 0.351
+   * - SRAM leads (slow) (ns); SRAMs outside 0 to 0.5
+     - -0.110 to 0.647; 3 of 11
+     - 0.055 to 0.541; 1 of 11
+   * - units' mean arrivals (slow, func): the others; sample writer; partition (ns)
+     - 2.55 to 2.66; 2.832; 2.868
+     - 2.47 to 2.56; 2.779; 2.793
+   * - ECO wire check
+     - fails (one net dropped by a repair session)
+     - passes (306 nets routed, 58,697 others unchanged)
+   * - sign-off timing: setup (slow), hold (fast), clocks
+     - +0.269, +0.031, pass
+     - -0.070, +0.030, port skew in shift 1.251 ns (fails)
+
+The global route's setup miss was again the reset's recovery path through
+an sg13g2_buf_1 that the repair at global routing added; the ECO's setup
+margin session began at +0.264 ns.
+
+The ECO's clock changes per step (``scripts/clock_eco_changes.py``):
+first leaf round 28 added; second 1 added and 2 strengthened; third 1 added;
+fourth none; gate branch balance 12 added, 28 removed; smp_clk chains 8
+added; scan shift balance 15 removed (5 from smp_clk's multiplexer's chain
+of 11, 10 from the SPI clock's chain of 15); timing repair and antenna
+diodes none.
+
+What still misses:
+
+- The sample writer's gate (an sg13g2_slgcp_1 with 123 registers over 817
+  by 578 um) still drives a tree five levels deep; its registers reach 3.239
+  ns, 0.4 ns after the placement estimate that the branch balance used, and
+  its single balance stage left nothing for the ECO to take out.
+- The partition's registers are 0.27 ns after the other units'. The ECO's
+  balance took one stage out of its chain: that was the chain's tail, 260 um
+  from the leaf buffer at the partition's pin, so the route moved onto the
+  next stage with no extracted parasitics, the pin read 0.35 ns earlier than
+  before, and the balance stopped (checked in a session of the balance on
+  this run's database with the branch's figures printed each round).

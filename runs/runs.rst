@@ -372,6 +372,16 @@ reach is left empty.
      - clean (kit's deck)
      - 975,980
      - f19c21f, 1d120cb
+   * - baitfish_rx
+     - clock_trunk, fourth attempt: smp_clk's multiplexer on its own trunk repeater, the partition's chain in the ECO balance, no leaf buffers in series, dropped wires listed (development run on the first attempt's placement; a clean-checkout empty-build make signoff of the same commit gave the identical layout)
+     - finished GDS; sign-off's timing checks alone: setup fails (-0.070 ns, one endpoint) and the shift mode's port register skew fails (1.251 ns against 1.2); tree check fails (insertion 3.239 ns, skew 0.740 ns); ECO wire check passes
+     - -0.070 (1 endpoint)
+     - -0.070
+     - +0.030 (fast)
+     - 0 (routed)
+     - not run
+     -
+     - 58b8000
 
 A WNS of 0 is followed by the worst slack in parentheses. The partition's hold
 after the tree is the tree step's report, read before the hook that repairs it
