@@ -561,7 +561,7 @@ arrive up to 2.5 ns after the root's own registers. The tree is built in three s
   may be larger). The groups come from halving the registers along the longer side of their
   box at the median, so each is compact and about as large as the next, and each clone is
   placed at its group's centre (``flow/baitfish_rx/clock_gate_clones.tcl``). The nine large
-  gates become 85, with the same enable and scan enable. By count alone the sample writer's
+  gates become 84, with the same enable and scan enable. By count alone the sample writer's
   gate kept 123 registers over 817 by 578 um, under a tree five levels deep whose registers
   came 0.4 ns after the placement estimate once extracted.
 - The trunk from the pad to the middle of the root's loads, about 0.9 mm, gets an

@@ -586,3 +586,155 @@ What still misses:
   next stage with no extracted parasitics, the pin read 0.35 ns earlier than
   before, and the balance stopped (checked in a session of the balance on
   this run's database with the branch's figures printed each round).
+
+Fifth attempt: clock gate clones by span, the multiplexer depth from A0, balance moves inside the chain
+--------------------------------------------------------------------------------------------------------
+
+The fourth attempt's misses were read on its databases and sign-off reports:
+
+- The shift mode's port register skew came from the SPI clock's multiplexer,
+  whose branch depth, counted from the later of its two inputs, gave it a
+  chain of 15 stages at the tree; the third attempt's count from A0 had
+  given it none, and its port skew passed.
+- The setup miss ends at a sample writer register whose D pin carries a
+  0.97 ns hold delay cell, and the sample writer's gate keeps 123 registers
+  over 817 by 578 um, the widest group of any gate or clone (``spread`` of
+  each gate's registers on the tree's database). Its tree is five levels
+  deep, its registers come about 0.4 ns after the placement estimate once
+  extracted, and the balance left it one stage, which the ECO took out.
+- The partition's chain lost only one stage in the ECO's balance (see the
+  fourth attempt).
+
+The fifth attempt (commits 6e1af68 and 5b6b02d): a gate's group of registers
+is also halved while its box is longer than 450 um on a side and it holds 48
+registers or more (the nine large gates become 84 instead of 66 in the development run: the
+sample writer's 4, the tracker's 19, the FFT's 11); a multiplexer's depth
+counts from A0 again; and the ECO's balance adds a stage ahead of a chain's
+tail and takes one out next to it, so that the tail's route keeps its
+extracted parasitics. A session of the new balance on the fourth attempt's
+database took three stages out of the partition's chain (3.042 to 2.701 ns
+derated, target 2.648 ns).
+
+A development run on the first attempt's placement went through the ECO and
+the GDS (routed picture ``baitfish_rx_route_trunk5.png``). Its global route
+ended at -1.120 ns of setup slack at the slow corner on 59 endpoints (TNS
+-20.956 ns), against the 0.2 ns within which detailed routing should start:
+a tracker-to-FFT request path whose NAND drove 0.40 pF to eight loads after
+the antenna jumpers, like the reset fan-out in the third and fourth attempts.
+It was routed anyway, since the session had no time for another cycle from
+the tree; on the extracted layout the ECO's setup margin session took it
+from -1.115 to +0.302 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - third attempt
+     - fourth attempt
+     - fifth attempt
+   * - tree: gates and clones; balance target, balance buffers, branches after it (median, latest) (ns)
+     - 66; 2.775, 395, 2.778 and 2.882
+     - 66; 2.637, 355, 2.628 and 2.674
+     - 66; 2.586, 337, 2.580 and 2.649
+     - 84; 2.558, 370, 2.553 and 2.615
+   * - at the tree: func setup (slow), hold (fast); shift hold (slow, fast) (ns)
+     - +0.143, +0.054; +0.090, +0.050
+     - +0.211, +0.051; +0.098, +0.051
+     - +0.124, +0.053; +0.035, +0.039
+     - +0.175, +0.050; +0.058, +0.050
+   * - at global route: func setup (slow) WNS, endpoints, TNS (ns)
+     - -0.404, 8, -1.263
+     - -0.649, 19, -6.370
+     - -0.313, 9, -2.455
+     - -1.120, 59, -20.956
+   * - at global route: func hold (fast); shift hold (slow, fast) (ns)
+     - +0.054; +0.086, +0.051
+     - +0.058; +0.076, +0.051
+     - +0.051; +0.069, +0.050
+     - +0.051; +0.093, +0.051
+   * - ECO clock cells added, removed, resized
+     - 60, 32, 1
+     - 73, 23, 1
+     - 50, 43, 2
+     - 71, 55, 1
+   * - clk_core insertion, func and shift (slow) (ns), target 3.0
+     - 2.933, 2.933
+     - 3.331, 3.521
+     - 3.239, 3.239
+     - 2.783, 2.806
+   * - clk_core skew, func and shift (slow) (ns), target 0.3
+     - 0.230, 0.229
+     - 0.771, 0.843
+     - 0.740, 0.679
+     - 0.330, 0.321
+   * - smp_clk insertion and skew (slow) (ns), skew target 0.3
+     - 1.657, 0.169
+     - 1.877, 0.445
+     - 1.843, 0.351
+     - 1.816, 0.295
+   * - SRAM leads (slow), window 0 to 0.5 (ns); SRAMs outside it at slow, typical, fast
+     - 0.014 to 0.389; none
+     - -0.110 to 0.647; 3, 2, 3
+     - 0.055 to 0.541; 1, 0, 0
+     - -0.032 to 0.369; 1, 3, 5
+   * - units' mean arrivals (slow, func): the others; sample writer; partition (ns)
+     -
+     - 2.55 to 2.66; 2.832; 2.868
+     - 2.47 to 2.56; 2.779; 2.793
+     - 2.42 to 2.56; 2.540; 2.542
+   * - ECO wire check
+     - passes
+     - fails (one net dropped by a repair session)
+     - passes
+     - passes (three nets dropped by repair sessions, listed and routed again)
+   * - sign-off timing: setup (slow), hold (fast)
+     - +0.204, +0.041
+     - +0.269, +0.031
+     - -0.070, +0.030
+     - +0.370, +0.033
+   * - sign-off clocks check
+     - passes
+     - passes
+     - fails: shift port register skew 1.251 ns against 1.2
+     - fails: shift port register skew 1.238 ns against 1.2 (8 of 6,613 port registers over)
+
+(Release 1.1 and the first three attempts from the tables above; for release
+1.1 the figures are its sign-off's, for the fourth and fifth sign-off's
+timing checks alone, ``--only parasitics,slack,clocks``, which is no
+sign-off. The check lines are in ``clock_trunk_fifth_timing.txt``.)
+
+What came back: the insertion is met in both modes (2.783 and 2.806 ns),
+smp_clk's skew is met, setup is the best of any run (+0.370 ns), the
+partition's and the sample writer's registers are back among the other
+units', and the ECO's clock changes are a balance of 42 stages added and 54
+removed with one leaf round of 17 buffers.
+
+What still misses, and why:
+
+- clk_core's skew between communicating registers is 0.330 ns (0.321 ns in
+  scan shift) against 0.3: the sample writer's ``req_wdata`` registers at up
+  to 2.783 ns against the crossbar's ``sram_wdata`` at about 2.45 ns. The
+  balance works on a branch's mean, and the sample writer's latest registers
+  lie 0.24 ns after its mean.
+- Sign-off's clocks check fails on the scan shift mode's port register skew,
+  1.238 ns against 1.2: the SPI unit's falling-edge ``miso_shift_reg``
+  registers at 3.764 ns against the port registers' mean of 2.526 ns. The
+  third attempt passed it at 1.162 ns (its latest, the output port's
+  falling-edge ``out_data[1]``, at 3.822 ns, against a mean of 2.659 ns),
+  with the same 5-stage chain at the SPI clock's multiplexer: the fifth tree
+  clocks the port registers' mean 0.13 ns earlier and its falling-edge port
+  registers only 0.06 ns earlier. The ECO's shift balance aims the
+  multiplexer's branch at clk_core's median and does not see the port
+  registers' spread.
+- One SRAM leads outside its window at the slow corner (the metric SRAM,
+  -0.032 ns), three at the typical and five at the fast corner (-0.058 ns
+  at worst): the fifth tree clocks the crossbar's and the Viterbi control's
+  request registers up to 0.06 ns before their SRAMs.
+
+A sixth attempt would aim the ECO's scan shift balance at the port registers'
+mean as well as clk_core's median (taking one or two stages out of the SPI
+multiplexer's chain), balance the sample writer's latest group rather than
+its mean, and keep each SRAM's clock a stage ahead of its request registers
+in the balance. Routing should also start nearer timing: the request path's
+fan-out wants a repair after the antenna jumpers at global routing.

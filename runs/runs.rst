@@ -382,6 +382,16 @@ reach is left empty.
      - not run
      -
      - 58b8000
+   * - baitfish_rx
+     - clock_trunk, fifth attempt: clock gate clones by span as well as count, the multiplexer branch depth from A0, ECO balance moves inside the chain (development run on the first attempt's placement; detailed routing started at -1.120 ns of global-route setup slack)
+     - finished GDS; sign-off's timing checks alone: slack passes (+0.370 ns), clocks fails on the shift mode's port register skew (1.238 ns against 1.2); tree check: insertion 2.783 ns met, skew 0.330 ns against 0.3, smp_clk skew 0.295 ns met, SRAM leads 1 of 11 outside at slow; ECO wire check passes
+     - 0 (+0.370)
+     - 0
+     - +0.033 (fast)
+     - 0 (routed)
+     - not run
+     -
+     - 6e1af68, 5b6b02d
 
 A WNS of 0 is followed by the worst slack in parentheses. The partition's hold
 after the tree is the tree step's report, read before the hook that repairs it

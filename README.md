@@ -51,36 +51,60 @@ clusters of spare cells in the base layers for a fix in metal alone (the spare c
 flow into the RTL (`rtl/scan_enable_gate.sv`, with a bench run that holds scan_en high in
 functional mode), and the clk_core trunk built before the tree instead of in the ECO (the
 clock trunk record, [runs/clock_trunk.rst](runs/clock_trunk.rst)). With the trunk before the
-tree the specification's tree targets are missed, and three attempts have not closed them:
+tree the specification's tree targets are missed, and five attempts have not closed them:
 
 - First (commit 1245bd3's flow, a development `make signoff` with the chip rebuilt from
   synthesis): SIGNOFF PASS at both levels, 24 of 25 steps, the own clock tree check failing
   with clk_core insertion 3.452 ns against 3.0 and skew 0.624 ns against 0.3.
 - Second (trunks on all three clock pads, multiplexers at their loads): stopped in the ECO,
   not taken.
-- Third, the flow on main (commits f19c21f and 1d120cb): the partition's clock pin on a
-  trunk repeater of its own, channels narrower than 40 um between macros blocked before the
-  tree, a buffer beside each clock gate for its far loads, and the ECO's clock leaf step
-  repeated on its routed result. A development run on the first attempt's placement
-  (`signoff run signoff/baitfish_rx.toml -j 12 --record` on it, with the first attempt's
-  partition run) gave SIGNOFF PASS for the chip (29 checks: lvs 26 of 26, levels, the kit's
-  DRC deck, clocks, power, gate-level simulation and equivalence among them; its lock check was
-  N/A, since that checkout had no lock beside it; setup +0.269 ns, hold +0.031 ns, 29.07 mW). The own checks (`make signoff-checks` on that run) passed
-  19 of 21 steps: the board timing sheet, flat timing, the per-bank slack, scan shift and the
-  hand-off checks among them. The clock tree check fails with insertion 3.331 ns (3.521 ns
-  in scan shift), skew 0.771 ns (0.843 ns) and smp_clk skew 0.445 ns; that row stands in
-  signoff/pending with its causes, and the record names a fourth attempt. The ECO wire
-  check fails too: the routing of the ECO's repair step changed one net that no list names
-  (`u_core.u_crossbar.banks[2].bank.mask[28]`), a miss that stays listed.
+- Third (commits f19c21f and 1d120cb): the partition's clock pin on a trunk repeater of its
+  own, channels narrower than 40 um between macros blocked before the tree, a buffer beside
+  each clock gate for its far loads, and the ECO's clock leaf step repeated on its routed
+  result. A development run on the first attempt's placement (`signoff run
+  signoff/baitfish_rx.toml -j 12 --record` on it, with the first attempt's partition run)
+  gave SIGNOFF PASS for the chip (29 checks: lvs 26 of 26, levels, the kit's DRC deck,
+  clocks, power, gate-level simulation and equivalence among them; its lock check was N/A,
+  since that checkout had no lock beside it; setup +0.269 ns, hold +0.031 ns, 29.07 mW). The
+  own checks (`make signoff-checks` on that run) passed 19 of 21 steps. The clock tree check
+  failed with insertion 3.331 ns (3.521 ns in scan shift), skew 0.771 ns (0.843 ns) and
+  smp_clk skew 0.445 ns, and the ECO wire check failed on one net that a hold repair session
+  dropped and no list named (`u_core.u_crossbar.banks[2].bank.mask[28]`).
+- Fourth (commit 58b8000): smp_clk's test clock multiplexer on a trunk repeater of its own,
+  the partition's chain counted in the ECO's balance, a later leaf round strengthening an
+  earlier round's buffer instead of adding one in series, and a net whose wire an ECO
+  session drops listed and routed again. A development run on the first attempt's placement,
+  timed by sign-off's timing checks alone (`--only parasitics,slack,clocks`): setup -0.070 ns
+  on one endpoint and the scan shift mode's port register skew 1.251 ns against 1.2, both
+  failing; the tree check failing with insertion 3.239 ns (3.239 ns in scan shift), skew
+  0.740 ns (0.679 ns), smp_clk skew 0.351 ns and 1 of 11 SRAM leads outside its window;
+  the ECO wire check passing.
+  `make signoff` of commit 58b8000 from a clean checkout with an empty build (HOME empty)
+  rebuilt the partition (SIGNOFF PASS, 26 checks; the lock N/A, since that clone had no lock
+  beside it) and the chip's layout, byte for byte the development run's database; it was
+  stopped before the chip's sign-off, whose timing had failed on that same layout.
+- Fifth, the flow on main (commits 6e1af68 and 5b6b02d): clock gate clones by span as well
+  as count (the sample writer's gate had kept 123 registers over 817 by 578 um), the
+  multiplexer branch depth from A0 again, and the ECO's balance moving stages inside a chain
+  instead of at its tail. A development run on the first attempt's placement, timed by
+  sign-off's timing checks alone: setup +0.370 ns and hold +0.033 ns pass; the clocks check
+  fails on the scan shift mode's port register skew, 1.238 ns against 1.2 (8 of 6,613 port
+  registers over, signoff/pending). The tree check: clk_core insertion 2.783 ns (2.806 ns in
+  scan shift) and smp_clk skew 0.295 ns meet their targets; clk_core skew 0.330 ns (0.321 ns)
+  against 0.3, and 1 of 11 SRAM leads outside its window at the slow corner (3 at the typical
+  and 5 at the fast one, -0.058 ns at worst), miss them; that row stands in signoff/pending.
+  The ECO wire check passes. Detailed routing of that run started at -1.120 ns of setup slack
+  at global route, against the 0.2 ns within which it should start; the ECO took it to
+  +0.302 ns on the extracted layout. The record names a sixth attempt.
 
-No `make signoff` of this flow from a clean checkout with an empty build has finished: one
-was started on commit f19c21f and stopped after the partition's layout, once the development
-run showed sign-off's clock slew check failing on that commit (it passes with the leaf
-rounds of commit 1d120cb). `make release` has not run on it. Release 1.1 stays the
-signed-off state and rebuilds from its commit (e8c4fec, records at d5af62c), and the table
-below is its. The routed pictures of the development runs are
-[runs/baitfish_rx_route_spares.png](runs/baitfish_rx_route_spares.png) (first attempt) and
-[runs/baitfish_rx_route_trunk3.png](runs/baitfish_rx_route_trunk3.png) (third).
+No `make signoff` of the flow on main from a clean checkout with an empty build has run, and
+`make release` has not run on release 1.2. Release 1.1 stays the signed-off state and
+rebuilds from its commit (e8c4fec, records at d5af62c), and the table below is its. The
+routed pictures of the development runs are
+[runs/baitfish_rx_route_spares.png](runs/baitfish_rx_route_spares.png) (first attempt),
+[runs/baitfish_rx_route_trunk3.png](runs/baitfish_rx_route_trunk3.png) (third),
+[runs/baitfish_rx_route_trunk4.png](runs/baitfish_rx_route_trunk4.png) (fourth) and
+[runs/baitfish_rx_route_trunk5.png](runs/baitfish_rx_route_trunk5.png) (fifth).
 
 Release 1.0 (commit 8564dec, its layout signed off with the tree targets open) is kept in
 the history; release 1.1, the layout of commit e8c4fec, replaces it. The tree was closed in the ECO on the
