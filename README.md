@@ -140,8 +140,8 @@ ECO of the clock tree ECO record, the partition's that of commit fa526cb. The ow
 the same run's steps. Bench and mutant figures are from the chip's run. Placement figures
 are from the runs in [runs/runs.rst](runs/runs.rst) on commit 47efb57. `make ci` (`.ci/run`)
 in clean clones of commits e8c4fec and 56584f5 with an empty HOME passed 11 of 11 steps
-(1,005 s and 1,107 s), and on the release 1.2 development flow at commits 15d88d6 and 1d120cb
-(1,156 s and 1,413 s, the latter beside a layout run).
+(1,005 s and 1,107 s), and on the release 1.2 development flow at commits 15d88d6, 1d120cb
+and ac23afb (1,156 s, 1,413 s and 1,519 s, the latter two beside layout runs).
 
 | target | limit | measured | state |
 |---|---|---|---|
