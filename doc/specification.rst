@@ -653,7 +653,11 @@ and corrects it, each step a session of its own whose changed nets alone are rou
   stages out of their A1 chains, and a branch still late with its chain gone gets an
   sg13g2_mux2_2 in place of its sg13g2_mux2_1 (``eco_shift_balance.tcl``). No stage is added,
   since one added at the SPI clock's multiplexer put the shift mode's port register skew over
-  its 1.2 ns bound.
+  its 1.2 ns bound. The moves are also held to that bound: every register is on a port path in
+  scan shift (scan_en reaches them all), and a branch whose latest register, a falling-edge one
+  counted from the falling edge, lies more than 1.14 ns after the mean of them all loses the
+  stages that bring it within. The pad's input cell is about 1.1 ns slower on a falling edge,
+  so the SPI unit's falling-edge miso shift register is its branch's latest.
 
 Hold is then repaired at the fast corner in both modes and at the slow corner in scan shift,
 where the sample chains delay the sample bus's capture registers, and setup and hold at the

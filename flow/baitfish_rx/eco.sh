@@ -16,7 +16,8 @@
 #   3. eco_sample_balance.tcl chains smp_clk's early registers towards its
 #                             gated registers;
 #   4. eco_shift_balance.tcl  moves the test clock multiplexers' branches
-#                             towards clk_core's median in scan shift;
+#                             towards clk_core's median in scan shift, within
+#                             the port register bound;
 #   5. eco_repair.tcl         repairs hold in the functional and shift modes at
 #                             the fast corner, in shift at the slow corner,
 #                             then setup and hold in the functional mode at

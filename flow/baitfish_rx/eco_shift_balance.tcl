@@ -16,6 +16,18 @@
 # 1.2 ns bound. Shift runs at 40 ns, so setup does
 # not bound the moves; the repair sessions that follow repair hold at the fast
 # corner.
+#
+# The moves are also held to the sign-off's port register bound in shift:
+# every register of the chip's own netlist is on a port path there (scan_en
+# reaches them all), and each must be clocked within 3% of the 40 ns period
+# (1.2 ns) of the mean arrival of them all, a falling-edge register counted
+# from the falling edge. The pad's input cell is about 1.1 ns slower on a
+# falling edge, so the falling-edge registers below a multiplexer (the SPI
+# unit's miso shift register, behind an inverter) are its latest: on the
+# fifth clock trunk attempt's layout they lay 1.238 ns after the mean with
+# the SPI branch's rising-edge registers at clk_core's median, and a branch
+# whose latest register is over the bound less a margin takes out the
+# stages that bring it within.
 source $::env(FLOW_DIR)/baitfish_rx/eco_common.tcl
 eco_open slow
 
@@ -25,6 +37,8 @@ set insertion_bound [expr {2.95e-9 * 1.05}]
 set stage_buffer sg13g2_buf_2
 set default_stage 0.105e-9
 set max_added 0
+# 0.06 ns inside the sign-off's 1.2 ns, scaled by the SDC's 5% late derate.
+set port_bound [expr {(1.2e-9 - 0.06e-9) * 1.05}]
 set mux_small sg13g2_mux2_1
 set mux_large sg13g2_mux2_2
 
@@ -37,6 +51,59 @@ proc arrivals {iterms} {
   foreach iterm $iterms {
     set inst [$iterm getInst]
     set arrival [clock_arrival [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]]
+    if {$arrival ne ""} {
+      lappend result $arrival
+    }
+  }
+  return $result
+}
+
+# A register clock pin's latest arrival on clk_core counted from the edge
+# that clocks it (a falling edge from half the period), or "".
+set half_period [expr {[[sta::find_clock clk_core] period] / 2.0}]
+proc edge_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || ![regexp {^\S+ \S+ \S+ clk_core (\^|v) \(clock} [$path tag] -> edge]} {
+    return ""
+  }
+  if {$edge eq "v"} {
+    return [expr {[$path arrival] - $::half_period}]
+  }
+  return [$path arrival]
+}
+
+# The registers below a net through buffers, clock gates and inverters, of
+# either edge (below, in eco_common.tcl, stops at an inverter).
+proc registers_below {net} {
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[string match sg13g2_buf* $master_name] || [string match sg13g2_inv* $master_name]
+        || [string match sg13g2_*lgcp* $master_name]} {
+      set out [output_iterm $inst]
+      if {$out ne "NULL"} {
+        lappend found {*}[registers_below [$out getNet]]
+      }
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match RM_IHPSG13_1P_* $master_name]
+        && [$iterm getMTerm] eq [$master findMTerm CLK]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc edge_arrivals {iterms} {
+  set result {}
+  foreach iterm $iterms {
+    set arrival [edge_arrival [pin_of $iterm]]
     if {$arrival ne ""} {
       lappend result $arrival
     }
@@ -67,7 +134,8 @@ foreach inst [$block getInsts] {
   foreach iterm $flops {
     dict set in_branches [[$iterm getInst] getName] 1
   }
-  dict set branches $name [dict create mux $inst chain $chain flops $flops]
+  dict set branches $name [dict create mux $inst chain $chain flops $flops \
+    registers [registers_below [[output_iterm $inst] getNet]]]
 }
 
 # The target: the median arrival of clk_core's other rising-edge registers.
@@ -95,6 +163,32 @@ set others [lsort -real $others]
 set target [lindex $others [expr {[llength $others] / 2}]]
 puts [format "Shift: %d other clk_core registers, median arrival %.3f ns" [llength $others] [expr {$target * 1e9}]]
 
+# The port registers' mean: every register with a CLK pin on clk_core, of
+# either edge, counted from its edge.
+set port_times {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match *lgcp* [$master getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set arrival [edge_arrival [pin_of $iterm]]
+  if {$arrival ne ""} {
+    lappend port_times $arrival
+  }
+}
+if {[llength $port_times] < [llength $others]} {
+  puts "Error: only [llength $port_times] port registers timed in the shift mode"
+  exit 1
+}
+set port_mean [expr {[tcl::mathop::+ {*}$port_times] / [llength $port_times]}]
+puts [format "Shift: %d port registers, mean %.3f ns, latest %.3f ns, earliest %.3f ns, bound %.3f ns" \
+  [llength $port_times] [expr {$port_mean * 1e9}] [expr {[tcl::mathfunc::max {*}$port_times] * 1e9}] \
+  [expr {[tcl::mathfunc::min {*}$port_times] * 1e9}] [expr {$port_bound * 1e9}]]
+
 # A multiplexer for its drive: replace_master (eco_common.tcl) makes the
 # cell anew with the other master in the same place, and eco_place
 # legalizes it.
@@ -120,19 +214,27 @@ dict for {name branch} $branches {
       set stage [expr {($a1 - $head_in) / [llength $chain]}]
     }
   }
+  set port_branch [edge_arrivals [dict get $branch registers]]
+  if {![llength $port_branch]} {
+    set port_branch $times
+  }
+  set port_latest [tcl::mathfunc::max {*}$port_branch]
+  set port_earliest [tcl::mathfunc::min {*}$port_branch]
   set best 0
   set best_cost ""
   for {set k [expr {-[llength $chain]}]} {$k <= $max_added} {incr k} {
     set shift [expr {$k * $stage}]
-    set cost [expr {max(abs($mean + $shift - $target), 2.0 * max(0.0, $latest + $shift - $insertion_bound))}]
+    set cost [expr {max(abs($mean + $shift - $target), 2.0 * max(0.0, $latest + $shift - $insertion_bound),
+      2.0 * max(0.0, $port_latest + $shift - $port_mean - $port_bound),
+      2.0 * max(0.0, $port_mean - $port_earliest - $shift - $port_bound))}]
     if {$best_cost eq "" || $cost < $best_cost - 1e-12} {
       set best $k
       set best_cost $cost
     }
   }
-  puts [format "  %s: %d registers, mean %.3f latest %.3f ns, chain of %d, stage %.3f ns, %d stages" \
-    $name [llength $times] [expr {$mean * 1e9}] [expr {$latest * 1e9}] [llength $chain] \
-    [expr {$stage * 1e9}] $best]
+  puts [format "  %s: %d registers, mean %.3f latest %.3f ns; %d port registers %.3f to %.3f ns from their edges; chain of %d, stage %.3f ns, %d stages" \
+    $name [llength $times] [expr {$mean * 1e9}] [expr {$latest * 1e9}] [llength $port_branch] \
+    [expr {$port_earliest * 1e9}] [expr {$port_latest * 1e9}] [llength $chain] [expr {$stage * 1e9}] $best]
   for {set k 0} {$k < -$best} {incr k} {
     remove_stage [lindex $chain $k]
     incr removed
