@@ -113,3 +113,15 @@ signoff-checks:
 	@$(SIGNOFF_STEP) handoff_check $(MAKE) --no-print-directory handoff-check
 	@$(SIGNOFF_STEP) handoff_check_flow_liberty $(MAKE) --no-print-directory handoff-check-flow-liberty
 	@$(SIGNOFF_STEP) handoff_check_moved_pin $(MAKE) --no-print-directory handoff-check-moved-pin
+
+# METAL FIX DRILL
+# The steps of a fix in metal alone on the finished chip's database, with no
+# change of function (flow/baitfish_rx/metal_fix_drill.sh): a spare flop and
+# inverter connected to a register file bit, the changed nets routed with
+# every other wire kept, every cell shown unchanged, and the extracted layout
+# timed before and after. Not a step of make signoff; its output is
+# build/metal_fix_drill/drill.txt.
+.PHONY: metal-fix-drill
+metal-fix-drill:
+	@FLOW_DIR=$(CURDIR)/flow VITERBI_ACS_VIEWS=$(CURDIR)/$(VITERBI_ACS_RESULTS) OR_SEED=7 \
+	  flow/baitfish_rx/metal_fix_drill.sh $(BAITFISH_RX_RESULTS) build/metal_fix_drill
