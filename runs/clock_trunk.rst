@@ -8,7 +8,7 @@ trunk is fixed by the floorplan (the pad on the south side, the root's loads
 about the core's centre), so it now goes in before the tree
 (``flow/baitfish_rx/pre_cts.tcl``, section CLOCK TRUNK), where the tree builder
 and the branch balance see it, and the ECO's trunk step is gone. This record
-is of five development runs (sections First attempt to Fifth attempt),
+is of six development runs (sections First attempt to Sixth attempt),
 against release 1.1 (the layout of commit e8c4fec, its build's databases and
 logs).
 
@@ -738,3 +738,102 @@ multiplexer's chain), balance the sample writer's latest group rather than
 its mean, and keep each SRAM's clock a stage ahead of its request registers
 in the balance. Routing should also start nearer timing: the request path's
 fan-out wants a repair after the antenna jumpers at global routing.
+
+Sixth attempt: the scan shift balance held to the port register bound
+---------------------------------------------------------------------
+
+Of the fifth attempt's misses, only the scan shift mode's port register skew
+fails a sign-off check; the tree's skew and SRAM leads are the project's own
+targets. The sixth attempt (commit 1c75b7e) changes the ECO's scan shift
+balance alone (``eco_shift_balance.tcl``): every register of the chip's own
+netlist is on a port path in scan shift, since scan_en reaches them all, and
+sign-off holds each within 3% of the 40 ns period (1.2 ns) of their mean
+arrival, a falling-edge register counted from the falling edge. The pad's
+input cell is about 1.1 ns slower on a falling edge (1.184 ns against 0.121
+ns at the slow corner, in the sign-off's shift reports), so the falling-edge
+registers lie about 1.1 ns after the rising-edge ones on the same branch. The
+balance now measures, for each test clock multiplexer's branch, its
+registers of both edges through the inverters below it, and takes out the
+stages that bring its latest within 1.14 ns (0.06 ns inside the bound, 1.197
+ns with the SDC's 5% derate) of the mean of all registers.
+
+A session of the new balance on the fifth attempt's ECO database printed:
+
+::
+
+    Shift: 6256 other clk_core registers, median arrival 2.647 ns
+    Shift: 6613 port registers, mean 2.658 ns, latest 3.957 ns, earliest 2.402 ns, bound 1.197 ns
+      u_core.u_clock_reset.u_div4_mux.u_cell: 2 registers, mean 2.532 latest 2.532 ns; 17 port registers 2.532 to 3.856 ns from their edges; chain of 3, stage 0.110 ns, 0 stages
+      u_core.u_clock_reset.u_smp_mux.u_cell: 295 registers, mean 2.797 latest 3.066 ns; 295 port registers 2.730 to 3.066 ns from their edges; chain of 8, stage 0.111 ns, -1 stages
+      u_core.u_clock_reset.u_spi_mux.u_cell: 37 registers, mean 2.640 latest 2.644 ns; 45 port registers 2.638 to 3.957 ns from their edges; chain of 5, stage 0.115 ns, -1 stages
+    Shift clock balance: 2 stages removed, 0 added, 0 multiplexers resized
+
+The SPI clock's multiplexer loses one of its five stages, which the fifth
+attempt kept. Every stage before the ECO's shift balance is the fifth
+attempt's, so a development run took the fifth attempt's routed database
+through the ECO and the GDS with the flow of commit 1c75b7e, and was timed
+by sign-off's timing checks alone (``signoff run signoff/baitfish_rx.toml
+--only parasitics,slack,clocks``), the tree check and the ECO wire check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - fifth attempt
+     - sixth attempt
+   * - ECO clock cells added, removed, resized (leaf rounds; balance; smp_clk chains; shift balance; antenna diodes)
+     - 60, 32, 1
+     - 71, 55, 1
+     - 71, 56, 1 (19 added, 1 resized; 42 added, 54 removed; 8 added; 2 removed; 2 added)
+   * - clk_core insertion, func and shift (slow) (ns), target 3.0
+     - 2.933, 2.933
+     - 2.783, 2.806
+     - 2.783, 2.806
+   * - clk_core skew, func and shift (slow) (ns), target 0.3
+     - 0.230, 0.229
+     - 0.330, 0.321
+     - 0.330, 0.321
+   * - smp_clk insertion and skew (slow) (ns), skew target 0.3
+     - 1.657, 0.169
+     - 1.816, 0.295
+     - 1.816, 0.295
+   * - SRAM leads (slow), window 0 to 0.5 (ns); SRAMs outside it at slow, typical, fast
+     - 0.014 to 0.389; none
+     - -0.032 to 0.369; 1, 3, 5
+     - -0.032 to 0.369; 1, 3, 5
+   * - ECO wire check
+     - passes
+     - passes
+     - passes (255 nets routed, 56 removed, 58,565 others unchanged)
+   * - sign-off timing: setup (slow), hold (fast)
+     - +0.204, +0.041
+     - +0.370, +0.033
+     - +0.370, +0.033
+   * - sign-off clocks check; shift port register skew at slow, typical, fast (ns), bound 1.2
+     - passes; 1.134 (slow)
+     - fails; 1.238, 1.065, 0.920
+     - passes; 1.144, 0.995, 0.874
+
+(The sixth attempt's check lines are in ``clock_trunk_sixth_timing.txt``.)
+
+The shift port register skew is now bound by the output port's falling-edge
+``out_data[6]`` at 3.670 ns against a mean of 2.525 ns; the SPI unit's miso
+registers come 0.115 ns earlier than before. Shift hold is unchanged, since
+the repair sessions after the balance kept it (+0.033 ns at the fast corner,
++0.094 ns at the slow). The functional mode is untouched: the multiplexers'
+A1 chains carry no clock there.
+
+The tree's own targets are missed as in the fifth attempt, for the causes
+named there: clk_core's skew between the sample writer's ``req_wdata``
+registers and the crossbar's ``sram_wdata`` registers (0.330 ns, 0.321 ns
+in scan shift), and one SRAM of 11 leading outside its window at the slow
+corner (3 at the typical, 5 at the fast one). Six attempts have not closed
+these targets with the trunk before the tree, so they stay in
+signoff/pending with the sixth attempt's figures, the best of any attempt
+for insertion and skew, and release 1.1, which met them with the trunk in the
+ECO, stays buildable from its commit. A seventh attempt would take the
+measures that the fifth attempt's section names for them: the sample
+writer's latest group balanced rather than its mean, each SRAM's clock kept
+a stage ahead of its request registers, and the fan-out after the antenna
+jumpers repaired at global routing.

@@ -392,6 +392,16 @@ reach is left empty.
      - not run
      -
      - 6e1af68, 5b6b02d
+   * - baitfish_rx
+     - clock_trunk, sixth attempt: the ECO's scan shift balance held to sign-off's port register bound (development run, the ECO onward on the fifth attempt's routed database)
+     - finished GDS; sign-off's timing checks alone pass: slack (+0.370 ns), clocks (shift port register skew 1.144 ns against 1.2); tree check: insertion 2.783 ns met, skew 0.330 ns against 0.3, smp_clk skew 0.295 ns met, SRAM leads 1 of 11 outside at slow; ECO wire check passes
+     - 0 (+0.370)
+     - 0
+     - +0.033 (fast)
+     - 0 (routed)
+     - not run
+     -
+     - 1c75b7e
 
 A WNS of 0 is followed by the worst slack in parentheses. The partition's hold
 after the tree is the tree step's report, read before the hook that repairs it
