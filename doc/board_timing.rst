@@ -215,7 +215,7 @@ clock period halved (``CLOCK_SCALE=0.5``), where it must fail on the sample bus.
 Margins at the pins
 -------------------
 
-The margins below were measured by scripts/board_timing.sh at commit e8c4fec. Each is
+The margins below were measured by scripts/board_timing.sh at commit 1c75b7e. Each is
 the slack in ns of the worst path behind its check, on the extracted final layout of the
 sign-off run, with viterbi_acs timed flat from its own netlist and parasitics. Each
 mode and corner ran in its own timer session.
@@ -225,205 +225,205 @@ The run passed, with no negative margin.
 .. csv-table:: Functional mode (baitfish_rx_func.sdc), margins in ns
    :header: pin, signal, check, reference, requirement, constraint, slow, typical, fast
 
-   7, "ovf", "bound", "clk_core", "asynchronous level, settled a core period after its register", "line 86, ``set_max_delay 8.333 -ignore_clock_latency -to [get_ports {irq ovf}]``", 2.756, 4.927, 5.970
+   7, "ovf", "bound", "clk_core", "asynchronous level, settled a core period after its register", "line 86, ``set_max_delay 8.333 -ignore_clock_latency -to [get_ports {irq ovf}]``", 2.725, 4.904, 5.952
    7, "ovf", "no hold check", "-", "read by the host as an asynchronous level", "line 87, ``set_false_path -hold -to [get_ports {irq ovf}]``", -, -, -
-   8, "irq", "bound", "clk_core", "asynchronous level, settled a core period after its register", "line 86, ``set_max_delay 8.333 -ignore_clock_latency -to [get_ports {irq ovf}]``", 2.162, 4.595, 5.810
+   8, "irq", "bound", "clk_core", "asynchronous level, settled a core period after its register", "line 86, ``set_max_delay 8.333 -ignore_clock_latency -to [get_ports {irq ovf}]``", 2.714, 4.900, 5.952
    8, "irq", "no hold check", "-", "read by the host as an asynchronous level", "line 87, ``set_false_path -hold -to [get_ports {irq ovf}]``", -, -, -
-   9, "spi_miso", "setup", "spi_sclk", "valid 35 ns after SCLK falls, into 10 pF", "line 64, ``set_output_delay -clock spi_sclk -max 15.0 [get_ports spi_miso]``", 26.021, 29.127, 30.754
-   9, "spi_miso", "hold", "spi_sclk", "held until SCLK rises, into 10 pF", "line 65, ``set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]``", 57.196, 54.449, 53.113
-   10, "clk_core", "internal setup", "clk_core, clk_div4", "120 MHz, the registers on clk_core and clk_div4", "line 2, ``create_clock -name clk_core -period 8.333 [get_ports clk_core]``", 0.204, 3.312, 4.962
-   10, "clk_core", "internal hold", "clk_core, clk_div4", "120 MHz, the registers on clk_core and clk_div4", "line 2, ``create_clock -name clk_core -period 8.333 [get_ports clk_core]``", 0.115, 0.070, 0.041
-   11, "rst_n", "bound", "any", "asynchronous, at every reset pin within a core period", "line 82, ``set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_n]``", 5.379, 6.288, 6.792
+   9, "spi_miso", "setup", "spi_sclk", "valid 35 ns after SCLK falls, into 10 pF", "line 64, ``set_output_delay -clock spi_sclk -max 15.0 [get_ports spi_miso]``", 26.074, 29.156, 30.768
+   9, "spi_miso", "hold", "spi_sclk", "held until SCLK rises, into 10 pF", "line 65, ``set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]``", 57.148, 54.423, 53.099
+   10, "clk_core", "internal setup", "clk_core, clk_div4", "120 MHz, the registers on clk_core and clk_div4", "line 2, ``create_clock -name clk_core -period 8.333 [get_ports clk_core]``", 0.370, 3.455, 5.130
+   10, "clk_core", "internal hold", "clk_core, clk_div4", "120 MHz, the registers on clk_core and clk_div4", "line 2, ``create_clock -name clk_core -period 8.333 [get_ports clk_core]``", 0.094, 0.056, 0.033
+   11, "rst_n", "bound", "any", "asynchronous, at every reset pin within a core period", "line 82, ``set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_n]``", 4.455, 5.824, 6.502
    11, "rst_n", "no hold check", "-", "released through a synchronizer in each domain", "line 83, ``set_false_path -hold -from [get_ports rst_n]``", -, -, -
-   12, "spi_sclk", "internal setup", "spi_sclk", "10 MHz at most, the registers on SCLK", "line 4, ``create_clock -name spi_sclk -period 100.0 [get_ports spi_sclk]``", 7.243, 7.687, 7.914
-   12, "spi_sclk", "internal hold", "spi_sclk", "10 MHz at most, the registers on SCLK", "line 4, ``create_clock -name spi_sclk -period 100.0 [get_ports spi_sclk]``", 0.528, 0.311, 0.184
-   13, "spi_cs_n", "setup", "spi_sclk", "changes up to 20 ns after SCLK falls, taken at SCLK rising", "line 62, ``set_input_delay -clock spi_sclk -clock_fall -max 20.0 [get_ports {spi_cs_n spi_mosi}]``", 26.415, 27.451, 28.049
-   13, "spi_cs_n", "hold", "spi_sclk", "changes no sooner than SCLK falls", "line 63, ``set_input_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports {spi_cs_n spi_mosi}]``", 1.063, 0.543, 0.273
-   13, "spi_cs_n", "bound", "clk_core", "settled at its clk_core synchronizer a core period after the 20 ns", "line 107, ``set_max_delay 28.333 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk_core]``", 4.455, 5.728, 6.434
-   14, "spi_mosi", "setup", "spi_sclk", "changes up to 20 ns after SCLK falls, taken at SCLK rising", "line 62, ``set_input_delay -clock spi_sclk -clock_fall -max 20.0 [get_ports {spi_cs_n spi_mosi}]``", 26.643, 27.548, 28.059
-   14, "spi_mosi", "hold", "spi_sclk", "changes no sooner than SCLK falls", "line 63, ``set_input_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports {spi_cs_n spi_mosi}]``", 50.359, 50.217, 50.154
-   21, "out_chan[2]", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.250, 5.681, 5.893
-   21, "out_chan[2]", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.519, 6.390, 6.371
-   22, "out_chan[1]", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.210, 5.650, 5.871
-   22, "out_chan[1]", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.543, 6.409, 6.385
-   23, "out_chan[0]", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.263, 5.694, 5.905
-   23, "out_chan[0]", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.511, 6.381, 6.363
-   24, "out_data[0]", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.273, 5.705, 5.919
-   24, "out_data[0]", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.491, 6.363, 6.348
-   25, "out_data[1]", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.307, 5.727, 5.934
-   25, "out_data[1]", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.469, 6.349, 6.338
-   26, "out_data[2]", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.279, 5.710, 5.923
-   26, "out_data[2]", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.482, 6.358, 6.345
-   27, "out_data[3]", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.305, 5.729, 5.940
-   27, "out_data[3]", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.478, 6.350, 6.335
+   12, "spi_sclk", "internal setup", "spi_sclk", "10 MHz at most, the registers on SCLK", "line 4, ``create_clock -name spi_sclk -period 100.0 [get_ports spi_sclk]``", 7.265, 7.689, 7.915
+   12, "spi_sclk", "internal hold", "spi_sclk", "10 MHz at most, the registers on SCLK", "line 4, ``create_clock -name spi_sclk -period 100.0 [get_ports spi_sclk]``", 0.518, 0.303, 0.178
+   13, "spi_cs_n", "setup", "spi_sclk", "changes up to 20 ns after SCLK falls, taken at SCLK rising", "line 62, ``set_input_delay -clock spi_sclk -clock_fall -max 20.0 [get_ports {spi_cs_n spi_mosi}]``", 26.440, 27.430, 28.030
+   13, "spi_cs_n", "hold", "spi_sclk", "changes no sooner than SCLK falls", "line 63, ``set_input_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports {spi_cs_n spi_mosi}]``", 0.974, 0.523, 0.268
+   13, "spi_cs_n", "bound", "clk_core", "settled at its clk_core synchronizer a core period after the 20 ns", "line 107, ``set_max_delay 28.333 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk_core]``", 5.076, 6.053, 6.618
+   14, "spi_mosi", "setup", "spi_sclk", "changes up to 20 ns after SCLK falls, taken at SCLK rising", "line 62, ``set_input_delay -clock spi_sclk -clock_fall -max 20.0 [get_ports {spi_cs_n spi_mosi}]``", 27.713, 28.176, 28.472
+   14, "spi_mosi", "hold", "spi_sclk", "changes no sooner than SCLK falls", "line 63, ``set_input_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports {spi_cs_n spi_mosi}]``", 50.168, 50.093, 50.064
+   21, "out_chan[2]", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.222, 5.653, 5.881
+   21, "out_chan[2]", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.585, 6.438, 6.393
+   22, "out_chan[1]", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.237, 5.666, 5.892
+   22, "out_chan[1]", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.579, 6.431, 6.386
+   23, "out_chan[0]", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.232, 5.666, 5.894
+   23, "out_chan[0]", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.585, 6.432, 6.386
+   24, "out_data[0]", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.241, 5.672, 5.900
+   24, "out_data[0]", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.580, 6.428, 6.382
+   25, "out_data[1]", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.253, 5.687, 5.918
+   25, "out_data[1]", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.557, 6.408, 6.365
+   26, "out_data[2]", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.243, 5.682, 5.917
+   26, "out_data[2]", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.569, 6.413, 6.367
+   27, "out_data[3]", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.293, 5.711, 5.935
+   27, "out_data[3]", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.528, 6.390, 6.353
    28, "out_clk", "reference", "out_clk", "clk_core divided by four, the edge for the output bus", "line 10, ``create_generated_clock -name out_clk -master_clock clk_div4 -source $divider_output``", -, -, -
-   29, "out_data[4]", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.267, 5.704, 5.924
-   29, "out_data[4]", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.433, 6.332, 6.325
-   30, "out_data[5]", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.298, 5.722, 5.935
-   30, "out_data[5]", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.417, 6.321, 6.318
-   31, "out_data[6]", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.295, 5.725, 5.941
-   31, "out_data[6]", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.420, 6.318, 6.313
-   32, "out_data[7]", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.293, 5.724, 5.940
-   32, "out_data[7]", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.424, 6.321, 6.314
-   33, "out_valid", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.306, 5.727, 5.938
-   33, "out_valid", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.415, 6.320, 6.317
-   34, "out_start", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.349, 5.756, 5.954
-   34, "out_start", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.455, 6.338, 6.328
-   35, "out_end", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.328, 5.739, 5.938
-   35, "out_end", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.475, 6.353, 6.341
-   36, "out_error", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.309, 5.728, 5.934
-   36, "out_error", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.492, 6.362, 6.345
+   29, "out_data[4]", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.319, 5.731, 5.947
+   29, "out_data[4]", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.520, 6.384, 6.348
+   30, "out_data[5]", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.271, 5.698, 5.928
+   30, "out_data[5]", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.484, 6.368, 6.338
+   31, "out_data[6]", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.274, 5.700, 5.929
+   31, "out_data[6]", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.486, 6.369, 6.338
+   32, "out_data[7]", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.274, 5.702, 5.931
+   32, "out_data[7]", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.485, 6.367, 6.337
+   33, "out_valid", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.276, 5.701, 5.930
+   33, "out_valid", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.486, 6.369, 6.338
+   34, "out_start", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.272, 5.698, 5.927
+   34, "out_start", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.482, 6.368, 6.339
+   35, "out_end", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.302, 5.718, 5.937
+   35, "out_end", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.543, 6.398, 6.358
+   36, "out_error", "setup", "out_clk", "valid 10 ns before out_clk rises, into 10 pF", "line 56, ``set_output_delay -clock out_clk -max 10.0 $output_bus``", 5.289, 5.710, 5.932
+   36, "out_error", "hold", "out_clk", "valid until 10 ns after out_clk rises, into 10 pF", "line 57, ``set_output_delay -clock out_clk -min -10.0 $output_bus``", 6.552, 6.404, 6.361
    45, "scan_out[3]", "held at 0", "-", "gated low by test_mode", "line 24, ``set_case_analysis 0 [get_ports test_mode]``", -, -, -
    46, "scan_out[2]", "held at 0", "-", "gated low by test_mode", "line 24, ``set_case_analysis 0 [get_ports test_mode]``", -, -, -
    47, "scan_out[1]", "held at 0", "-", "gated low by test_mode", "line 24, ``set_case_analysis 0 [get_ports test_mode]``", -, -, -
    48, "scan_out[0]", "held at 0", "-", "gated low by test_mode", "line 24, ``set_case_analysis 0 [get_ports test_mode]``", -, -, -
    49, "scan_en", "held at 0", "-", "held low in functional mode", "line 34, ``set_case_analysis 0 [get_ports scan_en]``", -, -, -
    52, "test_mode", "held at 0", "-", "held low in functional mode", "line 24, ``set_case_analysis 0 [get_ports test_mode]``", -, -, -
-   53, "scan_in[0]", "bound", "any", "scan data, settled at a chip flop within a core period", "line 38, ``set_max_delay 8.333 -ignore_clock_latency -to [get_pins */SCD]``", 2.340, 3.091, 3.537
+   53, "scan_in[0]", "bound", "any", "scan data, settled at a chip flop within a core period", "line 38, ``set_max_delay 8.333 -ignore_clock_latency -to [get_pins */SCD]``", 2.906, 3.412, 3.739
    53, "scan_in[0]", "no hold check", "-", "ignored while scan_en is low", "line 39, ``set_false_path -hold -to [get_pins */SCD]``", -, -, -
-   54, "scan_in[1]", "bound", "any", "scan data, settled at a chip flop within a core period", "line 38, ``set_max_delay 8.333 -ignore_clock_latency -to [get_pins */SCD]``", 2.909, 3.403, 3.730
+   54, "scan_in[1]", "bound", "any", "scan data, settled at a chip flop within a core period", "line 38, ``set_max_delay 8.333 -ignore_clock_latency -to [get_pins */SCD]``", 2.873, 3.386, 3.713
    54, "scan_in[1]", "no hold check", "-", "ignored while scan_en is low", "line 39, ``set_false_path -hold -to [get_pins */SCD]``", -, -, -
-   55, "scan_in[2]", "bound", "any", "scan data, settled at a chip flop within a core period", "line 38, ``set_max_delay 8.333 -ignore_clock_latency -to [get_pins */SCD]``", 2.818, 3.355, 3.699
+   55, "scan_in[2]", "bound", "any", "scan data, settled at a chip flop within a core period", "line 38, ``set_max_delay 8.333 -ignore_clock_latency -to [get_pins */SCD]``", 2.881, 3.398, 3.724
    55, "scan_in[2]", "no hold check", "-", "ignored while scan_en is low", "line 39, ``set_false_path -hold -to [get_pins */SCD]``", -, -, -
-   56, "scan_in[3]", "setup", "clk_core", "3.3 ns after clk_core rises, at a partition flop", "line 71, ``set_input_delay -clock clk_core -max 3.3 $scan_inputs``", 2.890, 3.490, 3.811
-   56, "scan_in[3]", "hold", "clk_core", "0.4 ns after clk_core rises, at a partition flop", "line 72, ``set_input_delay -clock clk_core -min 0.4 $scan_inputs``", 0.445, 0.244, 0.151
-   61, "smp_chan[2]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.298, 4.604, 4.792
-   61, "smp_chan[2]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.837, 1.827, 1.836
-   62, "smp_chan[1]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.043, 4.456, 4.701
-   62, "smp_chan[1]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 2.106, 1.999, 1.935
-   63, "smp_chan[0]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.254, 4.587, 4.786
-   63, "smp_chan[0]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.879, 1.853, 1.848
-   64, "smp_sof", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.471, 4.699, 4.851
-   64, "smp_sof", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.654, 1.726, 1.780
-   65, "smp_valid", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.218, 4.560, 4.764
-   65, "smp_valid", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.915, 1.878, 1.865
-   66, "smp_data[11]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.391, 4.659, 4.829
-   66, "smp_data[11]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.753, 1.778, 1.807
-   67, "smp_data[10]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.610, 4.774, 4.894
-   67, "smp_data[10]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.513, 1.650, 1.739
-   68, "smp_data[9]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.601, 4.769, 4.892
-   68, "smp_data[9]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.524, 1.656, 1.742
-   69, "smp_data[8]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.689, 4.814, 4.918
-   69, "smp_data[8]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.433, 1.607, 1.716
-   71, "smp_clk", "internal setup", "smp_clk", "32 MHz, the registers on smp_clk", "line 3, ``create_clock -name smp_clk -period 31.25 [get_ports smp_clk]``", 5.790, 6.814, 7.392
-   71, "smp_clk", "internal hold", "smp_clk", "32 MHz, the registers on smp_clk", "line 3, ``create_clock -name smp_clk -period 31.25 [get_ports smp_clk]``", 0.356, 0.203, 0.117
-   73, "smp_data[7]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.204, 4.497, 4.696
-   73, "smp_data[7]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.852, 1.888, 1.921
-   74, "smp_data[6]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.270, 4.537, 4.723
-   74, "smp_data[6]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.781, 1.845, 1.892
-   75, "smp_data[5]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.266, 4.536, 4.723
-   75, "smp_data[5]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.785, 1.846, 1.892
-   76, "smp_data[4]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.095, 4.443, 4.668
-   76, "smp_data[4]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.951, 1.937, 1.944
-   77, "smp_data[3]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.176, 4.487, 4.693
-   77, "smp_data[3]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.874, 1.896, 1.922
-   78, "smp_data[2]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.198, 4.499, 4.700
-   78, "smp_data[2]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.853, 1.884, 1.916
-   79, "smp_data[1]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.122, 4.458, 4.676
-   79, "smp_data[1]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.925, 1.923, 1.937
-   80, "smp_data[0]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.785, 4.870, 4.953
-   80, "smp_data[0]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.346, 1.558, 1.686
+   56, "scan_in[3]", "setup", "clk_core", "3.3 ns after clk_core rises, at a partition flop", "line 71, ``set_input_delay -clock clk_core -max 3.3 $scan_inputs``", 2.807, 3.361, 3.671
+   56, "scan_in[3]", "hold", "clk_core", "0.4 ns after clk_core rises, at a partition flop", "line 72, ``set_input_delay -clock clk_core -min 0.4 $scan_inputs``", 0.542, 0.386, 0.308
+   61, "smp_chan[2]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.157, 4.537, 4.755
+   61, "smp_chan[2]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.971, 1.890, 1.870
+   62, "smp_chan[1]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.216, 4.562, 4.767
+   62, "smp_chan[1]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.898, 1.852, 1.852
+   63, "smp_chan[0]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.278, 4.603, 4.796
+   63, "smp_chan[0]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.848, 1.819, 1.828
+   64, "smp_sof", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.270, 4.609, 4.804
+   64, "smp_sof", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.871, 1.831, 1.831
+   65, "smp_valid", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.376, 4.653, 4.825
+   65, "smp_valid", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.755, 1.771, 1.802
+   66, "smp_data[11]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.504, 4.723, 4.866
+   66, "smp_data[11]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.615, 1.695, 1.761
+   67, "smp_data[10]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.591, 4.774, 4.899
+   67, "smp_data[10]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.536, 1.650, 1.735
+   68, "smp_data[9]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.603, 4.781, 4.903
+   68, "smp_data[9]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.530, 1.647, 1.734
+   69, "smp_data[8]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.764, 4.871, 4.958
+   69, "smp_data[8]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.366, 1.556, 1.681
+   71, "smp_clk", "internal setup", "smp_clk", "32 MHz, the registers on smp_clk", "line 3, ``create_clock -name smp_clk -period 31.25 [get_ports smp_clk]``", 6.496, 7.261, 7.685
+   71, "smp_clk", "internal hold", "smp_clk", "32 MHz, the registers on smp_clk", "line 3, ``create_clock -name smp_clk -period 31.25 [get_ports smp_clk]``", 0.386, 0.247, 0.117
+   73, "smp_data[7]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.885, 4.935, 4.994
+   73, "smp_data[7]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.256, 1.500, 1.652
+   74, "smp_data[6]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.875, 4.930, 4.992
+   74, "smp_data[6]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.266, 1.504, 1.653
+   75, "smp_data[5]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.912, 4.960, 5.015
+   75, "smp_data[5]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.229, 1.474, 1.628
+   76, "smp_data[4]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.849, 4.918, 4.987
+   76, "smp_data[4]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.289, 1.512, 1.654
+   77, "smp_data[3]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.839, 4.912, 4.981
+   77, "smp_data[3]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.300, 1.520, 1.660
+   78, "smp_data[2]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.932, 4.982, 5.036
+   78, "smp_data[2]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.210, 1.451, 1.607
+   79, "smp_data[1]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.893, 4.961, 5.024
+   79, "smp_data[1]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.245, 1.470, 1.616
+   80, "smp_data[0]", "setup", "smp_clk", "6 ns setup to smp_clk rising", "line 50, ``set_input_delay -clock smp_clk -max 25.25 $sample_inputs``", 4.808, 4.894, 4.971
+   80, "smp_data[0]", "hold", "smp_clk", "2 ns hold after smp_clk rising", "line 51, ``set_input_delay -clock smp_clk -min 2.0 $sample_inputs``", 1.326, 1.534, 1.668
 
 .. csv-table:: Scan shift (baitfish_rx_shift.sdc), margins in ns
    :header: pin, signal, check, reference, requirement, constraint, slow, typical, fast
 
-   7, "ovf", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 31.260, 34.497, 36.122
-   7, "ovf", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 7.175, 4.239, 2.829
-   8, "irq", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 30.666, 34.165, 35.963
-   8, "irq", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 7.448, 4.381, 2.908
-   9, "spi_miso", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 9.375, 13.029, 14.984
-   9, "spi_miso", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 28.685, 25.443, 23.810
-   10, "clk_core", "internal setup", "clk_core", "25 MHz, every register", "line 3, ``create_clock -name clk_core -period 40.0 [get_ports clk_core]``", 13.306, 16.023, 17.471
-   10, "clk_core", "internal hold", "clk_core", "25 MHz, every register", "line 3, ``create_clock -name clk_core -period 40.0 [get_ports clk_core]``", 0.115, 0.070, 0.041
-   11, "rst_n", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 3.472, 4.039, 4.320
-   11, "rst_n", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.186, 0.768, 1.101
+   7, "ovf", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 31.523, 34.662, 36.238
+   7, "ovf", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 6.932, 4.085, 2.719
+   8, "irq", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 31.511, 34.658, 36.238
+   8, "irq", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 7.095, 4.176, 2.772
+   9, "spi_miso", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 9.652, 13.197, 15.088
+   9, "spi_miso", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 28.435, 25.291, 23.714
+   10, "clk_core", "internal setup", "clk_core", "25 MHz, every register", "line 3, ``create_clock -name clk_core -period 40.0 [get_ports clk_core]``", 13.539, 16.172, 17.566
+   10, "clk_core", "internal hold", "clk_core", "25 MHz, every register", "line 3, ``create_clock -name clk_core -period 40.0 [get_ports clk_core]``", 0.094, 0.056, 0.033
+   11, "rst_n", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 2.628, 3.524, 3.995
+   11, "rst_n", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.898, 1.175, 1.338
    12, "spi_sclk", "not timed", "-", "test_mode passes clk_core at its clock multiplexer", "line 15, ``set_case_analysis 1 [get_ports test_mode]``", -, -, -
-   13, "spi_cs_n", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 22.508, 22.817, 22.995
-   13, "spi_cs_n", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 1.493, 1.543, 1.569
-   14, "spi_mosi", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 22.103, 22.511, 22.748
-   14, "spi_mosi", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.745, 1.153, 1.392
-   21, "out_chan[2]", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.677, 13.784, 15.400
-   21, "out_chan[2]", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.932, 25.019, 23.559
-   22, "out_chan[1]", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.637, 13.754, 15.378
-   22, "out_chan[1]", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.956, 25.039, 23.573
-   23, "out_chan[0]", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.690, 13.797, 15.412
-   23, "out_chan[0]", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.924, 25.011, 23.551
-   24, "out_data[0]", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.699, 13.809, 15.427
-   24, "out_data[0]", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.904, 24.993, 23.537
-   25, "out_data[1]", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.734, 13.831, 15.441
-   25, "out_data[1]", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.882, 24.978, 23.526
-   26, "out_data[2]", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.706, 13.814, 15.431
-   26, "out_data[2]", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.895, 24.988, 23.533
-   27, "out_data[3]", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.731, 13.833, 15.448
-   27, "out_data[3]", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.891, 24.979, 23.524
-   28, "out_clk", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 11.618, 14.599, 16.073
-   28, "out_clk", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 6.418, 3.971, 2.745
-   29, "out_data[4]", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.693, 13.807, 15.432
-   29, "out_data[4]", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.846, 24.961, 23.513
-   30, "out_data[5]", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.724, 13.826, 15.442
-   30, "out_data[5]", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.830, 24.951, 23.506
-   31, "out_data[6]", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.721, 13.829, 15.448
-   31, "out_data[6]", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.832, 24.948, 23.501
-   32, "out_data[7]", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.719, 13.828, 15.447
-   32, "out_data[7]", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.837, 24.950, 23.502
-   33, "out_valid", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.732, 13.831, 15.445
-   33, "out_valid", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.828, 24.949, 23.505
-   34, "out_start", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.775, 13.860, 15.462
-   34, "out_start", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.868, 24.967, 23.516
-   35, "out_end", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.754, 13.843, 15.446
-   35, "out_end", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.888, 24.982, 23.529
-   36, "out_error", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.735, 13.832, 15.441
-   36, "out_error", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.905, 24.991, 23.533
-   45, "scan_out[3]", "setup", "clk_core", "changes by 24 ns after clk_core rises", "line 30, ``set_output_delay -clock clk_core -max 16.0 [get_ports scan_out*]``", 14.305, 17.801, 19.611
-   45, "scan_out[3]", "hold", "clk_core", "changes no sooner than 2 ns after clk_core rises", "line 31, ``set_output_delay -clock clk_core -min -2.0 [get_ports scan_out*]``", 6.053, 2.882, 1.306
-   46, "scan_out[2]", "setup", "clk_core", "changes by 24 ns after clk_core rises", "line 30, ``set_output_delay -clock clk_core -max 16.0 [get_ports scan_out*]``", 14.082, 17.710, 19.585
-   46, "scan_out[2]", "hold", "clk_core", "changes no sooner than 2 ns after clk_core rises", "line 31, ``set_output_delay -clock clk_core -min -2.0 [get_ports scan_out*]``", 6.223, 2.929, 1.315
-   47, "scan_out[1]", "setup", "clk_core", "changes by 24 ns after clk_core rises", "line 30, ``set_output_delay -clock clk_core -max 16.0 [get_ports scan_out*]``", 14.929, 18.265, 19.976
-   47, "scan_out[1]", "hold", "clk_core", "changes no sooner than 2 ns after clk_core rises", "line 31, ``set_output_delay -clock clk_core -min -2.0 [get_ports scan_out*]``", 5.502, 2.458, 0.975
-   48, "scan_out[0]", "setup", "clk_core", "changes by 24 ns after clk_core rises", "line 30, ``set_output_delay -clock clk_core -max 16.0 [get_ports scan_out*]``", 14.928, 18.199, 19.892
-   48, "scan_out[0]", "hold", "clk_core", "changes no sooner than 2 ns after clk_core rises", "line 31, ``set_output_delay -clock clk_core -min -2.0 [get_ports scan_out*]``", 5.503, 2.519, 1.051
+   13, "spi_cs_n", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 22.859, 22.967, 23.055
+   13, "spi_cs_n", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 1.159, 1.380, 1.509
+   14, "spi_mosi", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 22.983, 23.022, 23.082
+   14, "spi_mosi", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.764, 1.158, 1.389
+   21, "out_chan[2]", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.799, 13.861, 15.453
+   21, "out_chan[2]", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.817, 24.947, 23.508
+   22, "out_chan[1]", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.813, 13.874, 15.464
+   22, "out_chan[1]", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.811, 24.940, 23.501
+   23, "out_chan[0]", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.809, 13.874, 15.467
+   23, "out_chan[0]", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.817, 24.941, 23.501
+   24, "out_data[0]", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.818, 13.881, 15.472
+   24, "out_data[0]", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.812, 24.937, 23.497
+   25, "out_data[1]", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.830, 13.895, 15.490
+   25, "out_data[1]", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.790, 24.916, 23.480
+   26, "out_data[2]", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.820, 13.890, 15.489
+   26, "out_data[2]", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.802, 24.922, 23.482
+   27, "out_data[3]", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.869, 13.920, 15.507
+   27, "out_data[3]", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.761, 24.898, 23.468
+   28, "out_clk", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 11.716, 14.663, 16.120
+   28, "out_clk", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 6.259, 3.857, 2.674
+   29, "out_data[4]", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.896, 13.939, 15.519
+   29, "out_data[4]", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.753, 24.893, 23.463
+   30, "out_data[5]", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.847, 13.906, 15.500
+   30, "out_data[5]", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.716, 24.877, 23.453
+   31, "out_data[6]", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.850, 13.908, 15.502
+   31, "out_data[6]", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.719, 24.878, 23.453
+   32, "out_data[7]", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.851, 13.910, 15.503
+   32, "out_data[7]", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.717, 24.876, 23.452
+   33, "out_valid", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.853, 13.910, 15.503
+   33, "out_valid", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.718, 24.878, 23.453
+   34, "out_start", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.849, 13.906, 15.499
+   34, "out_start", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.715, 24.877, 23.454
+   35, "out_end", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.879, 13.927, 15.509
+   35, "out_end", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.776, 24.907, 23.473
+   36, "out_error", "setup", "clk_core", "settled within the 40 ns period, masked by the tester", "line 37, ``set_output_delay -clock clk_core -max 0.0 $functional_outputs``", 10.866, 13.918, 15.504
+   36, "out_error", "hold", "clk_core", "settled within the 40 ns period, masked by the tester", "line 38, ``set_output_delay -clock clk_core -min 0.0 $functional_outputs``", 27.785, 24.913, 23.476
+   45, "scan_out[3]", "setup", "clk_core", "changes by 24 ns after clk_core rises", "line 30, ``set_output_delay -clock clk_core -max 16.0 [get_ports scan_out*]``", 14.620, 18.076, 19.856
+   45, "scan_out[3]", "hold", "clk_core", "changes no sooner than 2 ns after clk_core rises", "line 31, ``set_output_delay -clock clk_core -min -2.0 [get_ports scan_out*]``", 5.711, 2.585, 1.064
+   46, "scan_out[2]", "setup", "clk_core", "changes by 24 ns after clk_core rises", "line 30, ``set_output_delay -clock clk_core -max 16.0 [get_ports scan_out*]``", 14.352, 17.912, 19.759
+   46, "scan_out[2]", "hold", "clk_core", "changes no sooner than 2 ns after clk_core rises", "line 31, ``set_output_delay -clock clk_core -min -2.0 [get_ports scan_out*]``", 5.939, 2.713, 1.143
+   47, "scan_out[1]", "setup", "clk_core", "changes by 24 ns after clk_core rises", "line 30, ``set_output_delay -clock clk_core -max 16.0 [get_ports scan_out*]``", 15.081, 18.383, 20.073
+   47, "scan_out[1]", "hold", "clk_core", "changes no sooner than 2 ns after clk_core rises", "line 31, ``set_output_delay -clock clk_core -min -2.0 [get_ports scan_out*]``", 5.347, 2.340, 0.882
+   48, "scan_out[0]", "setup", "clk_core", "changes by 24 ns after clk_core rises", "line 30, ``set_output_delay -clock clk_core -max 16.0 [get_ports scan_out*]``", 14.934, 18.215, 19.918
+   48, "scan_out[0]", "hold", "clk_core", "changes no sooner than 2 ns after clk_core rises", "line 31, ``set_output_delay -clock clk_core -min -2.0 [get_ports scan_out*]``", 5.472, 2.483, 1.018
    49, "scan_en", "held at 1", "-", "held high in scan shift", "line 17, ``set_case_analysis 1 [get_ports scan_en]``", -, -, -
    52, "test_mode", "held at 1", "-", "held high in scan shift", "line 15, ``set_case_analysis 1 [get_ports test_mode]``", -, -, -
-   53, "scan_in[0]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.631, 23.479, 23.411
-   53, "scan_in[0]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.382, 0.870, 1.166
-   54, "scan_in[1]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 5.215, 4.689, 4.395
-   54, "scan_in[1]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 18.758, 19.595, 20.118
-   55, "scan_in[2]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 5.195, 4.693, 4.398
-   55, "scan_in[2]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 18.742, 19.569, 20.104
-   56, "scan_in[3]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 21.857, 22.457, 22.778
-   56, "scan_in[3]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 2.045, 1.844, 1.751
-   61, "smp_chan[2]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.418, 23.357, 23.340
-   61, "smp_chan[2]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.599, 0.995, 1.231
-   62, "smp_chan[1]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.163, 23.209, 23.249
-   62, "smp_chan[1]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.867, 1.166, 1.330
-   63, "smp_chan[0]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.375, 23.340, 23.334
-   63, "smp_chan[0]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.640, 1.021, 1.243
-   64, "smp_sof", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.592, 23.453, 23.399
-   64, "smp_sof", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.415, 0.894, 1.175
-   65, "smp_valid", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.339, 23.313, 23.312
-   65, "smp_valid", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.676, 1.046, 1.260
-   66, "smp_data[11]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.512, 23.412, 23.376
-   66, "smp_data[11]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.514, 0.946, 1.202
-   67, "smp_data[10]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.731, 23.527, 23.442
-   67, "smp_data[10]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.274, 0.817, 1.133
-   68, "smp_data[9]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.722, 23.522, 23.439
-   68, "smp_data[9]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.285, 0.823, 1.136
-   69, "smp_data[8]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.810, 23.567, 23.466
-   69, "smp_data[8]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.194, 0.775, 1.110
+   53, "scan_in[0]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 5.100, 4.624, 4.350
+   53, "scan_in[0]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 18.874, 19.663, 20.166
+   54, "scan_in[1]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 5.071, 4.600, 4.324
+   54, "scan_in[1]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 18.909, 19.692, 20.192
+   55, "scan_in[2]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 5.052, 4.607, 4.339
+   55, "scan_in[2]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 18.922, 19.681, 20.175
+   56, "scan_in[3]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 21.774, 22.328, 22.638
+   56, "scan_in[3]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 2.142, 1.986, 1.908
+   61, "smp_chan[2]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.098, 23.147, 23.188
+   61, "smp_chan[2]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.931, 1.216, 1.392
+   62, "smp_chan[1]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.157, 23.173, 23.200
+   62, "smp_chan[1]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.858, 1.177, 1.374
+   63, "smp_chan[0]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.219, 23.214, 23.228
+   63, "smp_chan[0]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.808, 1.144, 1.350
+   64, "smp_sof", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.211, 23.219, 23.236
+   64, "smp_sof", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.831, 1.156, 1.353
+   65, "smp_valid", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.316, 23.264, 23.258
+   65, "smp_valid", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.715, 1.096, 1.324
+   66, "smp_data[11]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.445, 23.333, 23.298
+   66, "smp_data[11]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.575, 1.020, 1.283
+   67, "smp_data[10]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.532, 23.385, 23.332
+   67, "smp_data[10]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.496, 0.975, 1.257
+   68, "smp_data[9]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.544, 23.391, 23.335
+   68, "smp_data[9]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.490, 0.972, 1.256
+   69, "smp_data[8]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.705, 23.481, 23.391
+   69, "smp_data[8]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.326, 0.882, 1.204
    71, "smp_clk", "not timed", "-", "test_mode passes clk_core at its clock multiplexer", "line 15, ``set_case_analysis 1 [get_ports test_mode]``", -, -, -
-   73, "smp_data[7]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.325, 23.251, 23.244
-   73, "smp_data[7]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.613, 1.056, 1.315
-   74, "smp_data[6]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.391, 23.290, 23.270
-   74, "smp_data[6]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.542, 1.013, 1.286
-   75, "smp_data[5]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.387, 23.289, 23.270
-   75, "smp_data[5]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.546, 1.014, 1.287
-   76, "smp_data[4]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.215, 23.196, 23.216
-   76, "smp_data[4]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.712, 1.104, 1.339
-   77, "smp_data[3]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.297, 23.240, 23.241
-   77, "smp_data[3]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.635, 1.064, 1.317
-   78, "smp_data[2]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.319, 23.252, 23.248
-   78, "smp_data[2]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.614, 1.052, 1.311
-   79, "smp_data[1]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.243, 23.211, 23.224
-   79, "smp_data[1]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.686, 1.090, 1.331
-   80, "smp_data[0]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.906, 23.623, 23.500
-   80, "smp_data[0]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.107, 0.726, 1.081
+   73, "smp_data[7]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.826, 23.545, 23.427
+   73, "smp_data[7]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.216, 0.825, 1.174
+   74, "smp_data[6]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.816, 23.541, 23.425
+   74, "smp_data[6]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.226, 0.829, 1.175
+   75, "smp_data[5]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.853, 23.570, 23.448
+   75, "smp_data[5]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.189, 0.799, 1.150
+   76, "smp_data[4]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.790, 23.529, 23.419
+   76, "smp_data[4]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.249, 0.837, 1.176
+   77, "smp_data[3]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.780, 23.522, 23.413
+   77, "smp_data[3]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.260, 0.845, 1.182
+   78, "smp_data[2]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.873, 23.593, 23.469
+   78, "smp_data[2]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.170, 0.776, 1.129
+   79, "smp_data[1]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.834, 23.572, 23.457
+   79, "smp_data[1]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.206, 0.795, 1.138
+   80, "smp_data[0]", "setup", "clk_core", "driven by 16 ns after clk_core rises", "line 28, ``set_input_delay -clock clk_core -max 16.0 $inputs``", 23.749, 23.505, 23.403
+   80, "smp_data[0]", "hold", "clk_core", "driven no sooner than 2 ns after clk_core rises", "line 29, ``set_input_delay -clock clk_core -min 2.0 $inputs``", 0.287, 0.860, 1.191
