@@ -67,7 +67,7 @@ each SPEF).
      - baitfish_rx_slow.lib, _typ, _fast
      - ``write_timing_model`` on 6_final.odb with that corner's SPEF, the functional SDC and the
        partition's new view of the corner
-     - read back, 53 arcs at each corner
+     - read back, 52 arcs at each corner
    * - netlist
      - baitfish_rx.v, baitfish_rx.pg.v (with supply pins)
      - the sign-off's export of 6_final.odb
@@ -113,7 +113,9 @@ bus (out_data, out_chan, out_valid, out_start, out_end, out_error) or on out_clk
 The bus's timing against out_clk is in the board timing sheet. In the functional mode
 test_mode and scan_en are held low, so they and the scan outputs carry no arcs. The scan
 inputs keep arcs to the registers that they reach, where the functional SDC sets only a
-maximum delay.
+maximum delay, except scan_in[0]: in release 1.2 its chain starts at the output port's
+falling-edge out_end register, which runs on clk_div4 (first item above), so the model has 52
+arcs where release 1.1's had 53.
 
 Read-back check
 ---------------
@@ -142,9 +144,9 @@ Results
 -------
 
 ``make handoff`` and ``make handoff-check`` ran on the layouts of the chip's last sign-off run
-(run i of the chip tree record with the ECO of the clock tree ECO record, ``make signoff`` in
-a clean clone of commit e8c4fec), as steps of ``make signoff-checks``,
-and so did both bad inputs, which failed as they must. The hand-off holds 26 files. The
+(release 1.2, ``make signoff`` in a clean checkout of commit 1c75b7e with an empty build), as
+steps of ``make signoff-checks``,
+and so did both bad inputs, which failed as they must. The hand-off holds 26 files and its manifest. The
 partition's figures are the same as on the chip closure layout, since the partition did not
 change. Slacks are in ns, worst over the paths from and to the
 partition's 228 ports other than clk, without derates.

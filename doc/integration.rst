@@ -8,8 +8,8 @@ are for the team that puts the chip on its board and tests it. Pin numbers are t
 Baitfish-RX pad list, and every timing figure is taken at the chip's pins, so the bond wires,
 the package and the traces belong to the board's budget.
 
-These notes are those of the layout of commit e8c4fec. Both levels are signed off, and the
-clock tree meets the specification's own tree targets.
+These notes are those of release 1.2, the layout of commit 1c75b7e. Both levels are signed
+off. The clock tree misses two of the specification's own tree targets (section Open items).
 
 Supplies
 --------
@@ -240,8 +240,8 @@ Constraints. The record formats are in the Baitfish-RX interface, sections Sampl
 Output bus.
 
 The sheet's section Measured at the pins gives every pin's margin at the three corners, on the
-extracted layout of the last sign-off run (run i of the chip tree record with the ECO of the
-clock tree ECO record, commit e8c4fec). Every pin meets its
+extracted layout of the last sign-off run (release 1.2, ``make signoff`` in a clean checkout
+of commit 1c75b7e). Every pin meets its
 requirement in both modes. The worst margins over the three corners in the functional mode
 are:
 
@@ -252,36 +252,35 @@ are:
      - setup (ns)
      - hold (ns)
    * - smp_data, smp_valid, smp_sof, smp_chan against smp_clk
-     - +4.043
-     - +1.346
+     - +4.157
+     - +1.210
    * - out_* against out_clk, into 10 pF
-     - +5.21
-     - +6.31
+     - +5.22
+     - +6.34
    * - spi_miso against SCLK
-     - +26.0
+     - +26.1
      - +53.1
    * - spi_mosi and spi_cs_n against SCLK
      - +26.4
      - +0.27
 
 In scan shift, where the tester drives the inputs 2 ns after the clock edge, the closest is
-the sample bus at +0.107 ns of hold and rst_n at +0.186 ns.
+the sample bus at +0.170 ns of hold and spi_mosi at +0.764 ns.
 
 - The east I/O supply pads (pins 37 to 40) face the keep-out.
 
 Power
 -----
 
-The chip takes 28.8 mW on the activity of the testbench's sustained workload, with all eight
+The chip takes 28.8 mW (28.76) on the activity of the testbench's sustained workload, with all eight
 channels decoding. The figure is from the final netlist with extracted parasitics, in the
 functional mode at 120 MHz and at the typical corner. Static IR drop with the supply pads as
-sources is 0.39% on VDD and 0.31% on VSS, against 2.0% for the top (3% per rail, less 1.0%
+sources is 0.36% on VDD and 0.29% on VSS, against 2.0% for the top (3% per rail, less 1.0%
 inside viterbi_acs).
 
 The power and IR figures and the other figures of these notes come from the chip's sign-off
 run in ``make signoff`` (``signoff run signoff/baitfish_rx.toml -j 8 --record``) from a
-clean clone of commit e8c4fec: run i of the chip tree record with the ECO of the clock tree
-ECO record.
+clean checkout of commit 1c75b7e with an empty build (release 1.2).
 
 Memory timing
 -------------
@@ -298,28 +297,28 @@ files of the last sign-off run:
      - request (ns)
      - return (ns)
    * - 0
-     - 5.888
-     - 0.980
+     - 5.538
+     - 0.827
    * - 1
-     - 6.269
-     - 1.194
+     - 5.994
+     - 1.087
    * - 2
-     - 5.977
-     - 0.302
+     - 5.947
+     - 0.455
    * - 3
-     - 6.093
-     - 0.719
+     - 6.323
+     - 0.457
    * - 4
-     - 4.369
-     - 1.072
+     - 5.177
+     - 0.809
    * - 5
-     - 4.037
-     - 1.102
+     - 5.966
+     - 1.100
    * - 6
-     - 4.147
-     - 1.178
+     - 5.704
+     - 1.029
    * - 7
-     - 5.923
+     - 5.843
      - 1.145
 
 The request is the worst path into the SRAM's address, data, mask and enable pins, and the
@@ -328,8 +327,8 @@ return the worst path through its read data to the register that takes it.
 Metal fixes and spare cells
 ---------------------------
 
-The flow places spare cells from commit 1245bd3 on, so release 1.1's layout has none. The
-base layers hold 102 clusters of spare cells on a 200 um grid over the
+The flow places spare cells from commit 1245bd3 on: release 1.2's layout holds them, and
+release 1.1's has none. The base layers hold 102 clusters of spare cells on a 200 um grid over the
 standard-cell area and a 100 um grid between the bank ladder and viterbi_acs, where the
 sequencer, the register file with the SPI slave and the crossbar's arbitration are placed.
 Each cluster has two sg13g2_dfrbpq_1, an sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_a21oi_1,
@@ -357,15 +356,34 @@ corner. runs/spare_cells.rst has their map. A fix in metal alone goes as follows
 - Run the sign-off again on the patched layout, equivalence against the changed RTL
   included.
 
+``make metal-fix-drill`` takes these steps on the finished database with no change of
+function: a spare flop joins a register file bit's leaf net, D and reset, and a spare
+inverter takes the bit's output, both outputs open. On release 1.2's layout it routed the 7
+changed nets with no marker and kept every other net's wiring and every cell as they were;
+setup and hold were unchanged, and the leaf came 3 ps later with under 2 ps more slew (the
+chip metal fix drill record, which lists what the drill does not show).
+
 Open items
 ----------
 
-None. Every sign-off check of both levels passed in ``make signoff`` of commit e8c4fec, and
-so did the project's own checks, the clock tree's targets among them (clk_core insertion
-2.933 ns against 3.0 ns at the slow corner, skew between communicating registers 0.230 ns,
-0.229 ns in scan shift, against 0.3 ns, smp_clk skew 0.169 ns, SRAM leads 0.014 to 0.389 ns
-against 0 to 0.5 ns). The clock pins' slew, open before the ECO at 327 ps on 34 pins, is at
-most 105.6 ps at the typical corner against 150 ps.
+Every sign-off check of both levels passed in ``make signoff`` of commit 1c75b7e (release
+1.2), and so did the project's own checks but one: the clock tree's own targets, with the
+clk_core trunk built before the tree, are missed in two of their figures after six attempts
+(signoff/pending, the clock trunk record).
+
+- clk_core's skew between communicating registers is 0.330 ns at the slow corner (0.321 ns in
+  scan shift) against 0.3 ns, between the sample writer's request data registers and the
+  crossbar's write data registers. Timing is met on those paths (setup +0.370 ns and hold
+  +0.033 ns over the chip), so the miss is of the tree's own target, not of a path.
+- One SRAM of 11 leads its request registers outside 0 to 0.5 ns at the slow corner (the
+  Viterbi control's metric SRAM, -0.032 ns), three at the typical and five at the fast
+  corner (-0.058 ns at worst): those request registers are clocked up to 0.06 ns before
+  their SRAM, and every SRAM path meets setup and hold.
+- clk_core's insertion (2.783 ns against 3.0 ns) and smp_clk's skew (0.295 ns against 0.3 ns)
+  are met. The clock pins' slew is at most 124.6 ps at the typical corner against 150 ps.
+
+Release 1.1 (commit e8c4fec), whose trunk is built in the ECO, meets every tree target and
+rebuilds from its commit; it has no spare cells.
 
 Every timing, electrical and board margin is met, in both modes and at every corner.
 

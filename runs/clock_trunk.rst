@@ -837,3 +837,59 @@ measures that the fifth attempt's section names for them: the sample
 writer's latest group balanced rather than its mean, each SRAM's clock kept
 a stage ahead of its request registers, and the fan-out after the antenna
 jumpers repaired at global routing.
+
+Release 1.2
+-----------
+
+``make signoff`` of commit 1c75b7e in a clean checkout beside the sign-off
+lock, with an empty build and an empty HOME, rebuilt both levels from
+synthesis in 15,884 s. The chip's databases from placement to the final stage
+(``3_place``, ``4_cts``, ``5_2_route``, ``5_3_fillcell``, ``5_route``,
+``6_final``) were byte for byte those of the sixth attempt's development run
+and its fifth-attempt stages, so every figure above stands for release 1.2.
+Both levels gave SIGNOFF PASS (viterbi_acs 27 checks, baitfish_rx 30, the
+lock included), and 24 of 25 steps passed, the own clock tree check failing
+as listed. Against release 1.1, from the two sign-off runs' figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup (slow), func; hold (fast), func and shift (ns)
+     - +0.204; +0.041, +0.041
+     - +0.370; +0.033, +0.033
+   * - hold (slow), func and shift (ns)
+     - +0.115, +0.107
+     - +0.094, +0.094
+   * - clk_core insertion (slow), func and shift (ns), target 3.0
+     - 2.933, 2.933
+     - 2.783, 2.806
+   * - clk_core skew (slow), func and shift (ns), target 0.3
+     - 0.230, 0.229
+     - 0.330, 0.321
+   * - SRAM leads (slow), window 0 to 0.5 (ns)
+     - 0.014 to 0.389
+     - -0.032 to 0.369
+   * - clock pin slew at the typical corner (ps), limit 150
+     - 105.6
+     - 124.6
+   * - ECO clock cells added, removed, resized
+     - 60, 32, 1 (the trunk's repeaters among them)
+     - 71, 56, 1
+   * - placed cells; cell area (um2)
+     - 60,765; 982,082
+     - 60,392; 972,575 (1,020 spare and 306 tie cells among them)
+   * - wire length (um); vias
+     - 3,953,823; 440,906
+     - 3,754,898; 435,321
+   * - power on the workload at the typical corner (mW); IR drop on VDD, VSS
+     - 28.81; 0.39%, 0.31%
+     - 28.76; 0.36%, 0.29%
+
+The trunk before the tree took 5% off the wire length and 0.15 ns off
+clk_core's insertion, and the ECO now adds no trunk. It adds more clock cells
+than release 1.1's did: the balance still moves about a hundred stages, so
+the ECO still finishes the tree's balance rather than only the last paths,
+which the next attempt's measures named above aim at.

@@ -57,6 +57,13 @@ final database.
   ``[WARNING DPL-0004] Placed in rows check failed (180)`` on those clusters'
   cells, since the detailed placer takes a hard blockage out of the rows.
 
+Release 1.2's layout (the clean-checkout ``make signoff`` of commit 1c75b7e)
+has the same 102 clusters, 1,020 spare cells (17,211 um2) and 306 tie cells
+(2,221 um2): ``scripts/spare_cells.tcl`` on its final database counts 1.71%
+of 59,759 standard cells, with the same distances to the sequencer, the
+register file, the SPI slave and the crossbar (801 registers there), and no
+spare input without a net or spare output with a load.
+
 Checks
 ------
 
@@ -93,9 +100,10 @@ clock trunk record gives.
 Not done
 --------
 
-- No fix was tried on the spares: no ECO in this project has yet connected a
-  spare to a net and routed it in metal alone, so the procedure of the
-  integration notes is unexercised.
+- No real fix has been made on the spares. The integration notes' procedure
+  was exercised only by the metal fix drill (the chip metal fix drill record:
+  a spare flop and inverter connected and routed in metal alone on release
+  1.2's layout, with no change of function and no sign-off run on the result).
 - The spare flops are not scan flops, so scan does not test them, nor a fix
   that uses one.
 - viterbi_acs has no spare cells. A fix inside the partition needs its base
