@@ -402,22 +402,32 @@ reach is left empty.
      - not run
      -
      - 1c75b7e
+   * - baitfish_rx and viterbi_acs
+     - release 1.2: ``make signoff`` of commit 1c75b7e in a clean checkout beside the sign-off lock, with an empty build and an empty HOME (both levels from synthesis; the chip's databases byte for byte the sixth attempt's), then ``make release`` at commit 043736b on the same build
+     - finished GDS; SIGNOFF PASS at both levels (27 and 30 checks, the lock included); 24 of 25 steps, the own clock tree check failing (skew 0.330 ns against 0.3, 1 of 11 SRAM leads outside at slow; signoff/pending); make release passed (SIGNOFF PASS with --release at both levels, 28 and 31 checks, the record checks 20 of 20 and 21 of 21)
+     - 0 (+0.370)
+     - 0
+     - +0.033 (fast)
+     - 0 (routed)
+     - clean (kit's deck)
+     -
+     - 1c75b7e, 043736b
 
 A WNS of 0 is followed by the worst slack in parentheses. The partition's hold
 after the tree is the tree step's report, read before the hook that repairs it
 (the hook's repair then found no hold violation). The flow as it now stands is
-that of chip tree run i with the filler rows open and the ECO of the clock tree
-ECO record's sixth attempt (e8c4fec), which is the reference for the next runs,
-with the spare cells, the RTL scan enable gate and the clk_core trunk before the
-tree added at commit 1245bd3, and the third trunk attempt's changes at commits
-f19c21f and 1d120cb (spare cell and clock trunk records). The commit column gives the RTL, and the flow settings are
+release 1.2's (commit 1c75b7e): that of chip tree run i with the filler rows open
+and the ECO of the clock tree ECO record's sixth attempt (e8c4fec), with the
+spare cells, the RTL scan enable gate and the clk_core trunk before the tree
+added at commit 1245bd3, and the third to sixth trunk attempts' changes (spare
+cell and clock trunk records). The commit column gives the RTL, and the flow settings are
 those that each record describes.
 
 Pictures of the placed levels: ``baitfish_rx_place.png`` and
 ``viterbi_acs_place.png`` (``make pictures``); of the routed levels:
-``baitfish_rx_route.png`` (``make route-picture``, from the sign-off run of
-commit e8c4fec, run i of the chip tree record with the filler rows open and the
-clock tree ECO) and ``viterbi_acs_route.png``. ``signoff.csv`` is
+``baitfish_rx_route.png`` (``make route-picture``, on the final database of
+release 1.2's sign-off run, commit 1c75b7e; release 1.1's is in the history at
+commit d5af62c) and ``viterbi_acs_route.png``. ``signoff.csv`` is
 written by ``signoff run --record`` and holds the figures that the record check
 compares.
 

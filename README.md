@@ -16,42 +16,52 @@ are in [doc/interface.rst](doc/interface.rst), the review findings with their te
 board and testing it are in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 [runs/](runs/runs.rst).
 
-**State: release 1.1 is signed off at both levels (SIGNOFF PASS), its clock tree meeting the
-specification's own tree targets. The flow on main is release 1.2 in development and is not
-signed off (below).** Release 1.1 is the layout of commit e8c4fec, on which
-`make release` passed at commit d5af62c. `make signoff` ran in a clean clone of commit e8c4fec
-and passed every step (25 of 25). Its `build/` held the stages of the empty-build run of
-release 1.0 (commit 7db0b91, which rebuilt both levels from synthesis): every stage up to
-the chip's routing and the partition's final stage matched its stamp, so the flow up to
-there is unchanged, and the chip's ECO, final and GDS stages were rebuilt (2,769 s).
+**State: release 1.2 is signed off at both levels (SIGNOFF PASS), and `make release` passed
+on it. Its clock tree misses two of the specification's own tree targets, clk_core skew
+between communicating registers (0.330 ns against 0.3) and the SRAM lead window (1 of 11
+SRAMs at -0.032 ns at the slow corner), which stand in signoff/pending after six attempts;
+release 1.1, which met them, stays buildable from its commit (below).** Release 1.2 is the
+layout of commit 1c75b7e, on which `make release` passed at commit 043736b.
 
-- `signoff run signoff/viterbi_acs.toml -j 8 --record`: SIGNOFF PASS (26 checks, 296 s).
-- `signoff run signoff/baitfish_rx.toml -j 8 --record`: SIGNOFF PASS (29 groups: lvs 26 of
-  26, levels, the kit's DRC deck, routing, antenna, slack, clocks, electrical, power, IR,
-  gate-level simulation, equivalence and mutants among them; 4,621 s).
-- The own checks: 21 of 21 steps pass, each with its bad input failing as it must, among them
-  `scripts/clock_tree_check.sh` (clk_core insertion 2.933 ns, skew 0.230 ns, 0.229 ns in scan
-  shift, smp_clk skew 0.169 ns, SRAM leads 0.014 to 0.389 ns) and the ECO wire check.
-- `make release` in a clean clone of commit d5af62c, which commits that run's record, on the
-  same build: `signoff run --release` gives SIGNOFF PASS at viterbi_acs (27 checks, the record
-  check 20 of 20) and at baitfish_rx (30 groups, the record check 21 of 21; 2,057 s for both).
-- Setup +0.204 ns, hold +0.041 ns (fast, both modes), the clock pins' slew at most 105.6 ps
-  at the typical corner against 150 ps, IR drop 0.39% and 0.31%, 28.81 mW on the workload.
-- The rebuild from an empty build that this sign-off lacked followed: `make signoff` in a
-  clean checkout of commit a5d47da (the same flow and RTL) with an empty `build/` rebuilt both
-  levels from synthesis and passed 25 of 25 steps in 279 minutes, viterbi_acs SIGNOFF PASS (27
-  checks, the lock included) and baitfish_rx SIGNOFF PASS (30 checks). Setup +0.204 ns, hold
-  +0.041 ns, 28.81 mW, the per-bank table and the clock tree's figures equalled those above,
-  runs/signoff.csv came out unchanged, and the board timing sheet differed only in the commit
-  that it names.
+Release 1.2 adds to release 1.1 clusters of spare cells in the base layers for a fix in metal
+alone (the spare cell record, [runs/spare_cells.rst](runs/spare_cells.rst), and the metal fix
+drill, [runs/metal_fix_drill.rst](runs/metal_fix_drill.rst)), the scan enable gate moved
+from the layout flow into the RTL (`rtl/scan_enable_gate.sv`, with a bench run that holds
+scan_en high in functional mode), and the clk_core trunk built before the tree instead of in
+the ECO (the clock trunk record, [runs/clock_trunk.rst](runs/clock_trunk.rst)).
 
-**Release 1.2 is in progress and not signed off.** The flow on main adds to release 1.1:
-clusters of spare cells in the base layers for a fix in metal alone (the spare cell record,
-[runs/spare_cells.rst](runs/spare_cells.rst)), the scan enable gate moved from the layout
-flow into the RTL (`rtl/scan_enable_gate.sv`, with a bench run that holds scan_en high in
-functional mode), and the clk_core trunk built before the tree instead of in the ECO (the
-clock trunk record, [runs/clock_trunk.rst](runs/clock_trunk.rst)). With the trunk before the
-tree the specification's tree targets are missed, and five attempts have not closed them:
+- `make signoff` in a clean checkout of commit 1c75b7e beside the sign-off lock, with an empty
+  `build/` (a link to an empty folder) and an empty HOME, rebuilt both levels from synthesis
+  and passed 24 of 25 steps in 15,884 s (265 minutes). The step that failed is the own clock
+  tree check, whose misses are listed in signoff/pending. Its chip databases from placement
+  to the final stage were byte for byte those of the sixth attempt's development run.
+- `signoff run signoff/viterbi_acs.toml -j 8 --record`: SIGNOFF PASS (27 checks, the lock
+  included; 411 s).
+- `signoff run signoff/baitfish_rx.toml -j 8 --record`: SIGNOFF PASS (30 checks: lock, lvs 26
+  of 26, levels, the kit's DRC deck with 863 rules and density, routing, antenna, slack,
+  clocks, electrical, power, IR, gate-level simulation (24 of 24), equivalence and mutants
+  among them; 6,330 s).
+- The own checks: 20 of 21 steps pass, each with its bad input failing as it must: scan
+  shift, four-state, flat timing, per-bank slack, board timing, the ECO wire check, the chip's
+  keep-out and layer targets and the hand-off. `scripts/clock_tree_check.sh` fails: clk_core
+  insertion 2.783 ns (2.806 ns in scan shift) and smp_clk skew 0.295 ns meet their targets;
+  clk_core skew 0.330 ns (0.321 ns) against 0.3, and 1 of 11 SRAM leads outside 0 to 0.5 ns at
+  the slow corner (-0.032 ns; 3 at the typical corner, 5 at the fast one, -0.058 ns at worst).
+- `make release` in the same checkout at commit 043736b, which commits that run's record
+  (runs/signoff.csv and the board timing sheet), on the same build, passed in 2,421 s:
+  `signoff run --release` gives SIGNOFF PASS at viterbi_acs (28 checks, the lock and the record
+  check, 20 of 20, included) and at baitfish_rx (31 checks, the lock and the record check, 21 of
+  21, included).
+- Setup +0.370 ns, hold +0.033 ns (fast, both modes), the scan shift port register skew
+  1.144 ns against 1.2, the clock pins' slew at most 124.6 ps at the typical corner against
+  150 ps, IR drop 0.36% and 0.29%, 28.76 mW on the workload.
+- The metal fix drill (`make metal-fix-drill`) on that build's final database: a spare flop
+  and inverter connected and routed in metal alone with no change of function, 7 nets routed
+  with no marker, every other net's wiring and every cell unchanged, setup and hold
+  unchanged.
+
+With the trunk before the tree the specification's tree targets have been missed by six
+attempts (the clock trunk record):
 
 - First (commit 1245bd3's flow, a development `make signoff` with the chip rebuilt from
   synthesis): SIGNOFF PASS at both levels, 24 of 25 steps, the own clock tree check failing
@@ -83,7 +93,7 @@ tree the specification's tree targets are missed, and five attempts have not clo
   rebuilt the partition (SIGNOFF PASS, 26 checks; the lock N/A, since that clone had no lock
   beside it) and the chip's layout, byte for byte the development run's database; it was
   stopped before the chip's sign-off, whose timing had failed on that same layout.
-- Fifth, the flow on main (commits 6e1af68 and 5b6b02d): clock gate clones by span as well
+- Fifth (commits 6e1af68 and 5b6b02d): clock gate clones by span as well
   as count (the sample writer's gate had kept 123 registers over 817 by 578 um), the
   multiplexer branch depth from A0 again, and the ECO's balance moving stages inside a chain
   instead of at its tail. A development run on the first attempt's placement, timed by
@@ -95,20 +105,54 @@ tree the specification's tree targets are missed, and five attempts have not clo
   and 5 at the fast one, -0.058 ns at worst), miss them; that row stands in signoff/pending.
   The ECO wire check passes. Detailed routing of that run started at -1.120 ns of setup slack
   at global route, against the 0.2 ns within which it should start; the ECO took it to
-  +0.302 ns on the extracted layout. The record names a sixth attempt.
+  +0.302 ns on the extracted layout. Release 1.2 keeps that layout up to the ECO, so its
+  detailed routing started there too.
+- Sixth, release 1.2 (commit 1c75b7e): the ECO's scan shift balance held to sign-off's port
+  register bound, which takes one of the five stages out of the SPI clock multiplexer's
+  chain, so that its falling-edge miso registers lie within 1.2 ns of the mean of all
+  registers (the pad's input cell is about 1.1 ns slower on a falling edge). A development
+  run from the fifth attempt's routed database, timed by sign-off's timing checks alone,
+  passed them (setup +0.370 ns, hold +0.033 ns, shift port register skew 1.144 ns), with the
+  tree's figures unchanged; the clean-checkout `make signoff` above rebuilt the same layout.
 
-No `make signoff` of the flow on main from a clean checkout with an empty build has run, and
-`make release` has not run on release 1.2. Release 1.1 stays the signed-off state and
-rebuilds from its commit (e8c4fec, records at d5af62c), and the table below is its. The
-routed pictures of the development runs are
+The routed pictures of the development runs are
 [runs/baitfish_rx_route_spares.png](runs/baitfish_rx_route_spares.png) (first attempt),
 [runs/baitfish_rx_route_trunk3.png](runs/baitfish_rx_route_trunk3.png) (third),
 [runs/baitfish_rx_route_trunk4.png](runs/baitfish_rx_route_trunk4.png) (fourth) and
-[runs/baitfish_rx_route_trunk5.png](runs/baitfish_rx_route_trunk5.png) (fifth).
+[runs/baitfish_rx_route_trunk5.png](runs/baitfish_rx_route_trunk5.png) (fifth); release
+1.2's is the one above.
+
+**Release 1.1** is the layout of commit e8c4fec, signed off at both levels with its clock
+tree meeting the specification's own tree targets; `make release` passed on it at commit
+d5af62c, and it rebuilds from its commit. `make signoff` ran in a clean clone of commit e8c4fec
+and passed every step (25 of 25). Its `build/` held the stages of the empty-build run of
+release 1.0 (commit 7db0b91, which rebuilt both levels from synthesis): every stage up to
+the chip's routing and the partition's final stage matched its stamp, so the flow up to
+there is unchanged, and the chip's ECO, final and GDS stages were rebuilt (2,769 s).
+
+- `signoff run signoff/viterbi_acs.toml -j 8 --record`: SIGNOFF PASS (26 checks, 296 s).
+- `signoff run signoff/baitfish_rx.toml -j 8 --record`: SIGNOFF PASS (29 groups: lvs 26 of
+  26, levels, the kit's DRC deck, routing, antenna, slack, clocks, electrical, power, IR,
+  gate-level simulation, equivalence and mutants among them; 4,621 s).
+- The own checks: 21 of 21 steps pass, each with its bad input failing as it must, among them
+  `scripts/clock_tree_check.sh` (clk_core insertion 2.933 ns, skew 0.230 ns, 0.229 ns in scan
+  shift, smp_clk skew 0.169 ns, SRAM leads 0.014 to 0.389 ns) and the ECO wire check.
+- `make release` in a clean clone of commit d5af62c, which commits that run's record, on the
+  same build: `signoff run --release` gives SIGNOFF PASS at viterbi_acs (27 checks, the record
+  check 20 of 20) and at baitfish_rx (30 groups, the record check 21 of 21; 2,057 s for both).
+- Setup +0.204 ns, hold +0.041 ns (fast, both modes), the clock pins' slew at most 105.6 ps
+  at the typical corner against 150 ps, IR drop 0.39% and 0.31%, 28.81 mW on the workload.
+- The rebuild from an empty build that this sign-off lacked followed: `make signoff` in a
+  clean checkout of commit a5d47da (the same flow and RTL) with an empty `build/` rebuilt both
+  levels from synthesis and passed 25 of 25 steps in 279 minutes, viterbi_acs SIGNOFF PASS (27
+  checks, the lock included) and baitfish_rx SIGNOFF PASS (30 checks). Setup +0.204 ns, hold
+  +0.041 ns, 28.81 mW, the per-bank table and the clock tree's figures equalled those above,
+  runs/signoff.csv came out unchanged, and the board timing sheet differed only in the commit
+  that it names.
 
 Release 1.0 (commit 8564dec, its layout signed off with the tree targets open) is kept in
-the history; release 1.1, the layout of commit e8c4fec, replaces it. The tree was closed in the ECO on the
-routed chip (the clock tree ECO record, [runs/clock_tree_eco.rst](runs/clock_tree_eco.rst)):
+the history; release 1.1, the layout of commit e8c4fec, replaced it. Release 1.1's tree was
+closed in the ECO on the routed chip (the clock tree ECO record, [runs/clock_tree_eco.rst](runs/clock_tree_eco.rst)):
 a trunk of repeaters from the clk_core pad, a setup margin step for the late branches, the
 branch balance on the extracted layout, chains for smp_clk's early registers, a scan shift
 balance of the test clock multiplexers, leaf buffers midway along their routes, a shift hold
@@ -131,17 +175,16 @@ review finding or a failing test, and its commit names it.
 ## Targets and measured results
 
 Figures at 8.333 ns and the slow corner (1.08 V, 125 C) with 5% derates and 250 ps of setup
-uncertainty. The chip's and the partition's figures come from the sign-off runs of `make
-signoff` in a clean clone of commit e8c4fec (`signoff run signoff/NAME.toml -j 8 --record`,
-figures in runs/signoff.csv, recorded at commit d5af62c), whose `build/` held the
-stages of release 1.0's empty-build run up to the chip's routing, each matching its stamp,
-and rebuilt the chip's ECO, final and GDS stages: the chip's layout is that of run i with the
-ECO of the clock tree ECO record, the partition's that of commit fa526cb. The own checks are
-the same run's steps. Bench and mutant figures are from the chip's run. Placement figures
-are from the runs in [runs/runs.rst](runs/runs.rst) on commit 47efb57. `make ci` (`.ci/run`)
-in clean clones of commits e8c4fec and 56584f5 with an empty HOME passed 11 of 11 steps
-(1,005 s and 1,107 s), and on the release 1.2 development flow at commits 15d88d6, 1d120cb
-and ac23afb (1,156 s, 1,413 s and 1,519 s, the latter two beside layout runs).
+uncertainty. The chip's and the partition's figures are release 1.2's: the sign-off runs of
+`make signoff` in a clean checkout of commit 1c75b7e with an empty build (`signoff run
+signoff/NAME.toml -j 8 --record`, figures in runs/signoff.csv, recorded at commit 043736b),
+which rebuilt both levels from synthesis. The own checks are the same run's steps. Bench and
+mutant figures are from the chip's run. Placement figures are from the runs in
+[runs/runs.rst](runs/runs.rst) on commit 47efb57. `make ci` (`.ci/run`) in clean clones with
+an empty HOME passed 11 of 11 steps at commits e8c4fec and 56584f5 (1,005 s and 1,107 s), on
+the release 1.2 development flow at commits 15d88d6, 1d120cb and ac23afb (1,156 s, 1,413 s and
+1,519 s, the latter two beside layout runs), and at commit a6955e6 (1,454 s, beside a layout
+run). Release 1.1's figures are in the history of this file at commit d5af62c.
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -151,46 +194,61 @@ and ac23afb (1,156 s, 1,413 s and 1,519 s, the latter two beside layout runs).
 | read latency, every bank (bench_read_latency) | at most 6 cycles, equal for all banks | 4 on all eight banks | met |
 | mutants caught, baitfish_rx | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | met |
 | mutants caught, viterbi_acs | 26 of 30, 14 of 20 in control | 29 of 30, 15 of 20 | met |
-| coverage, both levels, in CI | 90% of lines and branches | chip 99.08% lines, 98.32% branches (98.12% with the RTL scan enable gate, commit 930a0bc on: two idle branches of the sample FIFO were reached only while scan_en opened its clock gates); partition 100% | met |
-| synthesized cells, baitfish_rx | at most 1.5 x 49,000 | 98,072 with Yosys buffers, about 46,000 without | met (size check) |
+| coverage, both levels, in CI | 90% of lines and branches | chip 99.08% lines, 98.12% branches (98.32% before the RTL scan enable gate of commit 930a0bc: two idle branches of the sample FIFO were reached only while scan_en opened its clock gates); partition 100% | met |
+| synthesized cells, baitfish_rx | at most 1.5 x 49,000 | 98,103 with Yosys buffers, 46,205 without | met (size check) |
 | synthesized cells, viterbi_acs | at most 1.5 x 15,000 | 9,430 at ACS_UNITS 32 | met (size check) |
 | die outline (die_area_um2) | at most 6,932,700 um2 | 2,633 x 2,633 um | met |
 | core utilization at floorplan | 53% | 52.7% (core 1,905 um, die 2,633 um) | met |
 | northeast 300 x 300 um keep-out | free of cells, macros, Metal1 to Metal5 | free in the routed database and the finished GDS (`scripts/chip_targets.sh`) | met |
 | signal layers | Metal1 to Metal5 | no signal wire above Metal5, every port shape above it on a bond pad (`scripts/chip_targets.sh`, which stands in for the chip) | met |
-| scan chains | four, balanced, every chain shifts | four of 1,879 to 1,880 flops, each shifting through the final netlist; chains 1 and 2 lead with falling-edge flops and shift in 1,878 cycles (`scripts/scan_shift_check.sh`) | met |
+| scan chains | four, balanced, every chain shifts | four of 1,879 to 1,880 flops, the spare flops left out, each shifting through the final netlist; chains 0, 1 and 2 lead with falling-edge flops and shift in one cycle fewer than they have flops (1,879, 1,878 and 1,878 cycles; `scripts/scan_shift_check.sh`) | met |
 | no control output unknown after reset | four-state check | passes on both final netlists | met |
-| viterbi_acs full sign-off on its routed GDS | SIGNOFF PASS | PASS in `make signoff`, 26 checks (setup +0.837 ns, hold +0.138 ns, 0.734 mW), and `signoff run --release` PASS, 27 checks (`make release` at d5af62c) | met |
-| baitfish_rx full sign-off on its finished GDS | SIGNOFF PASS | PASS in `make signoff`, 29 groups (lvs 26 of 26 and levels included), and `signoff run --release` PASS, 30 groups, the record check included (`make release` at d5af62c) | met |
-| chip setup, func, slow corner, extracted | slack at least 0 | +0.204 ns (sign-off and flat timing) | met |
-| chip hold, func, all corners | slack at least 0 | +0.041 ns (fast), +0.070 ns (typical), +0.115 ns (slow) | met |
-| chip hold, shift, all corners | slack at least 0 | +0.041 ns (fast), +0.070 ns (typical), +0.107 ns (slow), recovery and removal met | met |
-| per-bank slack, slow corner, extracted (`scripts/bank_slack.sh`) | request and return at least 0 | request +4.04 to +6.27 ns, return +0.302 (bank 2) to +1.19 ns; table below | met |
-| board timing sheet, every signal pin, both modes, three corners ([doc/board_timing.rst](doc/board_timing.rst), `scripts/board_timing.sh`) | margin at least 0 | met at every pin: sample bus +4.043 ns setup, +1.346 ns hold; output bus +5.21 ns, +6.31 ns; spi_miso +26.0 ns; closest in scan shift the sample bus +0.107 ns and rst_n +0.186 ns of hold | met |
-| clock tree (`scripts/clock_tree_check.sh`, specification's tree targets, no derates) | clk_core insertion 3.0 ns (slow), 0.3 ns skew between communicating registers, SRAM lead 0 to 0.5 ns | insertion 2.933 ns in both modes, skew 0.230 ns (0.229 ns in shift; 0.172 and 0.159 ns at the typical and fast corners), smp_clk 1.657 ns and 0.169 ns against 2.5 and 0.3 ns, SRAM leads 0.014 to 0.389 ns at every corner ([runs/clock_tree_eco.rst](runs/clock_tree_eco.rst)) | met |
-| ECO on the routed chip routes only the nets that it changed (`scripts/eco_wires_check.sh`) | every other net's wiring unchanged, every changed net routed | 59,817 of 59,817 other nets unchanged as written in the DEF, 103,331 patches included; 216 of 216 changed nets routed, 32 of 32 removed nets gone | met |
-| port register skew, shift | 1.2 ns | 1.134 ns (slow), the SPI's falling-edge `miso_shift_reg[7]` | met |
-| clock pin slew, typical | 150 ps | 105.6 ps worst (0 of 6,613 pins over), after the ECO's 13 leaf buffers ([runs/clock_tree_eco.rst](runs/clock_tree_eco.rst)) | met |
+| viterbi_acs full sign-off on its routed GDS | SIGNOFF PASS | PASS in `make signoff`, 27 checks, the lock included (setup +0.837 ns, hold +0.138 ns, 0.734 mW), and `signoff run --release` PASS, 28 checks, the record check included (`make release` at 043736b) | met |
+| baitfish_rx full sign-off on its finished GDS | SIGNOFF PASS | PASS in `make signoff`, 30 checks (lock, lvs 26 of 26 and levels included), and `signoff run --release` PASS, 31 checks, the record check included (`make release` at 043736b) | met |
+| chip setup, func, slow corner, extracted | slack at least 0 | +0.370 ns (sign-off and flat timing) | met |
+| chip hold, func, all corners | slack at least 0 | +0.033 ns (fast), +0.056 ns (typical), +0.094 ns (slow) | met |
+| chip hold, shift, all corners | slack at least 0 | +0.033 ns (fast), +0.056 ns (typical), +0.094 ns (slow), recovery and removal met | met |
+| per-bank slack, slow corner, extracted (`scripts/bank_slack.sh`) | request and return at least 0 | request +5.18 to +6.32 ns, return +0.455 (bank 2) to +1.15 ns; table below | met |
+| board timing sheet, every signal pin, both modes, three corners ([doc/board_timing.rst](doc/board_timing.rst), `scripts/board_timing.sh`) | margin at least 0 | met at every pin: sample bus +4.157 ns setup, +1.210 ns hold; output bus +5.22 ns, +6.34 ns; spi_miso +26.1 ns; closest in scan shift the sample bus +0.170 ns and spi_mosi +0.764 ns of hold | met |
+| clock tree (`scripts/clock_tree_check.sh`, specification's tree targets, no derates) | clk_core insertion 3.0 ns (slow), 0.3 ns skew between communicating registers, SRAM lead 0 to 0.5 ns | insertion 2.783 ns (2.806 ns in shift) met; skew 0.330 ns (0.321 ns in shift; 0.259 and 0.212 ns at the typical and fast corners) missed; smp_clk 1.816 ns and 0.295 ns against 2.5 and 0.3 ns met; SRAM leads -0.032 to 0.369 ns at the slow corner, 1 of 11 outside the window (3 at the typical, 5 at the fast corner, -0.058 ns at worst) missed. Six attempts with the trunk before the tree ([runs/clock_trunk.rst](runs/clock_trunk.rst)); release 1.1 met every target with the trunk in the ECO | missed, in signoff/pending |
+| ECO on the routed chip routes only the nets that it changed (`scripts/eco_wires_check.sh`) | every other net's wiring unchanged, every changed net routed | 58,565 of 58,565 other nets unchanged as written in the DEF, 103,401 patches included; 255 of 255 changed nets routed, 56 of 56 removed nets gone | met |
+| port register skew, shift | 1.2 ns | 1.144 ns (slow), the output port's falling-edge `out_data[6]` | met |
+| clock pin slew, typical | 150 ps | 124.6 ps worst (0 of 6,613 pins over), after the ECO's leaf rounds ([runs/clock_trunk.rst](runs/clock_trunk.rst)) | met |
 | slew, capacitance, fanout | Liberty limits | met (the output pads' bond-pad pins are held to the board's 10 pF instead, as listed) | met |
-| chip static IR drop, power | 2.0% top | 0.39% on VDD, 0.31% on VSS; 28.81 mW on the workload at the typical corner (sign-off's power_mw, the partition's 0.73 mW included) | met |
-| chip DRC, LVS, antennas | clean | the kit's DRC deck (863 rules and density; the same 93,254 GatPoly fill shapes as run i, whose GatPoly density was 16.43%), routing (the router's rules, no open or short) and antennas (0 nets over) pass; LVS 26 of 26 and levels pass | met |
-| chip gate-level simulation | all runs, four starts | all 24 items pass, the three-symbol window included | met |
-| chip equivalence, RTL match, crossings, structure | pass | pass, with the cloned clock gates | met |
+| chip static IR drop, power | 2.0% top | 0.36% on VDD, 0.29% on VSS; 28.76 mW on the workload at the typical corner (sign-off's power_mw, the partition's 0.73 mW included) | met |
+| chip DRC, LVS, antennas | clean | the kit's DRC deck (863 rules and density), routing (the router's rules, no open or short) and antennas (0 nets over) pass; LVS 26 of 26 and levels pass | met |
+| chip gate-level simulation | all runs, four starts | all 24 items pass, the three-symbol window included, the spare cells in | met |
+| chip equivalence, RTL match, crossings, structure | pass | pass, with the cloned clock gates and the spare cells | met |
+| spare cells for a fix in metal alone (specification, section Spare cells) | about 1 to 2% of the standard cells, every row position within about 150 um of a cluster, none in the keep-out or a halo | 1,020 in 102 clusters, 1.71% of 59,759 standard cells, 149 um at most; spare inputs tied, outputs open, spare flops out of the chains ([runs/spare_cells.rst](runs/spare_cells.rst)) | met |
+| a fix in metal alone on the spares (`make metal-fix-drill`) | only metal and vias change | 7 nets routed with no marker, every cell and every other net's wiring unchanged, setup and hold unchanged; no sign-off run on the drilled layout ([runs/metal_fix_drill.rst](runs/metal_fix_drill.rst)) | met (drill) |
 
-Per-bank setup slack of the crossbar, slow corner, extracted layout of commit e8c4fec's sign-off run, from
+Per-bank setup slack of the crossbar, slow corner, extracted layout of release 1.2's sign-off run (commit 1c75b7e), from
 `scripts/bank_slack.sh` (request: the worst path into the SRAM's address, data, mask and
 enable pins; return: the worst path through its read data to the register that takes it):
 
 | bank | request (ns) | return (ns) |
 |---|---|---|
-| 0 | 5.888 | 0.980 |
-| 1 | 6.269 | 1.194 |
-| 2 | 5.977 | 0.302 |
-| 3 | 6.093 | 0.719 |
-| 4 | 4.369 | 1.072 |
-| 5 | 4.037 | 1.102 |
-| 6 | 4.147 | 1.178 |
-| 7 | 5.923 | 1.145 |
+| 0 | 5.538 | 0.827 |
+| 1 | 5.994 | 1.087 |
+| 2 | 5.947 | 0.455 |
+| 3 | 6.323 | 0.457 |
+| 4 | 5.177 | 0.809 |
+| 5 | 5.966 | 1.100 |
+| 6 | 5.704 | 1.029 |
+| 7 | 5.843 | 1.145 |
+
+Open items and known weaknesses of release 1.2:
+
+- The clock tree's own targets (signoff/pending): clk_core skew 0.330 ns against 0.3 and the
+  SRAM lead window, with the causes that the clock trunk record names.
+- Detailed routing started at -1.120 ns of setup slack at global route (59 endpoints, a
+  fan-out path after the antenna jumpers), against the 0.2 ns within which it should start;
+  the ECO took it to +0.302 ns on the extracted layout, and sign-off reads +0.370 ns.
+- No real fix has been made on the spares; the drill changes no function and no sign-off run
+  was made on its result. viterbi_acs has no spares, the spare flops are not scan-tested, and
+  the dense spare window follows the macros (spare cell record).
+- The ECO still moves about a hundred clock balance stages; it finishes the tree's balance
+  rather than only the last paths.
 
 ACS_UNITS is 32, the nearest to the 32,000-cell estimate after trial synthesis. Both levels
 together come to about 56,000 cells, 1.8 times the estimate, mostly in the FFT, the
@@ -230,6 +288,7 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in
 | `make handoff` | the hand-off views of both levels in build/handoff with their SHA-256 manifest, after a sign-off run (two minutes) |
 | `make handoff-check` | the read-back check of the hand-off: the partition's Liberty against its flat netlist and SPEF, each LEF against its GDS (one minute) |
 | `make early` | `signoff run --early` on both placed levels |
+| `make metal-fix-drill` | the steps of a fix in metal alone on the finished chip, with no change of function, checked for unchanged cells and wires and timed before and after (minutes; not part of `make signoff`) |
 | `signoff run signoff/baitfish_rx.toml --only lock,design,bench` | the bench under sign-off |
 | `python3 model/baitfish_model.py check` | the model on every committed case |
 | `scripts/four_state_check.sh` | four-state reset check of the synthesized chip |
