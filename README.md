@@ -183,8 +183,9 @@ mutant figures are from the chip's run. Placement figures are from the runs in
 [runs/runs.rst](runs/runs.rst) on commit 47efb57. `make ci` (`.ci/run`) in clean clones with
 an empty HOME passed 11 of 11 steps at commits e8c4fec and 56584f5 (1,005 s and 1,107 s), on
 the release 1.2 development flow at commits 15d88d6, 1d120cb and ac23afb (1,156 s, 1,413 s and
-1,519 s, the latter two beside layout runs), and at commit a6955e6 (1,454 s, beside a layout
-run). Release 1.1's figures are in the history of this file at commit d5af62c.
+1,519 s, the latter two beside layout runs), and at commits a6955e6 and 4b30861 (1,454 s and
+1,343 s, beside the release's runs; the later commits change only the README and the run
+table). Release 1.1's figures are in the history of this file at commit d5af62c.
 
 | target | limit | measured | state |
 |---|---|---|---|
