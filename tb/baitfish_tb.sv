@@ -520,11 +520,12 @@ module baitfish_tb;
   endtask
 
   // Queues the first kept samples of a case's first frame, from its smp_sof.
-  // The next smp_sof on the channel cuts it before any PSDU byte is released.
-  task automatic send_cut(input string name, input int source, input int chan, input int kept);
+  // The frame closes with an abort record after exactly its first released
+  // bytes.
+  task automatic send_cut(input string name, input int source, input int chan, input int kept, input int released);
     int index;
     int first;
-    logic [7:0] none [$];
+    logic [7:0] bytes [$];
 
     cases.load(name);
     index = cases.find_channel(source);
@@ -534,7 +535,11 @@ module baitfish_tb;
     end
     cases.load_samples(index);
     first = cases.frame_start[index][0];
-    monitor.expect_frame(chan, FRAME_ABORTED, driver.sofs_queued[chan], $sformatf("%s_ch%0d.cut", name, source), none);
+    for (int record = 0; record < cases.record_count && bytes.size() < released; record++) begin
+      if (cases.record_field(record, 0) == 8'(source)) bytes.push_back(cases.record_field(record, 1));
+    end
+    if (bytes.size() != released) fail($sformatf("case %s channel %0d has fewer than %0d bytes", name, source, released));
+    monitor.expect_cut(chan, driver.sofs_queued[chan], $sformatf("%s_ch%0d.cut", name, source), bytes, released);
     for (int sample = first; sample < first + kept; sample++) begin
       driver.push(chan, cases.is_start(index, sample), cases.sample_i(sample), cases.sample_q(sample));
     end
@@ -725,7 +730,7 @@ module baitfish_tb;
   // A new smp_sof ends the old frame: in the PSDU with bytes released, after
   // the PHR before any byte, and inside the PHR (no record at all).
   task automatic test_sof();
-    watchdog_limit = 4_000_000.0;
+    watchdog_limit = 6_000_000.0;
     power_on();
     write_register(RegIrqEnable, IrqFrameAborted);
 
@@ -737,7 +742,7 @@ module baitfish_tb;
     // transforms that symbol. Its blocks end at least 23 samples away from
     // those of the other channels, so the front stage is free for it.
     push_noise(1, 145);
-    send_cut("pad_bits", 6, 1, 6 * 160 + 2);
+    send_cut("pad_bits", 6, 1, 6 * 160 + 2, 0);
     send_short(1, 1'b0);
     wait_outputs(30 * SymbolPeriod, "early smp_sof");
     expect_counters();
@@ -745,6 +750,34 @@ module baitfish_tb;
     if (irq !== 1'b1) fail("irq low with FRAME_ABORTED pending and enabled");
     write_register(RegIrqStatus, IrqFrameAborted);
     check_irq(8'h00, 8'h3F);
+
+    cut_around_first_release();
+  endtask
+
+  // EARLY SMP_SOF AROUND THE FIRST RELEASE
+  // Five channels, 20 samples apart, are cut by a new frame's smp_sof 8 to 14
+  // samples into block 6. At 8 samples block 5 is still in the equalizer, so
+  // no byte comes out. From 10 to 12 the back stage is decoding block 5, whose
+  // end is the field's first release of 6 bytes, and at 14 those bytes are
+  // out. The 6 bytes come before the abort record, and no bit of the killed
+  // frame follows it.
+  task automatic cut_around_first_release();
+    int cut_at [5];
+    int chan;
+
+    cut_at = '{8, 10, 11, 12, 14};
+    for (int index = 0; index < 5; index++) begin
+      chan = index + 1;
+      push_noise(chan, 20 * index);
+      send_cut("workload", chan, chan, 6 * BlockSamples + cut_at[index], cut_at[index] < 10 ? 0 : 6);
+      send_short(chan, 1'b0);
+    end
+    driver.lead = '{1, 2, 3, 4, 5};
+    wait_outputs(16 * SymbolPeriod, "smp_sof around the first release");
+    driver.lead.delete();
+    expect_counters();
+    check_irq(IrqFrameAborted, 8'h3F);
+    write_register(RegIrqStatus, IrqFrameAborted);
   endtask
 
   // LOW SNR

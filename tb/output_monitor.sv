@@ -19,6 +19,7 @@ module output_monitor
     frame_kind_e kind;
     int unsigned sof_number;
     int unsigned length;
+    int unsigned least;            // bytes that must come before an abort record
     string name;
     logic [7:0] bytes [$];
   } frame_t;
@@ -28,6 +29,7 @@ module output_monitor
   frame_t cut_frame [8];
   int unsigned cut_received [8];
   realtime cut_deadline [8];
+  string aborted_name [8];         // frame whose abort record came last, until the next start
 
   int unsigned errors;
   int unsigned records;
@@ -55,6 +57,7 @@ module output_monitor
       received[chan] = 0;
       cut_received[chan] = 0;
       cut_deadline[chan] = -1.0;
+      aborted_name[chan] = "";
     end
   end
 
@@ -70,15 +73,23 @@ module output_monitor
     frame.kind = kind;
     frame.sof_number = sof_number;
     frame.length = bytes.size();
+    frame.least = 0;
     frame.name = name;
     frame.bytes = bytes;
     expected[chan].push_back(frame);
+  endfunction
+
+  // A cut frame whose first least bytes must come before its abort record
+  function automatic void expect_cut(input int chan, input int unsigned sof_number, input string name, input logic [7:0] bytes [$], input int unsigned least);
+    expect_frame(chan, FRAME_ABORTED, sof_number, name, bytes);
+    expected[chan][expected[chan].size() - 1].least = least;
   endfunction
 
   // A reset ends every frame whose smp_sof was already sent. Records of the
   // frame at the head may still trickle out for a short while.
   function automatic void cut(input int chan, input int unsigned sofs_sent);
     bit head = 1'b1;
+    aborted_name[chan] = "";
     while (expected[chan].size() != 0 && expected[chan][0].sof_number < sofs_sent) begin
       if (head) begin
         cut_frame[chan] = expected[chan][0];
@@ -150,6 +161,14 @@ module output_monitor
     if (show) $display("bench: %0.1f ns record channel %0d data %02h start %b end %b error %b", $realtime, chan, data, start, stop, error);
     if (continues_cut(chan, data, start, stop, error)) return;
 
+    // After an abort record the channel's next record opens a new frame, or
+    // closes one that was killed before its first byte
+    if (aborted_name[chan] != "" && !start && !(stop && error)) begin
+      fail($sformatf("channel %0d: record data %02h start %b end %b error %b after the abort record of frame %s", chan, data, start, stop, error, aborted_name[chan]));
+      return;
+    end
+    aborted_name[chan] = "";
+
     // Optional frame that never started
     while (expected[chan].size() != 0 && expected[chan][0].kind == FRAME_OPTIONAL && received[chan] == 0
            && !(start && !error && data === expected[chan][0].bytes[0])) begin
@@ -175,6 +194,8 @@ module output_monitor
         if (error) begin
           if (!stop) fail($sformatf("%s: closing record has error without end", where));
           if (start) fail($sformatf("%s: closing record after %0d bytes has start set", where, index));
+          if (index < expected[chan][0].least) fail($sformatf("%s: closing record after %0d bytes, expected %0d before it", where, index, expected[chan][0].least));
+          aborted_name[chan] = expected[chan][0].name;
           void'(expected[chan].pop_front());
           received[chan] = 0;
           frames_aborted++;
