@@ -146,6 +146,16 @@ CASE_LIST = [
             for number in range(8)
         ],
     },
+    {
+        "name": "reception_off",
+        "description": "an MCS3 frame of 120 octets (eleven PSDU symbols) that reception off stops and an "
+        "overrun kills in mid-frame, and a 20-octet MCS3 frame that follows on another channel",
+        "seed": 19,
+        "channels": [
+            (0, link(), [frame(3, 120, scrambler=2)]),
+            (1, link(), [frame(3, 20, scrambler=1)]),
+        ],
+    },
 ]
 
 

@@ -38,6 +38,7 @@ module baitfish_tb;
   localparam int WindowFirstBlock = 5;
   localparam int WindowBlocks = 3;
   localparam int LatencyLimit = 6;
+  localparam realtime BlockLatency = 130.0;   // block completion after its last I word, in ns
 
   // PINS
   logic        smp_clk;
@@ -545,6 +546,26 @@ module baitfish_tb;
     end
   endtask
 
+  // BUS TIMING
+  // Gives the time at which the I word of a sample goes out, for a channel
+  // that leads its bus periods
+  task automatic wait_sample(input int chan, input int unsigned index, output realtime sent);
+    while (driver.samples_sent[chan] < index) @(driver.period_started);
+    if (driver.samples_sent[chan] != index) fail($sformatf("channel %0d: sample %0d went out before the bench waited for it", chan, index));
+    sent = driver.period_time;
+  endtask
+
+  // Starts a write so that its 16th SCLK rising edge comes at the given time
+  task automatic write_register_at(input logic [6:0] address, input logic [7:0] data, input realtime edge_time);
+    realtime lead;
+    lead = spi.SelectLead + 30 * spi.HalfPeriod;
+    if ($realtime > edge_time - lead || spi.frame_end_time + spi.SelectGap > edge_time - lead) begin
+      fail($sformatf("%s write cannot reach its 16th SCLK edge at %0.1f ns", register_name(address), edge_time));
+    end
+    wait_until(edge_time - lead);
+    write_register(address, data);
+  endtask
+
   // SYMBOL WINDOW
   // Blocks complete in the same bus period on all eight channels, so the three
   // symbol periods from block 5 hold the 24 channel-symbols of blocks 5 to 7,
@@ -830,7 +851,7 @@ module baitfish_tb;
     logic [7:0] again;
     logic [7:0] status;
 
-    watchdog_limit = 4_000_000.0;
+    watchdog_limit = 12_000_000.0;
     power_on();
     write_register(RegIrqEnable, IrqOverrun);
 
@@ -884,6 +905,7 @@ module baitfish_tb;
     check_irq(8'h00, 8'h3F);
 
     pause_reception();
+    test_reception_off();
   endtask
 
   // RECEPTION PAUSED
@@ -919,6 +941,130 @@ module baitfish_tb;
     expect_register(RegFrameCount, 8'hFF, 8'(monitor.frames_done));
     expect_register(RegOverrunCount, 8'hFF, 8'd0);
     check_irq(8'h00, 8'h3F);
+  endtask
+
+  // RECEPTION OFF IN A STAGE
+  // Each case holds one channel's frame alone in the stages, and places the
+  // CONTROL writes against the completion of its block 8, which follows the
+  // I word of the block's last sample by the Q word, the FIFO's synchronizer
+  // and the writer. The channel leads its bus periods, so its samples go out
+  // every 750 ns at a known time.
+  task automatic test_reception_off();
+    write_register(RegIrqStatus, IrqOverrun | IrqFrameAborted);
+    write_register(RegStageMaxLow, 8'h00);
+    write_register(RegOverrunCount, 8'h00);
+
+    kill_in_decode(6);
+    stop_front_stage("off in the FFT", 0, 3, 1650.0, 270_000.0);
+    stop_front_stage("off and at once on in the equalizer pass", 1, 4, 5200.0, 0.0);
+    stop_front_stage("off in the equalizer pass", 2, 5, 5200.0, 270_000.0);
+
+    wait_outputs(16 * SymbolPeriod, "reception off in a stage");
+    expect_counters();
+    check_irq(IrqOverrun | IrqFrameAborted, 8'h3F);
+    write_register(RegIrqStatus, IrqOverrun | IrqFrameAborted);
+  endtask
+
+  // A stage that hangs would fail every later case too, so a soft reset
+  // clears it once the case has failed
+  task automatic recover_after(input int unsigned errors_before);
+    if (errors + monitor.errors == errors_before) return;
+    $display("bench: soft reset after a failed case");
+    write_register(RegControl, ControlSoftReset | ControlRxEnable);
+    cut_all_frames();
+    write_register(RegStageMaxLow, 8'h00);
+    write_register(RegOverrunCount, 8'h00);
+  endtask
+
+  // Reception goes off in block 8's back stage and comes back on so that the
+  // block 9 job is in its decode, after its first release, when block 11
+  // finds block 9's slot still held. The overrun kills the frame, the decode
+  // still releases its bits, and all 54 bytes come before the abort record.
+  task automatic kill_in_decode(input int chan);
+    int unsigned sof_index;
+    int unsigned errors_before;
+    realtime block_end;
+    realtime kill_time;
+    logic [7:0] overruns;
+    logic [7:0] status;
+
+    errors_before = errors + monitor.errors;
+    sof_index = driver.samples_queued[chan];
+    send_cut("reception_off", 0, chan, 12 * BlockSamples + 40, 54);
+    driver.lead = '{chan};
+    wait_sample(chan, sof_index + 9 * BlockSamples - 1, block_end);
+    block_end += BlockLatency;
+
+    // The overrun comes with the first kept sample of block 11. Block 9 takes
+    // about 7.7 us in the front stage once reception is back on, and its
+    // decode releases 32 bits at 1.4, 2.8 and 4.3 us, so reception comes back
+    // on about 10 us ahead to place the kill between the first two releases.
+    kill_time = block_end + (2 * BlockSamples + 33) * 750.0;
+    write_register_at(RegControl, 8'h00, block_end + 10_000.0);
+    write_register_at(RegControl, ControlRxEnable, kill_time - 9_970.0);
+    wait_until(kill_time + 30_000.0);
+    driver.lead.delete();
+
+    read_register(RegOverrunCount, overruns);
+    read_register(RegChannelStatus + 7'(chan), status);
+    $display("bench: reception off in a back stage, kill in the next decode on channel %0d, OVERRUN_COUNT %0d", chan, overruns);
+    if (overruns != 8'd1) fail($sformatf("kill in a decode: OVERRUN_COUNT is %0d, expected 1", overruns));
+    if (status[2:0] != 3'd0) fail($sformatf("kill in a decode: CHANNEL_STATUS%0d reads state %0d after the overrun, expected 0", chan, status[2:0]));
+    write_register(RegOverrunCount, 8'h00);
+    recover_after(errors_before);
+  endtask
+
+  // Block 8 starts the front stage alone, and CONTROL 0x00 takes effect at
+  // the given time after the block completes. The running stage must finish
+  // in its usual time. Reception stays off for off_time, long enough for the
+  // held slot to overrun and kill the frame with its 30 bytes out, or with an
+  // off_time of 0 a write of 0x02 follows at once and the frame decodes
+  // whole. A frame on another channel follows 240 us after reception is back
+  // on, and the task returns while it runs.
+  task automatic stop_front_stage(input string label, input int chan, input int later, input realtime offset, input realtime off_time);
+    int unsigned sof_index;
+    int unsigned errors_before;
+    realtime block_end;
+    realtime edge_time;
+    realtime on_time;
+    int stage_max;
+    int stage_again;
+    logic [7:0] overruns;
+    logic [7:0] status;
+    bit killed;
+
+    errors_before = errors + monitor.errors;
+    killed = off_time != 0.0;
+    sof_index = driver.samples_queued[chan];
+    if (killed) send_cut("reception_off", 0, chan, 11 * BlockSamples, 30);
+    else send_stream("workload", 0, chan, 1'b1, 1'b0);
+
+    driver.lead = '{chan};
+    wait_sample(chan, sof_index + 9 * BlockSamples - 1, block_end);
+    driver.lead.delete();
+    block_end += BlockLatency;
+    edge_time = block_end + offset;
+    write_register_at(RegControl, 8'h00, edge_time);
+    if (killed) write_register_at(RegControl, ControlRxEnable, edge_time + off_time);
+    else write_register(RegControl, ControlRxEnable);
+    on_time = $realtime;
+    push_noise(later, 320);                       // 240 us
+    send_stream("reception_off", 1, later, 1'b1, 1'b0);
+
+    wait_until(on_time + 30_000.0);
+    read_stage_max(stage_max);
+    read_stage_max(stage_again);
+    read_register(RegOverrunCount, overruns);
+    read_register(RegChannelStatus + 7'(chan), status);
+    $display("bench: %s, channel %0d off %0.2f us after block 8 for %0.1f us, STAGE_MAX %0d, OVERRUN_COUNT %0d",
+             label, chan, offset / 1000.0, (on_time - edge_time) / 1000.0, stage_max, overruns);
+    if (stage_max > StageLimit) fail($sformatf("%s: STAGE_MAX is %0d cycles, above the %0d-cycle stage limit", label, stage_max, StageLimit));
+    if (stage_again != stage_max) fail($sformatf("%s: STAGE_MAX rose from %0d to %0d, a stage still runs 30 us after reception is back on", label, stage_max, stage_again));
+    if (overruns != 8'(killed)) fail($sformatf("%s: OVERRUN_COUNT is %0d, expected %0d", label, overruns, killed));
+    if (status[2:0] != (killed ? 3'd0 : 3'd4)) fail($sformatf("%s: CHANNEL_STATUS%0d reads state %0d, expected %0d", label, chan, status[2:0], killed ? 0 : 4));
+    write_register(RegStageMaxLow, 8'h00);
+    write_register(RegOverrunCount, 8'h00);
+    recover_after(errors_before);
   endtask
 
   // SAMPLE FIFO OVERFLOW

@@ -11,6 +11,7 @@ module sample_driver (
 
   logic [24:0] pending [8][$];      // {sof, I, Q}
   int unsigned samples_sent [8];
+  int unsigned samples_queued [8];  // index that the next pushed sample takes
   int unsigned sofs_queued [8];
   int unsigned sofs_sent [8];
   int unsigned flood_words;         // words still to send back to back
@@ -29,6 +30,7 @@ module sample_driver (
     period_open = 1'b0;
     for (int chan = 0; chan < 8; chan++) begin
       samples_sent[chan] = 0;
+      samples_queued[chan] = 0;
       sofs_queued[chan] = 0;
       sofs_sent[chan] = 0;
     end
@@ -37,6 +39,7 @@ module sample_driver (
   // QUEUE ACCESS
   function automatic void push(input int chan, input logic sof, input logic [11:0] i_value, input logic [11:0] q_value);
     pending[chan].push_back({sof, i_value, q_value});
+    samples_queued[chan]++;
     if (sof) sofs_queued[chan]++;
   endfunction
 
@@ -45,6 +48,7 @@ module sample_driver (
     while (pending[chan].size() > count) begin
       if (pending[chan][pending[chan].size() - 1][24]) sofs_queued[chan]--;
       void'(pending[chan].pop_back());
+      samples_queued[chan]--;
     end
   endfunction
 
