@@ -881,6 +881,7 @@ module baitfish_tb;
     $display("bench: OVERRUN_COUNT %0d after %0d aborted frames", overruns, monitor.frames_aborted);
     if (monitor.frames_aborted != 8) fail($sformatf("%0d frames aborted, expected 8", monitor.frames_aborted));
     if (overruns < 8'd8) fail($sformatf("OVERRUN_COUNT is %0d after eight frames lost blocks", overruns));
+    soft_reset_keeps_registers();
 
     // Writes elsewhere keep the count, its own write clears it
     write_register(RegIrqStatus, IrqOverrun | IrqFrameAborted);
@@ -906,6 +907,38 @@ module baitfish_tb;
 
     pause_reception();
     test_reception_off();
+  endtask
+
+  // SOFT RESET AFTER OVERRUNS
+  // Every register keeps its value over a soft reset that keeps reception
+  // on, and CONTROL.SOFT_RESET reads 0 again after its 32 cycles.
+  task automatic soft_reset_keeps_registers();
+    logic [6:0] addresses [$];
+    logic [7:0] kept [$];
+    logic [7:0] value;
+    int stage_max;
+
+    write_register(RegTrackShift, 8'h05);
+    write_register(RegMemtestAddressLow, 8'h9C);
+    write_register(RegMemtestAddressHigh, 8'h01);
+    for (int part = 0; part < 4; part++) write_register(RegMemtestData + 7'(part), 8'h3A + 8'(17 * part));
+    addresses = '{RegControl, RegTrackShift, RegIrqStatus, RegIrqEnable, RegOverrunCount, RegStageMaxLow, RegStageMaxHigh,
+                  RegPhrErrorCount, RegFrameCount, RegMemtestControl, RegMemtestAddressLow, RegMemtestAddressHigh,
+                  RegMemtestData, RegMemtestData + 7'd1, RegMemtestData + 7'd2, RegMemtestData + 7'd3, RegMemtestLatency};
+    foreach (addresses[index]) begin
+      read_register(addresses[index], value);
+      kept.push_back(value);
+    end
+    stage_max = int'({kept[6], kept[5]});
+    $display("bench: before the soft reset OVERRUN_COUNT %0d, STAGE_MAX %0d, IRQ_STATUS %02h", kept[4], stage_max, kept[2]);
+    if (stage_max == 0) fail("STAGE_MAX reads 0 before the soft reset");
+
+    write_register(RegControl, ControlSoftReset | ControlRxEnable);
+    #(2000.0);
+    foreach (addresses[index]) begin
+      read_register(addresses[index], value);
+      if (value !== kept[index]) fail($sformatf("%s reads %02h after a soft reset, %02h before it", register_name(addresses[index]), value, kept[index]));
+    end
   endtask
 
   // RECEPTION PAUSED
