@@ -1553,6 +1553,30 @@ module baitfish_tb;
     scan_in = 4'd0;
   endtask
 
+  // FRAME COUNT WRAP
+  // 32 more one-symbol MCS3 frames on each channel bring the frames decoded
+  // since reset to 264, and FRAME_COUNT wraps to 8. The channels run in step,
+  // so the count is still between rounds of frames when it is read.
+  task automatic test_frame_count();
+    realtime deadline;
+
+    watchdog_limit = $realtime + 32_000_000.0;
+    for (int round = 0; round < 32; round++) begin
+      for (int chan = 0; chan < 8; chan++) begin
+        send_stream("pad_bits", 7, chan, 1'b1, 1'b0);
+        push_noise(chan, BlockSamples - 16);
+      end
+    end
+
+    deadline = $realtime + 30_000_000.0;
+    while (monitor.frames_done < 248 && $realtime < deadline) #(10_000.0);
+    #(20_000.0);
+    expect_counters();
+    wait_outputs(20 * SymbolPeriod, "frame count wrap");
+    expect_counters();
+    if (monitor.frames_done != 264) fail($sformatf("%0d frames decoded since reset, expected 264", monitor.frames_done));
+  endtask
+
   initial begin : main
     if (!$value$plusargs("test=%s", test)) test = "workload";
     $display("bench: test %s, clk_core period %0.3f ns", test, period_ns);
@@ -1572,6 +1596,7 @@ module baitfish_tb;
       "scan_idle": begin
         test_scan_idle();
         test_scan_held();
+        test_frame_count();
       end
       default: fail($sformatf("unknown test %s", test));
     endcase
