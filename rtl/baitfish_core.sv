@@ -337,6 +337,9 @@ module baitfish_core (
   logic [8:0]  memtest_req_addr;
   logic [31:0] memtest_req_wdata;
   logic [31:0] memtest_req_mask;
+  logic        memtest_busy;
+  logic        memtest_owner_reg;
+  logic        equalizer_active_reg;
 
   equalizer u_equalizer (
     .clk         (clk),
@@ -359,17 +362,40 @@ module baitfish_core (
     .req_addr    (equalizer_req_addr),
     .req_wdata   (equalizer_req_wdata),
     .req_mask    (equalizer_req_mask),
-    .req_grant   (req_grant[PORT_EQUALIZER] & rx_enable),
-    .rsp_valid   (rsp_valid[PORT_EQUALIZER] & rx_enable),
+    .req_grant   (req_grant[PORT_EQUALIZER] & ~memtest_owner_reg),
+    .rsp_valid   (rsp_valid[PORT_EQUALIZER] & ~memtest_owner_reg),
     .rsp_data    (rsp_data[PORT_EQUALIZER])
   );
 
-  assign req_valid[PORT_EQUALIZER] = rx_enable ? equalizer_req_valid : memtest_req_valid;
-  assign req_write[PORT_EQUALIZER] = rx_enable ? equalizer_req_write : memtest_req_write;
-  assign req_bank[PORT_EQUALIZER] = rx_enable ? equalizer_req_bank : memtest_req_bank;
-  assign req_addr[PORT_EQUALIZER] = rx_enable ? equalizer_req_addr : memtest_req_addr;
-  assign req_wdata[PORT_EQUALIZER] = rx_enable ? equalizer_req_wdata : memtest_req_wdata;
-  assign req_mask[PORT_EQUALIZER] = rx_enable ? equalizer_req_mask : memtest_req_mask;
+  // PORT 7 OWNER
+  // The port changes hands only between accesses. The equalizer keeps it from
+  // its start to its done, and the memory test while its own access is open.
+  always_ff @(posedge clk or negedge rst_n_datapath) begin
+    if (!rst_n_datapath) begin
+      equalizer_active_reg <= 1'b0;
+    end else if (eq_start) begin
+      equalizer_active_reg <= 1'b1;
+    end else if (eq_done) begin
+      equalizer_active_reg <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n_core) begin
+    if (!rst_n_core) begin
+      memtest_owner_reg <= 1'b0;
+    end else if (memtest_owner_reg) begin
+      memtest_owner_reg <= memtest_busy;
+    end else begin
+      memtest_owner_reg <= memtest_busy & ~equalizer_active_reg & ~eq_start;
+    end
+  end
+
+  assign req_valid[PORT_EQUALIZER] = memtest_owner_reg ? memtest_req_valid : equalizer_req_valid;
+  assign req_write[PORT_EQUALIZER] = memtest_owner_reg ? memtest_req_write : equalizer_req_write;
+  assign req_bank[PORT_EQUALIZER] = memtest_owner_reg ? memtest_req_bank : equalizer_req_bank;
+  assign req_addr[PORT_EQUALIZER] = memtest_owner_reg ? memtest_req_addr : equalizer_req_addr;
+  assign req_wdata[PORT_EQUALIZER] = memtest_owner_reg ? memtest_req_wdata : equalizer_req_wdata;
+  assign req_mask[PORT_EQUALIZER] = memtest_owner_reg ? memtest_req_mask : equalizer_req_mask;
 
   // BACK STAGE
   logic        bm_valid;
@@ -625,8 +651,9 @@ module baitfish_core (
     .memtest_req_addr    (memtest_req_addr),
     .memtest_req_wdata   (memtest_req_wdata),
     .memtest_req_mask    (memtest_req_mask),
-    .memtest_req_grant   (req_grant[PORT_EQUALIZER] & ~rx_enable),
-    .memtest_rsp_valid   (rsp_valid[PORT_EQUALIZER] & ~rx_enable),
+    .memtest_busy        (memtest_busy),
+    .memtest_req_grant   (req_grant[PORT_EQUALIZER] & memtest_owner_reg),
+    .memtest_rsp_valid   (rsp_valid[PORT_EQUALIZER] & memtest_owner_reg),
     .memtest_rsp_data    (rsp_data[PORT_EQUALIZER])
   );
 

@@ -36,6 +36,7 @@ module register_file (
   output logic [8:0]      memtest_req_addr,
   output logic [31:0]     memtest_req_wdata,
   output logic [31:0]     memtest_req_mask,
+  output logic            memtest_busy,
   input  logic            memtest_req_grant,
   input  logic            memtest_rsp_valid,
   input  logic [31:0]     memtest_rsp_data
@@ -334,6 +335,7 @@ module register_file (
   assign memtest_req_addr = memtest_addr_reg;
   assign memtest_req_wdata = memtest_data_reg;
   assign memtest_req_mask = 32'hFFFF_FFFF;
+  assign memtest_busy = memtest_busy_reg;
 
   // READ DATA
   always_comb begin
