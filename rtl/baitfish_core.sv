@@ -214,6 +214,8 @@ module baitfish_core (
   logic            close_valid;
   logic [2:0]      close_chan;
   logic            close_kind;
+  logic            host_busy;
+  logic [2:0]      host_chan;
 
   frame_sequencer u_sequencer (
     .clk                 (clk),
@@ -269,6 +271,8 @@ module baitfish_core (
     .dec_done            (dec_done),
     .phr_valid           (phr_valid),
     .phr_bits            (phr_bits),
+    .host_busy           (host_busy),
+    .host_chan           (host_chan),
     .trk_start           (trk_start),
     .trk_chan            (trk_chan),
     .trk_slot            (trk_slot),
@@ -473,7 +477,9 @@ module baitfish_core (
     .hb_chan          (hb_chan),
     .hb_first         (hb_first),
     .hb_seed          (hb_seed),
-    .hb_last          (hb_last)
+    .hb_last          (hb_last),
+    .host_busy        (host_busy),
+    .host_chan        (host_chan)
   );
 
   assign req_write[PORT_DEINTERLEAVER] = 1'b0;

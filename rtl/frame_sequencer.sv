@@ -63,6 +63,8 @@ module frame_sequencer (
   input  logic            dec_done,
   input  logic            phr_valid,
   input  logic [29:0]     phr_bits,
+  input  logic            host_busy,
+  input  logic [2:0]      host_chan,
 
   // TRACKER
   output logic            trk_start,
@@ -242,6 +244,8 @@ module frame_sequencer (
   logic [15:0] slot_set;
   logic [15:0] slot_release;
   logic [7:0]  close_ready;
+  logic        host_busy_reg;
+  logic [2:0]  host_chan_reg;
   logic [2:0]  close_pick;
   logic        close_any;
   logic [1:0]  overrun_events;
@@ -814,12 +818,27 @@ module frame_sequencer (
   end
 
   // CLOSE RECORDS
-  // A close waits until no decode of its channel runs, so it follows every
-  // byte the decoder releases for the old frame.
+  // A close waits until no decode of its channel runs and no bit of its
+  // channel is left in the host-bit buffer, so it follows every byte released
+  // for the old frame. A drain starts only while its decode runs, which covers
+  // the cycle that the registered busy flag lags.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_busy_reg <= 1'b0;
+      host_chan_reg <= 3'd0;
+    end else begin
+      host_busy_reg <= host_busy;
+      host_chan_reg <= host_chan;
+    end
+  end
+
   always_comb begin
     close_ready = close_pending;
     if (back_running) begin
       close_ready[back_chan] = 1'b0;
+    end
+    if (host_busy_reg) begin
+      close_ready[host_chan_reg] = 1'b0;
     end
     close_pick = '0;
     for (int channel = 7; channel >= 0; channel--) begin

@@ -59,7 +59,9 @@ module viterbi_control #(
   output logic [2:0]  hb_chan,
   output logic        hb_first,
   output logic [1:0]  hb_seed,
-  output logic        hb_last
+  output logic        hb_last,
+  output logic        host_busy,
+  output logic [2:0]  host_chan
 );
 
   localparam bit HALF_RATE = (ACS_UNITS == 32);
@@ -539,6 +541,10 @@ module viterbi_control #(
   // HOST BITS
   assign buffer_write = trace_out_valid && trace_in_release && job_field;
   assign drain_start = job_state == TRACE && !trace_busy && trace_release && job_field;
+
+  // A drain outlives its job, so the bits still to come are reported with their channel.
+  assign host_busy = drain_start | buffer_busy;
+  assign host_chan = drain_start ? job_chan : hb_chan;
 
   host_bit_buffer host_bits (
     .clk(gated_clk),
