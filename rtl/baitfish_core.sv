@@ -220,6 +220,7 @@ module baitfish_core (
   frame_sequencer u_sequencer (
     .clk                 (clk),
     .rst_n               (rst_n_datapath),
+    .rst_n_registers     (rst_n_core),
     .scan_en             (scan_en),
     .rx_enable           (rx_enable),
     .track_shift         (track_shift),

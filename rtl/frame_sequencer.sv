@@ -2,6 +2,7 @@
 module frame_sequencer (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            rst_n_registers,
   input  logic            scan_en,
 
   // REGISTER FILE
@@ -890,14 +891,12 @@ module frame_sequencer (
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // STAGE_MAX and OVERRUN_COUNT are registers, so they keep their values over
+  // a soft reset and take the core reset alone.
+  always_ff @(posedge gated_clk or negedge rst_n_registers) begin
+    if (!rst_n_registers) begin
       stage_max <= '0;
-      overrun <= 1'b0;
       overrun_count <= '0;
-      phr_error <= 1'b0;
-      frame_done <= 1'b0;
-      frame_aborted <= 1'b0;
     end else begin
       if (stage_max_clear) begin
         stage_max <= '0;
@@ -905,7 +904,6 @@ module frame_sequencer (
         stage_max <= stage_time_peak;
       end
 
-      overrun <= overrun_events != 2'd0;
       if (overrun_count_clear) begin
         overrun_count <= {6'd0, overrun_events};
       end else if ({1'b0, overrun_count} + {7'd0, overrun_events} > 9'd255) begin
@@ -913,7 +911,17 @@ module frame_sequencer (
       end else begin
         overrun_count <= overrun_count + {6'd0, overrun_events};
       end
+    end
+  end
 
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overrun <= 1'b0;
+      phr_error <= 1'b0;
+      frame_done <= 1'b0;
+      frame_aborted <= 1'b0;
+    end else begin
+      overrun <= overrun_events != 2'd0;
       phr_error <= phr_fail;
       frame_done <= frame_complete;
       frame_aborted <= 1'b0;
