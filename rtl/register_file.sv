@@ -259,7 +259,7 @@ module register_file (
       frame_count_reg <= 8'd0;
     end else begin
       phr_error_count_reg <= (phr_error && phr_error_count_base != 8'hFF) ? phr_error_count_base + 8'd1 : phr_error_count_base;
-      frame_count_reg <= (frame_done && frame_count_base != 8'hFF) ? frame_count_base + 8'd1 : frame_count_base;
+      frame_count_reg <= frame_done ? frame_count_base + 8'd1 : frame_count_base;
     end
   end
 
