@@ -22,8 +22,9 @@ set_input_transition 1.0 [all_inputs]
 set_load 10.0 [all_outputs]
 
 # TESTER TIMING
-# The tester drives every input and samples scan_out between 5% and 40% of the
-# shift period.
+# The tester drives every input from 2 to 16 ns after a rising edge of the
+# 40 ns shift clock. scan_out is held steady from 24 ns after a rising edge
+# to 2 ns after the next, and the tester samples it inside that window.
 set inputs [all_inputs -no_clocks]
 set_input_delay -clock clk_core -max 16.0 $inputs
 set_input_delay -clock clk_core -min 2.0 $inputs

@@ -24,8 +24,9 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.02 [all_outputs]
 
 # SCAN PORTS
-# The tester drives every input and samples scan_out between 5% and 40% of the
-# shift period.
+# The tester drives every input from 2 to 16 ns after a rising edge of the
+# 40 ns shift clock. scan_out is held steady from 24 ns after a rising edge
+# to 2 ns after the next, and the tester samples it inside that window.
 set inputs [all_inputs -no_clocks]
 set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max 16.0 $inputs
