@@ -74,9 +74,16 @@ reason = "scan flops and chains are added by the flow after synthesis"
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_core.u_spi.*"]
+to = ["u_core.u_spi.request_toggle", "u_core.u_spi.command_read", "u_core.u_spi.command_address", "u_core.u_spi.command_data"]
 modes = ["func"]
-reason = "SCLK runs only inside a frame, and the first frame starts at least 100 ns after rst_n rises, so the SPI registers leave reset with no SCLK edge near"
+reason = "the SPI command registers leave reset asynchronously to SCLK, which may run in a frame when rst_n rises. The core takes a request only after it has seen spi_cs_n high since the reset, so that frame's request toggle and command are ignored, and the next frame writes the command before it toggles the request"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.bit_count_reg", "u_core.u_spi.shift_reg", "u_core.u_spi.frame_read_reg", "u_core.u_spi.miso_shift_reg"]
+modes = ["func"]
+reason = "the SPI frame registers may leave reset next to an SCLK edge of a frame that runs when rst_n rises. That frame is ignored to its end, and spi_cs_n high holds these registers in reset again until the next frame starts"
 
 [[crossing]]
 scheme = "reset"
