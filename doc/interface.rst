@@ -120,11 +120,12 @@ Sample bus
 ----------
 
 A word is taken on each rising edge of smp_clk with smp_valid high. A sample is two words of
-one channel on consecutive valid cycles, I first. smp_sof is high on the I word of the first
-sample of the 64-sample prefix of a frame's long training field, and pairing restarts there.
-The radio sends each channel's samples without gaps within a frame, at 1.333 MS/s. From
-smp_sof the chip counts 160-sample blocks. Blocks 0 and 1 are the long training field, blocks 2
-to 4 the PHR, and later blocks the PSDU with its tail and pad bits.
+one channel on consecutive valid cycles, I first, and idle cycles (smp_valid low) may fall
+between the two. smp_sof is high on the I word of the first sample of the 64-sample prefix of
+a frame's long training field, and pairing restarts there. The radio sends each channel's
+samples without gaps within a frame, at 1.333 MS/s. From smp_sof the chip counts 160-sample
+blocks. Blocks 0 and 1 are the long training field, blocks 2 to 4 the PHR, and later blocks
+the PSDU with its tail and pad bits.
 
 - After rst_n or a soft reset, a channel ignores words until its next smp_sof.
 - smp_sof on a channel whose frame has not ended starts a new frame. The old frame's symbols
@@ -132,14 +133,17 @@ to 4 the PHR, and later blocks the PSDU with its tail and pad bits.
   with a record that has out_end and out_error set before the new frame's first record.
 - Blocks after the end of a frame are ignored until the next smp_sof.
 - Frames on one channel must start at least 160 samples after the previous frame's last
-  sample. Decoding lags the samples by up to one symbol period, and a frame whose last
-  symbol is still queued when its channel's next smp_sof arrives is closed as aborted. The
-  standard's turnaround times are far longer than this gap.
+  sample. A frame's last record reaches the pins at most one symbol period (14,400 clk_core
+  cycles) after its last sample, and a frame whose last symbol is still queued when its
+  channel's next smp_sof arrives is closed as aborted. The standard's turnaround times are
+  far longer than this gap.
 - A frame cut before its PHR was accepted gives no record at all.
 - The sample FIFO holds 16 words. A word that arrives while it is full is dropped and
   SAMPLE_OVERFLOW is set. The channel's frame is then corrupt, and it is the host's choice to
   restart the radio.
-- While rst_n is low no word is taken. During a soft reset words are taken and discarded.
+- While rst_n is low, and on the first two rising edges of smp_clk after it rises, no word is
+  taken. During a soft reset words are taken and discarded. A frame whose smp_sof comes on
+  those two edges, or as a soft reset ends, is taken whole or ignored.
 
 Output bus
 ----------
@@ -192,7 +196,9 @@ byte is the command, bit 7 high for a read, bits 6:0 the register address.
 - A read frame has 24 bits, the command, one dummy byte and the data byte. The chip drives the
   data on spi_miso from the falling edge after the 16th rising edge, and the host samples it on
   rising edges 17 to 24. spi_miso is 0 during the command and dummy bytes.
-- Extra bits in a frame are ignored, and a frame cut short has no effect.
+- Extra bits in a frame are ignored. A write cut before its 16th bit has no effect. A read
+  takes effect with its eighth bit, so a read cut after that still counts (a cut read of
+  STAGE_MAX_LO captures HI).
 - spi_cs_n must fall at least 30 ns before the first rising edge of SCLK, and stay high for at
   least 100 ns between frames.
 - While rst_n is low the SPI logic is held in reset. A frame that was running when rst_n rose
@@ -235,8 +241,10 @@ Registers are eight bits wide. Addresses not listed read 0 and ignore writes.
      - read, write 1 to clear
      - 0x00
      - bit 0 OVERRUN, 1 PHR_ERROR, 2 SAMPLE_OVERFLOW, 3 OUTPUT_OVERFLOW, 4 FRAME_ABORTED,
-       5 MEMTEST_DONE. Bits 2 and 3 are set when the overflow flag rises. An event in the cycle
-       of a clearing write leaves its bit set.
+       5 MEMTEST_DONE. Bits 2 and 3 are set when the overflow flag rises. FRAME_ABORTED is set
+       by every kill of an open frame by an early smp_sof or a dropped block, whether or not
+       the frame gets a record, and not by a PHR error. An event in the cycle of a clearing
+       write leaves its bit set.
    * - 0x04
      - IRQ_ENABLE
      - read, write
@@ -262,7 +270,7 @@ Registers are eight bits wide. Addresses not listed read 0 and ignore writes.
      - FRAME_COUNT
      - read, write clears
      - 0x00
-     - frames completed, wrapping
+     - frames that ended with out_end and without out_error, wrapping
    * - 0x0A
      - MEMTEST_CONTROL
      - read, write
@@ -288,10 +296,13 @@ Registers are eight bits wide. Addresses not listed read 0 and ignore writes.
      - read
      - 0x00
      - bits 2:0 frame state (0 waiting for smp_sof, 1 LTF1, 2 LTF2, 3 PHR, 4 PSDU), bits 5:4
-       MCS
+       MCS. Every smp_sof, an early one included, sets the state to 1, and it moves on as
+       each block completes, to 4 at the third PHR block. A PHR error or a dropped block sets
+       it to 0. MCS reads 0 from smp_sof until the PHR is accepted.
 
-A memory test access runs only while RX_ENABLE is 0. It goes through the equalizer's crossbar
-port and takes the bank after every other requester.
+A memory test access runs only while RX_ENABLE is 0. A START written while RX_ENABLE is 1 is
+ignored, so START reads 0, no bank is accessed and MEMTEST_DONE stays clear. An access goes
+through the equalizer's crossbar port and takes the bank after every other requester.
 
 Shared resources
 ----------------
@@ -311,7 +322,8 @@ Shared resources
    * - two channels complete a symbol in one cycle
      - the lower channel number is queued first
    * - a slot still held when its next block starts
-     - the block is dropped, OVERRUN is set and the frame is closed with an error record
+     - the block is dropped, OVERRUN is set and the frame is closed with an error record if
+       its PHR was accepted
    * - a stage longer than 1,600 cycles
      - OVERRUN is set, the work completes
    * - SPI access during rst_n

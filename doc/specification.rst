@@ -46,10 +46,14 @@ interworking with other transmitters, not the chip's own tests.
      - BPSK 0 to -1 and 1 to +1, QPSK the same on I and Q with 1/sqrt(2)
      - 18.2.3.7, Table 149
    * - pilots
-     - eight tones from 13 rotating sets, BPSK values from PN9 (all-ones seed)
+     - eight tones from 13 rotating sets. Symbol n, counted from the first PHR symbol into the
+       PSDU, uses set n mod 13. The values are PN9 bits from the all-ones seed, started at the
+       first PHR symbol and taken one per pilot in increasing tone order, a 1 giving +1.
      - 18.2.3.8, 18.2.3.9, Table 153 (value order is our choice)
    * - spreading
-     - copy c of point n on data subcarrier c P + n with phase j^q(c, n)
+     - copy c of point n on data subcarrier c P + n with phase j^q(c, n). For the copies in
+       frequency order the phases are j^(2n+1) and j^0 at SF 2, and j^(2n+1), j^(3n+2), j^0
+       and j^n at SF 4.
      - 18.2.3.6 (phase table is our reading)
    * - long training field
      - 64-sample prefix and two 128-sample symbols, BPSK on all 104 tones, no boost
@@ -62,7 +66,10 @@ interworking with other transmitters, not the chip's own tests.
      - CRC-8, x^8 + x^2 + x + 1, register preset to ones, result inverted
      - 18.2.1.3
    * - scrambler
-     - PN9, x^9 + x^5 + 1, one of four seeds from the PHR, tail bits zeroed after scrambling
+     - PN9, x^9 + x^5 + 1, one of four seeds from the PHR, tail bits zeroed after scrambling.
+       The register b8 to b0 starts at 0x017, 0x01C, 0x177 or 0x17C for seeds 0 to 3, with the
+       seed's first bit in b8. Each sequence bit is b5 XOR b0, which is shifted in at b8 as the
+       register shifts right.
      - 18.2.3.10, Table 158
    * - bit order
      - PSDU octets least significant bit first, PHR fields most significant bit first
@@ -138,9 +145,9 @@ FFT
 The FFT is an in-place radix-2 decimation-in-frequency transform of the 128 points of a slot,
 in seven ranks of 64 butterflies with one butterfly issued a cycle. Each rank halves the
 result, so the output is the DFT of the loaded points divided by 128. The sum output is
-(u + v + 1) >> 1 and the difference output is (u - v) W rounded and shifted right by 15, where
-W is the twiddle in Q1.14 and the result is saturated to 16 bits. Bin k lands on point
-bitrev7(k), and tone m is bin m mod 128.
+(u + v + 1) >> 1 and the difference output is ((u - v) W + 2^14) >> 15, saturated to 16 bits,
+where twiddle n is W = round(16384 cos(2 pi n / 128)) - j round(16384 sin(2 pi n / 128)).
+Bin k lands on point bitrev7(k), and tone m is bin m mod 128.
 
 First estimate
 ~~~~~~~~~~~~~~
@@ -152,6 +159,8 @@ that each training symbol holds only its own slot.
   swap and sign change.
 - Pass 2 (LTF2) reads H back and writes H(m) + Y2(m) L(m) / 2.
 
+Each / 2 is an arithmetic shift right of its own term.
+
 Pass 2 also measures the power P of the new estimate, the sum of |H|^2 over the 104 tones, and
 reports the index of its highest set bit (power_msb) to the sequencer.
 
@@ -161,8 +170,9 @@ Equalizer and soft demapper
 For each data tone the equalizer forms z = Y conj(H), which weights the tone by |H|^2 instead
 of dividing by H. The SF copies of a constellation point are summed after removing their
 spreading phase. BPSK gives one soft value from the real part, and QPSK gives two, real part
-first. Each value is shifted right by a per-channel-symbol shift with rounding and saturated to
-four bits (-7 to 7). A positive value means a coded 1.
+first. Each value v becomes (v + 2^(shift - 1)) >> shift, an arithmetic shift by a
+per-channel-symbol shift (v itself at shift 0), saturated to four bits (-7 to 7). A positive
+value means a coded 1.
 
 The shift keeps the soft values in range through fades. It is
 
@@ -192,17 +202,19 @@ multiple of 32 and leaves at least 80 unreleased steps. At each release point we
 from the best state and release every unreleased step older than the count minus 48. The
 first release, at step 96, therefore traces 96 steps and releases 48 bits, and every later
 one traces 80 and releases 32. At most 96 survivor rows of a channel are live. At the end of
-each symbol a traceback of the whole symbol from the best state gives the tracker its
-decisions, and it doubles as the host traceback when the symbol ends on a release point. The
-PHR ends at step 36 and the PSDU at step 8L + 6, where the trellis is in state 0 because the
-tail bits are zero. The decoder stops there, and the last traceback of the field starts from
-state 0 and releases all remaining bits. Pad bits are never decoded. The traceback emits bits
-newest first, and a reversal buffer puts them back in order.
+each symbol but a field's last, a traceback of the whole symbol from the best state gives the
+tracker its decisions, and it doubles as the host traceback when the symbol ends on a release
+point. The PHR ends at step 36 and the PSDU at step 8L + 6, where the trellis is in state 0
+because the tail bits are zero. The decoder stops there, and the field's last traceback starts
+from state 0 and releases all remaining bits. At the PHR's last symbol it also gives the
+tracker its decisions. Pad bits are never decoded. The traceback emits bits newest first, and
+a reversal buffer puts them back in order.
 
 A field's first step starts from metric 0 in state 0 and 32 in every other state. The
 unwrapped spread then stays at or below 32 + 5 x 14 = 102 in the first five steps and at or
 below 84 afterwards. The best state is found by scanning the eight metric rows, one a cycle,
-in the same pass that stores them at the end of a symbol. The scan costs about eight cycles a
+in the same pass that stores them at the end of a symbol. Where several states share the
+lowest metric, the lowest state number is the best state. The scan costs about eight cycles a
 traceback and saves a 63-comparator tree (about a quarter of the partition). Metrics are
 stored at the end of every symbol that is not the field's last, and loaded when the
 partition holds another channel's metrics.
@@ -216,9 +228,11 @@ updates every tone's estimate as a leaky average
     H = H + (Y conj(X) - H) / 2^k
 
 with k from the TRACK_SHIFT register. Pilot tones use their known values. For QPSK the
-1/sqrt(2) is applied as a multiplication by 23170 / 32768. The tracker also reports the new
-power_msb. It does not run for the last symbol of a PSDU, since that symbol's pad bits are not
-decoded.
+1/sqrt(2) is applied as a multiplication by 23170 / 32768. The division by 2^k and the
+product with 23170 / 32768 round down (arithmetic shifts). The re-encoding of a symbol starts
+from the state that its traceback reaches before the symbol's first step. The tracker also
+reports the new power_msb. It does not run for the last symbol of a PSDU, since that symbol's
+pad bits are not decoded.
 
 PHR and output
 ~~~~~~~~~~~~~~
@@ -259,6 +273,11 @@ quad. Within a bank each channel owns 128 words, of which it uses 102.
      - 408
      - 102 of 128
      - 408 of 512 words, 80% with four channels
+
+A complex value (a sample, an FFT point or an estimate) takes one word, with I in bits 31:16
+and Q in bits 15:0. Estimate index t = 0 is tone -52, and t ascends in frequency with DC
+skipped. Symbol n of a frame, counted from the first PHR symbol, uses soft buffer n mod 2.
+Coded bit k is nibble k mod 8 of word floor(k / 8), in bits 4 (k mod 8) + 3 to 4 (k mod 8).
 
 The word address in a bank is 128 l + row, where l is bits 2:1 of the channel number. An FFT
 butterfly's operands a and a XOR 2^r differ in one bank bit, so each butterfly reads one bank
@@ -351,13 +370,18 @@ The sequencer follows these rules.
 - The tracker is skipped for the last PSDU symbol, after a PHR error and for a killed job.
 - PSDU symbols run 12 << MCS steps, and the last one runs what is left of 8L + 6, so a PSDU
   has ceil((8L + 6) / (12 << MCS)) symbols.
-- smp_sof on a channel with an open frame, a writer overrun and a PHR error each kill the
-  channel's frame. Its queued entries are dropped and its slots released, and jobs that are
-  running finish with their results ignored. A running last-PSDU decode is never killed.
+- smp_sof on a channel with an open frame, a dropped block (a writer overrun or a full queue)
+  and a PHR error each kill the channel's frame. Its queued entries are dropped and its slots
+  released. Jobs that are running finish, and the sequencer ignores their results, but a
+  decode still releases its host bits. A running last-PSDU decode is never killed.
 - A frame killed after its PHR was accepted and before its last PSDU decode was dispatched
-  is closed with one record with out_end and out_error. The bytes that were released before
-  the kill come out first, so the host sees a prefix of the frame. A frame killed before its
-  PHR was accepted gives no record.
+  is closed with one record with out_end and out_error. A frame killed before its PHR was
+  accepted gives no record.
+- A close record (abort or PHR error) leaves only once no bit of its channel is left in the
+  host-bit path. The bytes released before the kill, and those that a decode running at the
+  kill releases, therefore come out before the abort record, and nothing of the killed frame
+  comes after it. A partial byte at the close is dropped, so the host sees a prefix of the
+  frame in whole bytes.
 - A bank won by a stalled FFT port stays idle for that cycle. This keeps the late group
   decision off the request multiplexer's select, and the equalizer, the only port below the
   FFT, never runs at the same time as the FFT.
@@ -423,6 +447,29 @@ partition ``viterbi_acs``. The partition holds the ACS array (parameter ACS_UNIT
 metrics, the active channel's 64 path metrics and the pipelined best-state search. It has no
 SRAM, and it keeps the butterfly wiring inside one block beside the Viterbi macros. The
 traceback, the survivor and metric macro control and the host bit reversal stay at the top.
+
+The partition's ports work as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - rule
+   * - bm_valid, bm_ready, bm_soft[7:0]
+     - A step is taken at a rising edge with bm_valid and bm_ready high. bm_soft[3:0] carries
+       its first soft value (A) and bm_soft[7:4] the second (B).
+   * - pm_store_request, best_request
+     - A request is taken at every rising edge at which it and bm_ready are high, so it is
+       held high for exactly one such edge.
+   * - bm_first, pm_load_valid
+     - A metric load, and a step with bm_first, come only after a cycle in which bm_ready is
+       high and nothing is taken, following the last step or request.
+   * - dec_valid, dec_half, dec_word
+     - Bit s of dec_word is state s's decision. At 32 ACS units a step gives two words,
+       dec_half 0 with states 0 to 31 in bits 31:0 and dec_half 1 with states 32 to 63 in
+       bits 63:32.
+   * - pm_load_row, pm_load_data, pm_store_row, pm_store_data
+     - Byte j (bits 8j + 7 to 8j) of metric row r is state 8r + j.
 
 Floorplan
 ---------
