@@ -109,8 +109,7 @@ We bring the chip up in this order.
    The divider is held until the clk_core domain is released, so clk_div4 and out_clk
    start only then.
 #. spi_cs_n high, and the first SPI frame starts at least 100 ns after rst_n rises. A frame
-   that is running when rst_n rises is ignored to its end, because the core only takes
-   requests after it has seen spi_cs_n high.
+   that is running when rst_n rises is ignored to its end.
 #. A read of ID (0x00) returns 0xB5. CONTROL resets to 0x02, so reception is on, and each
    channel ignores sample words until its next smp_sof.
 
@@ -123,9 +122,15 @@ Notes on the resets:
 - During a soft reset the sample FIFO keeps taking words and the sample writer discards
   them. Each channel restarts at its next smp_sof. Records already in the output FIFO are
   dropped, so a frame cut this way ends without an out_end record and the host discards it.
-- The SPI shifter and bit counter have no reset synchronizer. They are held in reset while
-  rst_n is low or spi_cs_n is high, and spi_cs_n falling releases them. This is safe because
-  SCLK runs only inside a frame and the first frame starts at least 100 ns after rst_n rises.
+- The SPI unit has no reset synchronizer. Its frame registers (bit counter, shifter, read flag
+  and MISO shifter) are held in reset while rst_n is low or spi_cs_n is high, and spi_cs_n
+  falling releases them. Its command registers and request toggle are held in reset while
+  rst_n is low. rst_n releases them all asynchronously to SCLK, so a frame that is running
+  when rst_n rises may leave its frame and command registers in any state. That frame is
+  ignored to its end, because the core takes a request only after it has seen spi_cs_n high
+  since the reset and absorbs the frame's request toggle. spi_cs_n high then holds the frame
+  registers in reset until the next frame, whose command overwrites the command registers at
+  the SCLK edge that toggles its request.
 - In test mode every asynchronous reset is rst_n alone, the synchronizers are bypassed and
   the soft reset is held off.
 
@@ -218,8 +223,8 @@ than the crossing takes (Design review, section First review, DR-13).
    * - first frame after rst_n rises
      - 100 ns at least
 
-Extra bits in a frame are ignored, and a frame cut short has no effect. The registers are
-listed in the Baitfish-RX interface, section Registers.
+What a frame with extra bits or a frame cut short does is given in the Baitfish-RX
+interface, section SPI, and the registers in its section Registers.
 
 Sample bus and output bus
 -------------------------
@@ -227,8 +232,8 @@ Sample bus and output bus
 The requirements at the pins are:
 
 - Sample bus (pins 61 to 80, smp_clk on pin 71). The bus is SDR, with 6 ns setup and 2 ns
-  hold to the rising edge of smp_clk. A sample is two words of one channel on consecutive
-  valid cycles, I first. At full load smp_valid is high on two thirds of the smp_clk cycles.
+  hold to the rising edge of smp_clk. At full load smp_valid is high on two thirds of the
+  smp_clk cycles.
 - Output bus (pins 21 to 36, out_clk on pin 28). out_* are valid from 10 ns before to 10 ns
   after the rising edge of out_clk, into 10 pF. They change on the falling edge of out_clk,
   and the chip sends at most one record per out_clk cycle.
