@@ -84,7 +84,9 @@ Board requirements
    * - scan, shift mode
      - scan_in[3:0], scan_en, test_mode, scan_out[3:0]
      - clk_core rising, 40 ns
-     - the tester drives and samples within 5% to 40% of the period
+     - the tester drives every input 2 to 16 ns after a rising edge. scan_out is held
+       steady, and the tester samples it, from 24 ns after a rising edge to 2 ns after the
+       next.
    * - scan, functional mode
      - scan_en, test_mode
      - static

@@ -816,8 +816,11 @@ Board timing
      - change 0 to 20 ns later
      - input delay against the falling edge
    * - scan ports in shift mode
-     - 5% to 40% of the 40 ns period
-     - input and output delays 2 ns to 16 ns
+     - the tester drives every input 2 to 16 ns after a rising edge of clk_core. scan_out is
+       held steady, and the tester samples it, from 24 ns after a rising edge to 2 ns after
+       the next.
+     - input delay 2 ns minimum, 16 ns maximum, scan_out output delay -2 ns minimum, 16 ns
+       maximum
    * - functional outputs in shift mode
      - masked by the tester, settled within the 40 ns period
      - output delay 0

@@ -38,12 +38,12 @@ name = ["scan_in*", "scan_en", "test_mode"]  # in functional mode a chain may st
 modes = ["func"]
 input_ns = [0.4, 3.3]
 [[timing.port]]
-name = ["*"]                       # the tester drives within 5% to 40% of the shift period and masks the functional outputs
+name = ["*"]                       # the tester drives every input 2 to 16 ns after a rising edge and masks the functional outputs
 modes = ["shift"]
 input_ns = [2.0, 16.0]
 output_ns = [0.0, 0.0]
 [[timing.port]]
-name = ["scan_out*"]               # the tester samples within 5% to 40% of the shift period
+name = ["scan_out*"]               # held steady and sampled from 24 ns after a rising edge to 2 ns after the next
 modes = ["shift"]
 output_ns = [-2.0, 16.0]
 
