@@ -8,9 +8,8 @@ baseband samples on a 32 MHz sample bus. The host configures the chip over SPI a
 status there. The chip is built in IHP SG13G2 and runs its datapath at 120 MHz at the slow
 corner (1.08 V, 125 C).
 
-The port and register level behaviour is in the interface description (doc/interface.rst).
-The review findings and the tests that cover them are in the design review table
-(doc/design_review.rst).
+The port and register level behaviour is in Baitfish-RX interface. The review findings and
+the tests that cover them are in Design review.
 
 Standard
 --------
