@@ -76,7 +76,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi.request_toggle", "u_core.u_spi.command_read", "u_core.u_spi.command_address", "u_core.u_spi.command_data"]
 modes = ["func"]
-reason = "the SPI command registers leave reset asynchronously to SCLK, which may run in a frame when rst_n rises. The core takes a request only after it has seen spi_cs_n high since the reset, so that frame's request toggle and command are ignored, and the next frame writes the command before it toggles the request"
+reason = "the SPI command registers leave reset asynchronously to SCLK, which may run in a frame when rst_n rises. The core takes a request only after it has seen spi_cs_n high since the reset, so that frame's request toggle and command are ignored, and the next frame writes its command at the SCLK edge that toggles its request"
 
 [[crossing]]
 scheme = "other"
