@@ -2,6 +2,7 @@
 module frame_sequencer (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            rst_n_registers,
   input  logic            scan_en,
 
   // REGISTER FILE
@@ -63,6 +64,8 @@ module frame_sequencer (
   input  logic            dec_done,
   input  logic            phr_valid,
   input  logic [29:0]     phr_bits,
+  input  logic            host_busy,
+  input  logic [2:0]      host_chan,
 
   // TRACKER
   output logic            trk_start,
@@ -242,6 +245,8 @@ module frame_sequencer (
   logic [15:0] slot_set;
   logic [15:0] slot_release;
   logic [7:0]  close_ready;
+  logic        host_busy_reg;
+  logic [2:0]  host_chan_reg;
   logic [2:0]  close_pick;
   logic        close_any;
   logic [1:0]  overrun_events;
@@ -814,12 +819,27 @@ module frame_sequencer (
   end
 
   // CLOSE RECORDS
-  // A close waits until no decode of its channel runs, so it follows every
-  // byte the decoder releases for the old frame.
+  // A close waits until no decode of its channel runs and no bit of its
+  // channel is left in the host-bit buffer, so it follows every byte released
+  // for the old frame. A drain starts only while its decode runs, which covers
+  // the cycle that the registered busy flag lags.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_busy_reg <= 1'b0;
+      host_chan_reg <= 3'd0;
+    end else begin
+      host_busy_reg <= host_busy;
+      host_chan_reg <= host_chan;
+    end
+  end
+
   always_comb begin
     close_ready = close_pending;
     if (back_running) begin
       close_ready[back_chan] = 1'b0;
+    end
+    if (host_busy_reg) begin
+      close_ready[host_chan_reg] = 1'b0;
     end
     close_pick = '0;
     for (int channel = 7; channel >= 0; channel--) begin
@@ -871,14 +891,12 @@ module frame_sequencer (
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // STAGE_MAX and OVERRUN_COUNT are registers, so they keep their values over
+  // a soft reset and take the core reset alone.
+  always_ff @(posedge gated_clk or negedge rst_n_registers) begin
+    if (!rst_n_registers) begin
       stage_max <= '0;
-      overrun <= 1'b0;
       overrun_count <= '0;
-      phr_error <= 1'b0;
-      frame_done <= 1'b0;
-      frame_aborted <= 1'b0;
     end else begin
       if (stage_max_clear) begin
         stage_max <= '0;
@@ -886,7 +904,6 @@ module frame_sequencer (
         stage_max <= stage_time_peak;
       end
 
-      overrun <= overrun_events != 2'd0;
       if (overrun_count_clear) begin
         overrun_count <= {6'd0, overrun_events};
       end else if ({1'b0, overrun_count} + {7'd0, overrun_events} > 9'd255) begin
@@ -894,7 +911,17 @@ module frame_sequencer (
       end else begin
         overrun_count <= overrun_count + {6'd0, overrun_events};
       end
+    end
+  end
 
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overrun <= 1'b0;
+      phr_error <= 1'b0;
+      frame_done <= 1'b0;
+      frame_aborted <= 1'b0;
+    end else begin
+      overrun <= overrun_events != 2'd0;
       phr_error <= phr_fail;
       frame_done <= frame_complete;
       frame_aborted <= 1'b0;

@@ -36,6 +36,7 @@ module register_file (
   output logic [8:0]      memtest_req_addr,
   output logic [31:0]     memtest_req_wdata,
   output logic [31:0]     memtest_req_mask,
+  output logic            memtest_busy,
   input  logic            memtest_req_grant,
   input  logic            memtest_rsp_valid,
   input  logic [31:0]     memtest_rsp_data
@@ -258,7 +259,7 @@ module register_file (
       frame_count_reg <= 8'd0;
     end else begin
       phr_error_count_reg <= (phr_error && phr_error_count_base != 8'hFF) ? phr_error_count_base + 8'd1 : phr_error_count_base;
-      frame_count_reg <= (frame_done && frame_count_base != 8'hFF) ? frame_count_base + 8'd1 : frame_count_base;
+      frame_count_reg <= frame_done ? frame_count_base + 8'd1 : frame_count_base;
     end
   end
 
@@ -334,6 +335,7 @@ module register_file (
   assign memtest_req_addr = memtest_addr_reg;
   assign memtest_req_wdata = memtest_data_reg;
   assign memtest_req_mask = 32'hFFFF_FFFF;
+  assign memtest_busy = memtest_busy_reg;
 
   // READ DATA
   always_comb begin
