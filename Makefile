@@ -8,6 +8,8 @@ include flow/handoff.mk
 # Each step prints one line, and the last line counts them.
 CI_STEP = flow/ci_step.sh
 # The workload's symbol window must fail with a slot below its STAGE_MAX of 1,287 cycles.
+# The FRAME_COUNT wrap takes 264 frames (28 ms), too long for the gate-level
+# runs, so it is a bench run of the landing checks alone.
 CI_BENCH = build/signoff/ci_baitfish_rx/bench/obj/bench
 
 .PHONY: ci
@@ -23,6 +25,7 @@ ci:
 	  -j 8 --out build/signoff/ci_baitfish_rx
 	@$(CI_STEP) symbol_window_low_slot sh -c '$(CI_BENCH) +test=workload +slot_limit=1200 +period_ns=8.333 \
 	  | grep "in the symbol window exceeds the 1200-cycle slot"'
+	@$(CI_STEP) frame_count_wrap sh -c '$(CI_BENCH) +test=frame_count +period_ns=8.333 | grep "^BENCH PASS"'
 	@$(CI_STEP) ci_flow $(MAKE) --no-print-directory ci-flow
 	@$(CI_STEP) four_state scripts/four_state_check.sh
 	@$(CI_STEP) four_state_without_reset sh -c '! scripts/four_state_check.sh +reset=0'

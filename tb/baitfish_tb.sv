@@ -1596,6 +1596,10 @@ module baitfish_tb;
       "scan_idle": begin
         test_scan_idle();
         test_scan_held();
+      end
+      "frame_count": begin
+        test_scan_idle();
+        test_scan_held();
         test_frame_count();
       end
       default: fail($sformatf("unknown test %s", test));
