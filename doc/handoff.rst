@@ -113,9 +113,9 @@ bus (out_data, out_chan, out_valid, out_start, out_end, out_error) or on out_clk
 The bus's timing against out_clk is in the board timing sheet. In the functional mode
 test_mode and scan_en are held low, so they and the scan outputs carry no arcs. The scan
 inputs keep arcs to the registers that they reach, where the functional SDC sets only a
-maximum delay, except scan_in[0]: in release 1.2 its chain starts at the output port's
-falling-edge out_end register, which runs on clk_div4 (first item above), so the model has 52
-arcs where release 1.1's had 53.
+maximum delay, except scan_in[0]: in release 1.2 its chain started at the output port's
+falling-edge out_end register, which runs on clk_div4 (first item above), so the model had 52
+arcs where release 1.1's had 53. Release 1.3's model has 52 arcs too.
 
 Read-back check
 ---------------
@@ -144,7 +144,7 @@ Results
 -------
 
 ``make handoff`` and ``make handoff-check`` ran on the layouts of the chip's last sign-off run
-(release 1.2, ``make signoff`` in a clean checkout of commit 1c75b7e with an empty build), as
+(release 1.3, ``make signoff`` in a clean checkout at commit a658751), as
 steps of ``make signoff-checks``,
 and so did both bad inputs, which failed as they must. The hand-off holds 26 files and its manifest. The
 partition's figures are the same as on the chip closure layout, since the partition did not

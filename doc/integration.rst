@@ -8,8 +8,9 @@ are for the team that puts the chip on its board and tests it. Pin numbers are t
 Baitfish-RX pad list, and every timing figure is taken at the chip's pins, so the bond wires,
 the package and the traces belong to the board's budget.
 
-These notes are those of release 1.2, the layout of commit 1c75b7e. Both levels are signed
-off. The clock tree misses two of the specification's own tree targets (section Open items).
+These notes are those of release 1.3, the layout of commit 5ae5609 signed off at commit
+a658751. Both levels are signed off. The clock tree misses three of the specification's own
+tree targets (section Open items).
 
 Supplies
 --------
@@ -245,8 +246,8 @@ Constraints. The record formats are in the Baitfish-RX interface, sections Sampl
 Output bus.
 
 The sheet's section Measured at the pins gives every pin's margin at the three corners, on the
-extracted layout of the last sign-off run (release 1.2, ``make signoff`` in a clean checkout
-of commit 1c75b7e). Every pin meets its
+extracted layout of the last sign-off run (release 1.3, ``make signoff`` in a clean checkout
+at commit a658751). Every pin meets its
 requirement in both modes. The worst margins over the three corners in the functional mode
 are:
 
@@ -257,35 +258,36 @@ are:
      - setup (ns)
      - hold (ns)
    * - smp_data, smp_valid, smp_sof, smp_chan against smp_clk
-     - +4.157
-     - +1.210
+     - +4.197
+     - +1.125
    * - out_* against out_clk, into 10 pF
-     - +5.22
-     - +6.34
+     - +5.19
+     - +6.35
    * - spi_miso against SCLK
-     - +26.1
-     - +53.1
+     - +26.5
+     - +53.0
    * - spi_mosi and spi_cs_n against SCLK
-     - +26.4
-     - +0.27
+     - +26.8
+     - +0.28
 
 In scan shift, where the tester drives the inputs 2 ns after the clock edge, the closest is
-the sample bus at +0.170 ns of hold and spi_mosi at +0.764 ns.
+the sample bus at +0.045 ns of hold and spi_mosi at +0.988 ns.
 
 - The east I/O supply pads (pins 37 to 40) face the keep-out.
 
 Power
 -----
 
-The chip takes 28.8 mW (28.76) on the activity of the testbench's sustained workload, with all eight
+The chip takes 29.3 mW (29.26) on the activity of the testbench's sustained workload, with all eight
 channels decoding. The figure is from the final netlist with extracted parasitics, in the
 functional mode at 120 MHz and at the typical corner. Static IR drop with the supply pads as
-sources is 0.36% on VDD and 0.29% on VSS, against 2.0% for the top (3% per rail, less 1.0%
+sources is 0.39% on VDD and 0.30% on VSS, against 2.0% for the top (3% per rail, less 1.0%
 inside viterbi_acs).
 
 The power and IR figures and the other figures of these notes come from the chip's sign-off
 run in ``make signoff`` (``signoff run signoff/baitfish_rx.toml -j 8 --record``) from a
-clean checkout of commit 1c75b7e with an empty build (release 1.2).
+clean checkout at commit a658751 (release 1.3), on the layout that the same checkout built
+from synthesis at commit 5ae5609.
 
 Memory timing
 -------------
@@ -302,29 +304,29 @@ files of the last sign-off run:
      - request (ns)
      - return (ns)
    * - 0
-     - 5.538
-     - 0.827
+     - 5.618
+     - 0.940
    * - 1
-     - 5.994
-     - 1.087
+     - 6.089
+     - 1.119
    * - 2
-     - 5.947
-     - 0.455
+     - 5.936
+     - 0.832
    * - 3
-     - 6.323
-     - 0.457
+     - 4.362
+     - 0.202
    * - 4
-     - 5.177
-     - 0.809
+     - 5.797
+     - 0.974
    * - 5
-     - 5.966
-     - 1.100
+     - 5.012
+     - 0.666
    * - 6
-     - 5.704
-     - 1.029
+     - 5.688
+     - 1.083
    * - 7
-     - 5.843
-     - 1.145
+     - 6.012
+     - 1.065
 
 The request is the worst path into the SRAM's address, data, mask and enable pins, and the
 return the worst path through its read data to the register that takes it.
@@ -332,8 +334,8 @@ return the worst path through its read data to the register that takes it.
 Metal fixes and spare cells
 ---------------------------
 
-The flow places spare cells from commit 1245bd3 on: release 1.2's layout holds them, and
-release 1.1's has none. The base layers hold 102 clusters of spare cells on a 200 um grid over the
+The flow places spare cells from commit 1245bd3 on: release 1.3's layout holds 1,020 of them
+(1.68% of 60,805 standard cells), and release 1.1's has none. The base layers hold 102 clusters of spare cells on a 200 um grid over the
 standard-cell area and a 100 um grid between the bank ladder and viterbi_acs, where the
 sequencer, the register file with the SPI slave and the crossbar's arbitration are placed.
 Each cluster has two sg13g2_dfrbpq_1, an sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_a21oi_1,
@@ -363,7 +365,8 @@ corner. runs/spare_cells.rst has their map. A fix in metal alone goes as follows
 
 ``make metal-fix-drill`` takes these steps on the finished database with no change of
 function: a spare flop joins a register file bit's leaf net, D and reset, and a spare
-inverter takes the bit's output, both outputs open. On release 1.2's layout it routed the 7
+inverter takes the bit's output, both outputs open. It has not been run on release 1.3's
+layout. On release 1.2's layout it routed the 7
 changed nets with no marker and kept every other net's wiring and every cell as they were;
 setup and hold were unchanged, and the leaf came 3 ps later with under 2 ps more slew (the
 chip metal fix drill record, which lists what the drill does not show).
@@ -371,21 +374,21 @@ chip metal fix drill record, which lists what the drill does not show).
 Open items
 ----------
 
-Every sign-off check of both levels passed in ``make signoff`` of commit 1c75b7e (release
-1.2), and so did the project's own checks but one: the clock tree's own targets, with the
-clk_core trunk built before the tree, are missed in two of their figures after six attempts
-(signoff/pending, the clock trunk record).
+Every sign-off check of both levels passed in ``make signoff`` at commit a658751 (release
+1.3), and so did the project's own checks but one: the clock tree's own targets, with the
+clk_core trunk built before the tree, are missed in three of their figures (signoff/pending,
+the receiver mends layout record).
 
-- clk_core's skew between communicating registers is 0.330 ns at the slow corner (0.321 ns in
-  scan shift) against 0.3 ns, between the sample writer's request data registers and the
-  crossbar's write data registers. Timing is met on those paths (setup +0.370 ns and hold
-  +0.033 ns over the chip), so the miss is of the tree's own target, not of a path.
-- One SRAM of 11 leads its request registers outside 0 to 0.5 ns at the slow corner (the
-  Viterbi control's metric SRAM, -0.032 ns), three at the typical and five at the fast
-  corner (-0.058 ns at worst): those request registers are clocked up to 0.06 ns before
-  their SRAM, and every SRAM path meets setup and hold.
-- clk_core's insertion (2.783 ns against 3.0 ns) and smp_clk's skew (0.295 ns against 0.3 ns)
-  are met. The clock pins' slew is at most 124.6 ps at the typical corner against 150 ps.
+- clk_core's insertion is 3.534 ns at the slow corner against 3.0 ns, and its skew between
+  communicating registers 0.812 ns (0.760 ns in scan shift) against 0.3 ns. One register
+  sets both, the FFT's result_valid, which is clocked 0.76 ns after the rest of the FFT
+  through two of the ECO's far-leaf buffers. Timing is met on its paths (setup +0.202 ns and
+  hold +0.030 ns over the chip), so the miss is of the tree's own target, not of a path.
+- Two SRAMs of 11 lead their request registers outside 0 to 0.5 ns at the slow corner (bank
+  3 at -0.338 ns at worst), five at the typical and fast corners. Every SRAM path meets
+  setup and hold, bank 3's return path with +0.202 ns.
+- smp_clk's skew (0.276 ns against 0.3 ns) is met. The clock pins' slew is at most 127.8 ps
+  at the typical corner against 150 ps.
 
 Release 1.1 (commit e8c4fec), whose trunk is built in the ECO, meets every tree target and
 rebuilds from its commit; it has no spare cells.

@@ -1,8 +1,9 @@
 Mutant survivors
 ================
 
-From ``make ci`` on commit fa526cb. The chip's bench catches 27 of 30 mutants
-over all modules and 15 of 20 in control logic. The partition, tested where it
+From ``make ci`` on commit fa526cb, and the same figures on commit 5ef6b94,
+whose draw differs by the tracker's clock gate row below. The chip's bench
+catches 27 of 30 mutants over all modules and 15 of 20 in control logic. The partition, tested where it
 stands in the chip's bench, catches 29 of 30 and 15 of 20. The low_snr,
 overrun and field_starts runs were added for survivors of earlier draws. The
 remaining survivors change no output that a bench can see, for these reasons.
@@ -15,10 +16,12 @@ remaining survivors change no output that a bench can see, for these reasons.
    * - host_bit_buffer.sv:67, busy stuck at 1
      - hb_bit then also loads while idle, but it is read only with hb_valid, which always
        loads with it
-   * - frame_sequencer.sv:701, front_abandon inverted (eq_parity)
+   * - tracker.sv:175, ~rst_n stuck at 1 in the clock gate's enable
+     - the tracker's gate stays open, which costs power only
+   * - frame_sequencer.sv:706, front_abandon inverted (eq_parity)
      - the equalizer never starts while its channel's back job is queued or running, so the
        two soft buffers are never in use together and a stuck parity reads the same values
-   * - frame_sequencer.sv:426, queue-full term stuck at 1
+   * - frame_sequencer.sv:431, queue-full term stuck at 1
      - the job queue refuses a push when full, and the dropped block kills the channel one
        cycle later either way
    * - tracker.sv:418, advance stuck at 1

@@ -89,4 +89,79 @@ resized), from ``scripts/clock_eco_changes.py``:
 Sign-off
 --------
 
-SIGNOFF_PLACEHOLDER
+``make signoff`` in the clean checkout at commit a658751 passed 24 of 25
+steps in 7,002 s (the layouts up to date). Both levels gave SIGNOFF PASS:
+viterbi_acs 27 checks in 343 s, the lock included, with release 1.2's
+figures (setup +0.837 ns, hold +0.138 ns), and baitfish_rx 30 checks in
+5,533 s, the lock, lvs, levels, the kit's DRC deck, gate-level simulation,
+equivalence, crossings with the SPI reset waiver in its two entries, and
+mutants among them. The own clock tree check failed, as listed in
+signoff/pending; every other own step passed, each bad input failing as it
+must.
+
+The sign-off runs' verdict lines, the steps and the tree check's misses are in
+``receiver_mends_signoff.txt``.
+
+The sign-off's bench and gate-level runs are those of commit a658751. The
+bench runs that test the mends (sof, overrun and scan_idle, extended, and
+the FRAME_COUNT wrap in the landing checks) came at later commits, whose
+layout inputs are unchanged. They pass at RTL in ``make ci`` at commit
+5ef6b94 (12 of 12 steps, 1,538 s, in a clean clone with an empty HOME) and
+were not run on the netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - setup (slow), func; hold (fast), func and shift (ns)
+     - +0.370; +0.033, +0.033
+     - +0.202; +0.036, +0.030
+   * - hold (slow), func and shift (ns)
+     - +0.094, +0.094
+     - +0.131, +0.045
+   * - shift port register skew (ns), limit 1.2
+     - 1.144
+     - 1.197
+   * - clk_core insertion (slow), func and shift (ns), target 3.0
+     - 2.783, 2.806
+     - 3.534, 3.534
+   * - clk_core skew (slow), func and shift (ns), target 0.3
+     - 0.330, 0.321
+     - 0.812, 0.760
+   * - smp_clk skew (slow) (ns), target 0.3
+     - 0.295
+     - 0.276
+   * - SRAM leads (slow), window 0 to 0.5 (ns)
+     - -0.032 to 0.369
+     - -0.338 to 0.394
+   * - clock pin slew at the typical corner (ps), limit 150
+     - 124.6
+     - 127.8
+   * - ECO clock cells added, removed, resized
+     - 71, 56, 1
+     - 135, 135, 0
+   * - synthesized cells; placed cells; cell area (um2)
+     - 98,103; 60,392; 972,575
+     - 98,440; 61,486; 988,073
+   * - wire length (um); vias
+     - 3,754,898; 435,321
+     - 3,879,481; 442,582
+   * - power on the workload at the typical corner (mW); IR drop on VDD, VSS
+     - 28.76; 0.36%, 0.29%
+     - 29.26; 0.39%, 0.30%
+
+The tree's figures are set by a single register. The FFT's ``result_valid``
+is clocked 3.534 ns after clk_core's pad, 0.76 ns after the FFT's mean of
+2.772 ns. It stands at (1397, 1089) um beside the sequencer, and its clock
+comes from the FFT gate's clone 2, whose branch lies around (1013, 1508) um,
+through two of the ECO's far-leaf buffers in series (``clock_leaf20125`` at
+(954, 1062) um and ``clock_leaf23386`` at (1176, 1032) um). Clone 1's leaf
+net lies about 120 um from it. The next measure is to give such a register to
+the clone whose branch is nearest when the clones are made, instead of
+buffering the far leaf in the ECO. The worst SRAM lead is bank 3's, -0.338 ns
+against the window of 0 to 0.5 ns. Every path meets setup and hold, and bank
+3 keeps +0.202 ns on its return path (``scripts/bank_slack.sh``).
+
+Not run: the metal fix drill on this layout, and ``make release``.

@@ -412,11 +412,31 @@ reach is left empty.
      - clean (kit's deck)
      -
      - 1c75b7e, 043736b
+   * - baitfish_rx
+     - receiver_mends: the chip from synthesis on the RTL with the four receiver mends, release 1.2's flow (``make gds-baitfish_rx`` in a clean checkout of commit 5ae5609, empty chip build and HOME), at global route
+     - global route, no overflow; the shift mode's hold session on the global routes cost the Viterbi control's clock gate enables about 0.5 ns
+     - -0.457
+     - -28.405
+     - +0.052 (fast)
+     - 0
+     -
+     -
+     - 5ae5609
+   * - baitfish_rx and viterbi_acs
+     - release 1.3 (receiver_mends): ``make signoff`` in the same checkout at commit a658751, every layout stage up to date
+     - finished GDS; SIGNOFF PASS at both levels (27 and 30 checks, the lock included); 24 of 25 steps, the own clock tree check failing (insertion 3.534 ns against 3.0, skew 0.812 ns against 0.3, 2 of 11 SRAM leads outside at slow; signoff/pending); make release not run
+     - 0 (+0.202)
+     - 0
+     - +0.030 (fast, shift)
+     - 0 (routed)
+     - clean (kit's deck)
+     - 2,211,746
+     - 5ae5609, a658751
 
 A WNS of 0 is followed by the worst slack in parentheses. The partition's hold
 after the tree is the tree step's report, read before the hook that repairs it
 (the hook's repair then found no hold violation). The flow as it now stands is
-release 1.2's (commit 1c75b7e): that of chip tree run i with the filler rows open
+release 1.2's (commit 1c75b7e), which release 1.3 runs unchanged on the mended RTL: that of chip tree run i with the filler rows open
 and the ECO of the clock tree ECO record's sixth attempt (e8c4fec), with the
 spare cells, the RTL scan enable gate and the clk_core trunk before the tree
 added at commit 1245bd3, and the third to sixth trunk attempts' changes (spare
@@ -426,8 +446,8 @@ those that each record describes.
 Pictures of the placed levels: ``baitfish_rx_place.png`` and
 ``viterbi_acs_place.png`` (``make pictures``); of the routed levels:
 ``baitfish_rx_route.png`` (``make route-picture``, on the final database of
-release 1.2's sign-off run, commit 1c75b7e; release 1.1's is in the history at
-commit d5af62c) and ``viterbi_acs_route.png``. ``signoff.csv`` is
+release 1.3's sign-off run, commit a658751; release 1.2's is in the history at
+commit 4b30861 and release 1.1's at d5af62c) and ``viterbi_acs_route.png``. ``signoff.csv`` is
 written by ``signoff run --record`` and holds the figures that the record check
 compares.
 

@@ -16,49 +16,71 @@ are in [doc/interface.rst](doc/interface.rst), the review findings with their te
 board and testing it are in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 [runs/](runs/runs.rst).
 
-**State: release 1.2 is signed off at both levels (SIGNOFF PASS), and `make release` passed
-on it. Its clock tree misses two of the specification's own tree targets, clk_core skew
-between communicating registers (0.330 ns against 0.3) and the SRAM lead window (1 of 11
-SRAMs at -0.032 ns at the slow corner), which stand in signoff/pending after six attempts;
-release 1.1, which met them, stays buildable from its commit (below).** Release 1.2 is the
-layout of commit 1c75b7e, on which `make release` passed at commit 043736b.
+**State: release 1.3 is signed off at both levels (SIGNOFF PASS). It is release 1.2's flow
+on the RTL with four receiver mends. Its clock tree misses the specification's own tree
+targets for clk_core insertion (3.534 ns against 3.0), skew between communicating registers
+(0.812 ns against 0.3) and the SRAM lead window (2 of 11 SRAMs outside at the slow corner),
+which stand in signoff/pending; release 1.1, which met them, stays buildable from its
+commit (below).** `make release` has not been run on release 1.3.
 
-Release 1.2 adds to release 1.1 clusters of spare cells in the base layers for a fix in metal
-alone (the spare cell record, [runs/spare_cells.rst](runs/spare_cells.rst), and the metal fix
-drill, [runs/metal_fix_drill.rst](runs/metal_fix_drill.rst)), the scan enable gate moved
-from the layout flow into the RTL (`rtl/scan_enable_gate.sv`, with a bench run that holds
-scan_en high in functional mode), and the clk_core trunk built before the tree instead of in
-the ECO (the clock trunk record, [runs/clock_trunk.rst](runs/clock_trunk.rst)).
+Release 1.3 mends four receiver defects against the interface and the specification, each
+in a commit that names it, with a bench test that failed before the mend and passes after
+it:
 
-- `make signoff` in a clean checkout of commit 1c75b7e beside the sign-off lock, with an empty
-  `build/` (a link to an empty folder) and an empty HOME, rebuilt both levels from synthesis
-  and passed 24 of 25 steps in 15,884 s (265 minutes). The step that failed is the own clock
-  tree check, whose misses are listed in signoff/pending. Its chip databases from placement
-  to the final stage were byte for byte those of the sixth attempt's development run.
+| mend | RTL | bench test |
+|---|---|---|
+| crossbar port 7 changes hands between the equalizer and the memory test only between accesses, so reception off during a front stage no longer stalls or hangs it | `baitfish_core.sv`, `register_file.sv` | `+test=overrun`: reception off during the FFT, during the equalizer pass and off then at once on, STAGE_MAX at most 1,600, one overrun per held slot, a later frame decoded |
+| a close record leaves only once no bit of its channel is left in the host-bit buffer, so nothing of a killed frame follows its abort record | `viterbi_control.sv`, `frame_sequencer.sv` | `+test=sof` (early smp_sof 8 to 14 samples into block 6) and `+test=overrun` (a reception-off kill during a decode) |
+| STAGE_MAX and OVERRUN_COUNT keep their values over a soft reset | `frame_sequencer.sv` | `+test=overrun`: every register read before and 2 us after CONTROL 0x03 |
+| FRAME_COUNT wraps | `register_file.sv` | `+test=frame_count`: 264 frames, FRAME_COUNT 8; a step of `make ci`, since its 28 ms are too long for the gate-level runs |
+
+The same release states the scan shift strobe window that the shift constraints hold
+(scan_out steady from 24 ns after a rising edge to 2 ns after the next), narrows the reset
+crossing waiver into the SPI unit to its named registers with the argument that holds when
+SCLK runs at the release, and fills in the interface's and the specification's facts that a
+verifier had to guess. The run record is [runs/receiver_mends.rst](runs/receiver_mends.rst).
+
+- `make gds-baitfish_rx` in a clean checkout of commit 5ae5609 with an empty chip build and an
+  empty HOME rebuilt the chip from synthesis in 8,790 s, beside the partition built from the
+  same sources (`make abstract-viterbi_acs`), whose RTL, constraints and settings are
+  release 1.2's. `make signoff` then ran in the same checkout at commit a658751, whose layout
+  inputs are those of 5ae5609, so every layout stage of both levels matched its stamp, and
+  passed 24 of 25 steps in 7,002 s. The step that failed is the own clock tree check.
 - `signoff run signoff/viterbi_acs.toml -j 8 --record`: SIGNOFF PASS (27 checks, the lock
-  included; 411 s).
-- `signoff run signoff/baitfish_rx.toml -j 8 --record`: SIGNOFF PASS (30 checks: lock, lvs 26
-  of 26, levels, the kit's DRC deck with 863 rules and density, routing, antenna, slack,
-  clocks, electrical, power, IR, gate-level simulation (24 of 24), equivalence and mutants
-  among them; 6,330 s).
+  included; 343 s).
+- `signoff run signoff/baitfish_rx.toml -j 8 --record`: SIGNOFF PASS (30 checks: lock, lvs,
+  levels, the kit's DRC deck and density, routing, antenna, slack, clocks, electrical, power,
+  IR, gate-level simulation, equivalence, crossings and mutants among them; 5,533 s).
 - The own checks: 20 of 21 steps pass, each with its bad input failing as it must: scan
   shift, four-state, flat timing, per-bank slack, board timing, the ECO wire check, the chip's
-  keep-out and layer targets and the hand-off. `scripts/clock_tree_check.sh` fails: clk_core
-  insertion 2.783 ns (2.806 ns in scan shift) and smp_clk skew 0.295 ns meet their targets;
-  clk_core skew 0.330 ns (0.321 ns) against 0.3, and 1 of 11 SRAM leads outside 0 to 0.5 ns at
-  the slow corner (-0.032 ns; 3 at the typical corner, 5 at the fast one, -0.058 ns at worst).
-- `make release` in the same checkout at commit 043736b, which commits that run's record
-  (runs/signoff.csv and the board timing sheet), on the same build, passed in 2,421 s:
-  `signoff run --release` gives SIGNOFF PASS at viterbi_acs (28 checks, the lock and the record
-  check, 20 of 20, included) and at baitfish_rx (31 checks, the lock and the record check, 21 of
-  21, included).
-- Setup +0.370 ns, hold +0.033 ns (fast, both modes), the scan shift port register skew
-  1.144 ns against 1.2, the clock pins' slew at most 124.6 ps at the typical corner against
-  150 ps, IR drop 0.36% and 0.29%, 28.76 mW on the workload.
-- The metal fix drill (`make metal-fix-drill`) on that build's final database: a spare flop
-  and inverter connected and routed in metal alone with no change of function, 7 nets routed
-  with no marker, every other net's wiring and every cell unchanged, setup and hold
-  unchanged.
+  keep-out and layer targets and the hand-off. `scripts/clock_tree_check.sh` fails on
+  clk_core insertion 3.534 ns, skew 0.812 ns and 2 of 11 SRAM leads outside 0 to 0.5 ns at
+  the slow corner (-0.338 ns); smp_clk skew 0.276 ns meets its target. One register sets
+  the first two, the FFT's result_valid, about 440 um from its clock gate clone's branch
+  behind two of the ECO's far-leaf buffers in series (the run record).
+- The sign-off's bench and gate-level runs are those of commit a658751. The bench tests of
+  the mends came at later commits, which change only the bench, its cases and `make ci`;
+  they pass at RTL in `make ci` at commit 5ef6b94 and were not run on the netlists.
+- Setup +0.202 ns, hold +0.030 ns (fast, shift; +0.036 ns in func), the scan shift port
+  register skew 1.197 ns against 1.2, the clock pins' slew at most 127.8 ps at the typical
+  corner against 150 ps, IR drop 0.39% and 0.30%, 29.26 mW on the workload.
+- Detailed routing started at -0.457 ns of setup slack at global route (119 endpoints),
+  against -1.120 ns in release 1.2; the worst endpoints were the Viterbi control's cloned
+  clock gate enables, which met timing before the shift mode's hold session on the global
+  routes.
+
+**Release 1.2** is the layout of commit 1c75b7e, signed off at both levels with the same two
+tree targets open (clk_core skew 0.330 ns, 1 of 11 SRAM leads at -0.032 ns), and `make
+release` passed on it at commit 043736b. It added to release 1.1 clusters of spare cells in
+the base layers for a fix in metal alone (the spare cell record,
+[runs/spare_cells.rst](runs/spare_cells.rst), and the metal fix drill,
+[runs/metal_fix_drill.rst](runs/metal_fix_drill.rst), whose `make metal-fix-drill` ran on
+release 1.2's layout at commit 043736b and has not been run on release 1.3's), the scan
+enable gate in the RTL (`rtl/scan_enable_gate.sv`), and the clk_core trunk built before the
+tree (the clock trunk record, [runs/clock_trunk.rst](runs/clock_trunk.rst)). `make signoff`
+of commit 1c75b7e in a clean checkout with an empty build passed 24 of 25 steps in 15,884 s
+(viterbi_acs 27 checks and baitfish_rx 30, SIGNOFF PASS), setup +0.370 ns, hold +0.033 ns,
+28.76 mW.
 
 With the trunk before the tree the specification's tree targets have been missed by six
 attempts (the clock trunk record):
@@ -120,7 +142,7 @@ The routed pictures of the development runs are
 [runs/baitfish_rx_route_trunk3.png](runs/baitfish_rx_route_trunk3.png) (third),
 [runs/baitfish_rx_route_trunk4.png](runs/baitfish_rx_route_trunk4.png) (fourth) and
 [runs/baitfish_rx_route_trunk5.png](runs/baitfish_rx_route_trunk5.png) (fifth); release
-1.2's is the one above.
+1.3's is the one above, and release 1.2's is in the history at commit 4b30861.
 
 **Release 1.1** is the layout of commit e8c4fec, signed off at both levels with its clock
 tree meeting the specification's own tree targets; `make release` passed on it at commit
@@ -175,17 +197,19 @@ review finding or a failing test, and its commit names it.
 ## Targets and measured results
 
 Figures at 8.333 ns and the slow corner (1.08 V, 125 C) with 5% derates and 250 ps of setup
-uncertainty. The chip's and the partition's figures are release 1.2's: the sign-off runs of
-`make signoff` in a clean checkout of commit 1c75b7e with an empty build (`signoff run
-signoff/NAME.toml -j 8 --record`, figures in runs/signoff.csv, recorded at commit 043736b),
-which rebuilt both levels from synthesis. The own checks are the same run's steps. Bench and
-mutant figures are from the chip's run. Placement figures are from the runs in
-[runs/runs.rst](runs/runs.rst) on commit 47efb57. `make ci` (`.ci/run`) in clean clones with
-an empty HOME passed 11 of 11 steps at commits e8c4fec and 56584f5 (1,005 s and 1,107 s), on
-the release 1.2 development flow at commits 15d88d6, 1d120cb and ac23afb (1,156 s, 1,413 s and
-1,519 s, the latter two beside layout runs), and at commits a6955e6 and 4b30861 (1,454 s and
-1,343 s, beside the release's runs; the later commits change only the README and the run
-table). Release 1.1's figures are in the history of this file at commit d5af62c.
+uncertainty. The chip's and the partition's figures are release 1.3's: the sign-off runs of
+`make signoff` in a clean checkout at commit a658751 (`signoff run signoff/NAME.toml -j 8
+--record`, figures in runs/signoff.csv), on the layout that `make gds-baitfish_rx` built
+there from synthesis at commit 5ae5609 (the run record,
+[runs/receiver_mends.rst](runs/receiver_mends.rst)). The own checks are the same run's steps.
+Bench and mutant figures are from the chip's run; the mends' bench tests came later and pass
+at RTL in `make ci`. Placement figures are from the runs in [runs/runs.rst](runs/runs.rst) on
+commit 47efb57. `make ci` (`.ci/run`) in clean clones with an empty HOME passed 11 of 11
+steps at commits e8c4fec and 56584f5 (1,005 s and 1,107 s), on the release 1.2 development
+flow at commits 15d88d6, 1d120cb and ac23afb (1,156 s, 1,413 s and 1,519 s), at commits
+a6955e6 and 4b30861 (1,454 s and 1,343 s), and 12 of 12 steps, the FRAME_COUNT wrap added,
+at commit 5ef6b94 (1,538 s, beside the release 1.3 sign-off run). Release 1.2's figures are
+in the history of this file at commit 3808b52, release 1.1's at d5af62c.
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -193,63 +217,71 @@ table). Release 1.1's figures are in the history of this file at commit d5af62c.
 | sequencer overruns (bench_overruns) | 0 | 0 | met |
 | three symbol periods, all eight channels mid-frame (bench_window_symbols, bench_window_slot_cycles) | 43,200 cycles, every channel-symbol's stages at most 1,800 cycles, no overrun | 24 of 24 channel-symbols checked in 43,200 cycles, STAGE_MAX 1,287, OVERRUN_COUNT 0, at RTL and on both netlists ([runs/symbol_window.rst](runs/symbol_window.rst)) | met |
 | read latency, every bank (bench_read_latency) | at most 6 cycles, equal for all banks | 4 on all eight banks | met |
-| mutants caught, baitfish_rx | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | met |
+| mutants caught, baitfish_rx | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 (sign-off at a658751, and `make ci` at 5ef6b94 with the mends' tests) | met |
 | mutants caught, viterbi_acs | 26 of 30, 14 of 20 in control | 29 of 30, 15 of 20 | met |
-| coverage, both levels, in CI | 90% of lines and branches | chip 99.08% lines, 98.12% branches (98.32% before the RTL scan enable gate of commit 930a0bc: two idle branches of the sample FIFO were reached only while scan_en opened its clock gates); partition 100% | met |
-| synthesized cells, baitfish_rx | at most 1.5 x 49,000 | 98,103 with Yosys buffers, 46,205 without | met (size check) |
+| coverage, both levels, in CI | 90% of lines and branches | chip 99.09% lines, 98.15% branches (98.32% before the RTL scan enable gate of commit 930a0bc: two idle branches of the sample FIFO were reached only while scan_en opened its clock gates); partition 100% | met |
+| synthesized cells, baitfish_rx | at most 1.5 x 49,000 | 98,440 with Yosys buffers, 46,373 without | met (size check) |
 | synthesized cells, viterbi_acs | at most 1.5 x 15,000 | 9,430 at ACS_UNITS 32 | met (size check) |
 | die outline (die_area_um2) | at most 6,932,700 um2 | 2,633 x 2,633 um | met |
 | core utilization at floorplan | 53% | 52.7% (core 1,905 um, die 2,633 um) | met |
 | northeast 300 x 300 um keep-out | free of cells, macros, Metal1 to Metal5 | free in the routed database and the finished GDS (`scripts/chip_targets.sh`) | met |
 | signal layers | Metal1 to Metal5 | no signal wire above Metal5, every port shape above it on a bond pad (`scripts/chip_targets.sh`, which stands in for the chip) | met |
-| scan chains | four, balanced, every chain shifts | four of 1,879 to 1,880 flops, the spare flops left out, each shifting through the final netlist; chains 0, 1 and 2 lead with falling-edge flops and shift in one cycle fewer than they have flops (1,879, 1,878 and 1,878 cycles; `scripts/scan_shift_check.sh`) | met |
+| scan chains | four, balanced, every chain shifts | four of 1,880 flops each as `scripts/scan_shift_check.sh` counts them, the spare flops left out, each shifting through the final netlist (3,915 cycles shifted) | met |
 | no control output unknown after reset | four-state check | passes on both final netlists | met |
-| viterbi_acs full sign-off on its routed GDS | SIGNOFF PASS | PASS in `make signoff`, 27 checks, the lock included (setup +0.837 ns, hold +0.138 ns, 0.734 mW), and `signoff run --release` PASS, 28 checks, the record check included (`make release` at 043736b) | met |
-| baitfish_rx full sign-off on its finished GDS | SIGNOFF PASS | PASS in `make signoff`, 30 checks (lock, lvs 26 of 26 and levels included), and `signoff run --release` PASS, 31 checks, the record check included (`make release` at 043736b) | met |
-| chip setup, func, slow corner, extracted | slack at least 0 | +0.370 ns (sign-off and flat timing) | met |
-| chip hold, func, all corners | slack at least 0 | +0.033 ns (fast), +0.056 ns (typical), +0.094 ns (slow) | met |
-| chip hold, shift, all corners | slack at least 0 | +0.033 ns (fast), +0.056 ns (typical), +0.094 ns (slow), recovery and removal met | met |
-| per-bank slack, slow corner, extracted (`scripts/bank_slack.sh`) | request and return at least 0 | request +5.18 to +6.32 ns, return +0.455 (bank 2) to +1.15 ns; table below | met |
-| board timing sheet, every signal pin, both modes, three corners ([doc/board_timing.rst](doc/board_timing.rst), `scripts/board_timing.sh`) | margin at least 0 | met at every pin: sample bus +4.157 ns setup, +1.210 ns hold; output bus +5.22 ns, +6.34 ns; spi_miso +26.1 ns; closest in scan shift the sample bus +0.170 ns and spi_mosi +0.764 ns of hold | met |
-| clock tree (`scripts/clock_tree_check.sh`, specification's tree targets, no derates) | clk_core insertion 3.0 ns (slow), 0.3 ns skew between communicating registers, SRAM lead 0 to 0.5 ns | insertion 2.783 ns (2.806 ns in shift) met; skew 0.330 ns (0.321 ns in shift; 0.259 and 0.212 ns at the typical and fast corners) missed; smp_clk 1.816 ns and 0.295 ns against 2.5 and 0.3 ns met; SRAM leads -0.032 to 0.369 ns at the slow corner, 1 of 11 outside the window (3 at the typical, 5 at the fast corner, -0.058 ns at worst) missed. Six attempts with the trunk before the tree ([runs/clock_trunk.rst](runs/clock_trunk.rst)); release 1.1 met every target with the trunk in the ECO | missed, in signoff/pending |
-| ECO on the routed chip routes only the nets that it changed (`scripts/eco_wires_check.sh`) | every other net's wiring unchanged, every changed net routed | 58,565 of 58,565 other nets unchanged as written in the DEF, 103,401 patches included; 255 of 255 changed nets routed, 56 of 56 removed nets gone | met |
-| port register skew, shift | 1.2 ns | 1.144 ns (slow), the output port's falling-edge `out_data[6]` | met |
-| clock pin slew, typical | 150 ps | 124.6 ps worst (0 of 6,613 pins over), after the ECO's leaf rounds ([runs/clock_trunk.rst](runs/clock_trunk.rst)) | met |
+| viterbi_acs full sign-off on its routed GDS | SIGNOFF PASS | PASS in `make signoff`, 27 checks, the lock included (setup +0.837 ns, hold +0.138 ns, 0.734 mW); `make release` not run on release 1.3 | met |
+| baitfish_rx full sign-off on its finished GDS | SIGNOFF PASS | PASS in `make signoff`, 30 checks (lock, lvs and levels included); `make release` not run on release 1.3 | met |
+| chip setup, func, slow corner, extracted | slack at least 0 | +0.202 ns (sign-off and flat timing) | met |
+| chip hold, func, all corners | slack at least 0 | +0.036 ns (fast), +0.077 ns (typical), +0.131 ns (slow) | met |
+| chip hold, shift, all corners | slack at least 0 | +0.030 ns (fast), +0.077 ns (typical), +0.045 ns (slow), recovery and removal met | met |
+| per-bank slack, slow corner, extracted (`scripts/bank_slack.sh`) | request and return at least 0 | request +4.36 to +6.09 ns, return +0.202 (bank 3) to +1.12 ns; table below | met |
+| board timing sheet, every signal pin, both modes, three corners ([doc/board_timing.rst](doc/board_timing.rst), `scripts/board_timing.sh`) | margin at least 0 | met at every pin: sample bus +4.197 ns setup, +1.125 ns hold; output bus +5.19 ns, +6.35 ns; spi_miso +26.5 ns; closest in scan shift the sample bus +0.045 ns and spi_mosi +0.988 ns of hold | met |
+| clock tree (`scripts/clock_tree_check.sh`, specification's tree targets, no derates) | clk_core insertion 3.0 ns (slow), 0.3 ns skew between communicating registers, SRAM lead 0 to 0.5 ns | insertion 3.534 ns (3.534 ns in shift) missed; skew 0.812 ns (0.760 ns in shift; 0.646 and 0.518 ns at the typical and fast corners) missed, both set by the FFT's result_valid behind two ECO leaf buffers; smp_clk 1.802 ns and 0.276 ns against 2.5 and 0.3 ns met; SRAM leads -0.338 to 0.394 ns at the slow corner, 2 of 11 outside the window (5 at the typical and fast corners) missed. Release 1.2 had insertion 2.783 ns and skew 0.330 ns ([runs/receiver_mends.rst](runs/receiver_mends.rst), [runs/clock_trunk.rst](runs/clock_trunk.rst)); release 1.1 met every target with the trunk in the ECO | missed, in signoff/pending |
+| ECO on the routed chip routes only the nets that it changed (`scripts/eco_wires_check.sh`) | every other net's wiring unchanged, every changed net routed | 59,491 of 59,491 other nets unchanged as written in the DEF, 103,627 patches included; 350 of 350 changed nets routed, 70 of 70 removed nets gone | met |
+| port register skew, shift | 1.2 ns | 1.197 ns (slow), the SPI unit's falling-edge `miso_shift_reg[7]` | met |
+| clock pin slew, typical | 150 ps | 127.8 ps worst (0 of 6,619 pins over) | met |
 | slew, capacitance, fanout | Liberty limits | met (the output pads' bond-pad pins are held to the board's 10 pF instead, as listed) | met |
-| chip static IR drop, power | 2.0% top | 0.36% on VDD, 0.29% on VSS; 28.76 mW on the workload at the typical corner (sign-off's power_mw, the partition's 0.73 mW included) | met |
-| chip DRC, LVS, antennas | clean | the kit's DRC deck (863 rules and density), routing (the router's rules, no open or short) and antennas (0 nets over) pass; LVS 26 of 26 and levels pass | met |
-| chip gate-level simulation | all runs, four starts | all 24 items pass, the three-symbol window included, the spare cells in | met |
+| chip static IR drop, power | 2.0% top | 0.39% on VDD, 0.30% on VSS; 29.26 mW on the workload at the typical corner (sign-off's power_mw, the partition's 0.73 mW included) | met |
+| chip DRC, LVS, antennas | clean | the kit's DRC deck (863 rules and density), routing (the router's rules, no open or short) and antennas pass; LVS 26 of 26 (280,659 instances, 61,481 nets) and levels pass | met |
+| chip gate-level simulation | all runs, four starts | all 24 items pass (the runs of commit a658751; the mends' bench tests were not run on the netlists), the three-symbol window included, the spare cells in | met |
 | chip equivalence, RTL match, crossings, structure | pass | pass, with the cloned clock gates and the spare cells | met |
-| spare cells for a fix in metal alone (specification, section Spare cells) | about 1 to 2% of the standard cells, every row position within about 150 um of a cluster, none in the keep-out or a halo | 1,020 in 102 clusters, 1.71% of 59,759 standard cells, 149 um at most; spare inputs tied, outputs open, spare flops out of the chains ([runs/spare_cells.rst](runs/spare_cells.rst)) | met |
-| a fix in metal alone on the spares (`make metal-fix-drill`) | only metal and vias change | 7 nets routed with no marker, every cell and every other net's wiring unchanged, setup and hold unchanged; no sign-off run on the drilled layout ([runs/metal_fix_drill.rst](runs/metal_fix_drill.rst)) | met (drill) |
+| spare cells for a fix in metal alone (specification, section Spare cells) | about 1 to 2% of the standard cells, every row position within about 150 um of a cluster, none in the keep-out or a halo | 1,020 in 102 clusters, 1.68% of 60,805 standard cells (`scripts/spare_cells.tcl` on release 1.3's final database); spare inputs tied, outputs open, spare flops out of the chains ([runs/spare_cells.rst](runs/spare_cells.rst), whose map and 150 um figure are release 1.2's) | met |
+| a fix in metal alone on the spares (`make metal-fix-drill`) | only metal and vias change | on release 1.2's layout: 7 nets routed with no marker, every cell and every other net's wiring unchanged, setup and hold unchanged; not run on release 1.3's, and no sign-off run on a drilled layout ([runs/metal_fix_drill.rst](runs/metal_fix_drill.rst)) | met on release 1.2 (drill) |
 
-Per-bank setup slack of the crossbar, slow corner, extracted layout of release 1.2's sign-off run (commit 1c75b7e), from
+Per-bank setup slack of the crossbar, slow corner, extracted layout of release 1.3's sign-off run (commit a658751), from
 `scripts/bank_slack.sh` (request: the worst path into the SRAM's address, data, mask and
 enable pins; return: the worst path through its read data to the register that takes it):
 
 | bank | request (ns) | return (ns) |
 |---|---|---|
-| 0 | 5.538 | 0.827 |
-| 1 | 5.994 | 1.087 |
-| 2 | 5.947 | 0.455 |
-| 3 | 6.323 | 0.457 |
-| 4 | 5.177 | 0.809 |
-| 5 | 5.966 | 1.100 |
-| 6 | 5.704 | 1.029 |
-| 7 | 5.843 | 1.145 |
+| 0 | 5.618 | 0.940 |
+| 1 | 6.089 | 1.119 |
+| 2 | 5.936 | 0.832 |
+| 3 | 4.362 | 0.202 |
+| 4 | 5.797 | 0.974 |
+| 5 | 5.012 | 0.666 |
+| 6 | 5.688 | 1.083 |
+| 7 | 6.012 | 1.065 |
 
-Open items and known weaknesses of release 1.2:
+Open items and known weaknesses of release 1.3:
 
-- The clock tree's own targets (signoff/pending): clk_core skew 0.330 ns against 0.3 and the
-  SRAM lead window, with the causes that the clock trunk record names.
-- Detailed routing started at -1.120 ns of setup slack at global route (59 endpoints, a
-  fan-out path after the antenna jumpers), against the 0.2 ns within which it should start;
-  the ECO took it to +0.302 ns on the extracted layout, and sign-off reads +0.370 ns.
-- No real fix has been made on the spares; the drill changes no function and no sign-off run
-  was made on its result. viterbi_acs has no spares, the spare flops are not scan-tested, and
-  the dense spare window follows the macros (spare cell record).
-- The ECO still moves about a hundred clock balance stages; it finishes the tree's balance
-  rather than only the last paths.
+- The clock tree's own targets (signoff/pending): clk_core insertion 3.534 ns and skew
+  0.812 ns, both from the FFT's result_valid behind two ECO leaf buffers, and the SRAM lead
+  window (bank 3 at -0.338 ns). The next measure is to give a far register to the nearest
+  clock gate clone when the clones are made.
+- The bench tests of the mends ran at RTL only (`make ci`); the sign-off's gate-level runs
+  are those of commit a658751, and the FRAME_COUNT wrap is too long for them.
+- `make release` and the metal fix drill have not been run on release 1.3.
+- Detailed routing started at -0.457 ns of setup slack at global route, against the 0.2 ns
+  within which it should start. The shift mode's hold session on the global routes cost the
+  Viterbi control's clock gate enables about 0.5 ns, which the ECO recovered (+0.202 ns at
+  sign-off).
+- The ECO moves 135 clock cells in and 135 out; it finishes the tree's balance rather than
+  only the last paths.
+- No real fix has been made on the spares. viterbi_acs has no spares, the spare flops are
+  not scan-tested, and the dense spare window follows the macros (spare cell record).
+- The specification's channel tracker section leaves out that the re-encoding starts from
+  state 0 at a field's first symbol: the traceback re-encodes from the traced path's own
+  state there, which is 0 only when the decode is right.
 
 ACS_UNITS is 32, the nearest to the 32,000-cell estimate after trial synthesis. Both levels
 together come to about 56,000 cells, 1.8 times the estimate, mostly in the FFT, the
