@@ -106,8 +106,10 @@ The sign-off's bench and gate-level runs are those of commit a658751. The
 bench runs that test the mends (sof, overrun and scan_idle, extended, and
 the FRAME_COUNT wrap in the landing checks) came at later commits, whose
 layout inputs are unchanged. They pass at RTL in ``make ci`` at commit
-5ef6b94 (12 of 12 steps, 1,538 s, in a clean clone with an empty HOME) and
-were not run on the netlists.
+5ef6b94 (12 of 12 steps, 1,538 s, in a clean clone with an empty HOME), and
+on both netlists in ``signoff run signoff/baitfish_rx.toml --only gatesim -j
+12`` at commit b6c3c2f in the same checkout (24 of 24 items, 1,311 s). The
+FRAME_COUNT wrap, 28 ms of simulated time, runs at RTL alone.
 
 .. list-table::
    :header-rows: 1

@@ -59,8 +59,10 @@ verifier had to guess. The run record is [runs/receiver_mends.rst](runs/receiver
   the first two, the FFT's result_valid, about 440 um from its clock gate clone's branch
   behind two of the ECO's far-leaf buffers in series (the run record).
 - The sign-off's bench and gate-level runs are those of commit a658751. The bench tests of
-  the mends came at later commits, which change only the bench, its cases and `make ci`;
-  they pass at RTL in `make ci` at commit 5ef6b94 and were not run on the netlists.
+  the mends came at later commits, which change only the bench, its cases and `make ci`.
+  They pass at RTL in `make ci` at commit 5ef6b94, and on both netlists in `signoff run
+  signoff/baitfish_rx.toml --only gatesim -j 12` at commit b6c3c2f on the same build (24 of
+  24 items, 1,311 s). The FRAME_COUNT wrap runs at RTL alone.
 - Setup +0.202 ns, hold +0.030 ns (fast, shift; +0.036 ns in func), the scan shift port
   register skew 1.197 ns against 1.2, the clock pins' slew at most 127.8 ps at the typical
   corner against 150 ps, IR drop 0.39% and 0.30%, 29.26 mW on the workload.
@@ -203,7 +205,7 @@ uncertainty. The chip's and the partition's figures are release 1.3's: the sign-
 there from synthesis at commit 5ae5609 (the run record,
 [runs/receiver_mends.rst](runs/receiver_mends.rst)). The own checks are the same run's steps.
 Bench and mutant figures are from the chip's run; the mends' bench tests came later and pass
-at RTL in `make ci`. Placement figures are from the runs in [runs/runs.rst](runs/runs.rst) on
+at RTL in `make ci` and on both netlists in a gate-level run of their own. Placement figures are from the runs in [runs/runs.rst](runs/runs.rst) on
 commit 47efb57. `make ci` (`.ci/run`) in clean clones with an empty HOME passed 11 of 11
 steps at commits e8c4fec and 56584f5 (1,005 s and 1,107 s), on the release 1.2 development
 flow at commits 15d88d6, 1d120cb and ac23afb (1,156 s, 1,413 s and 1,519 s), at commits
@@ -242,7 +244,7 @@ in the history of this file at commit 3808b52, release 1.1's at d5af62c.
 | slew, capacitance, fanout | Liberty limits | met (the output pads' bond-pad pins are held to the board's 10 pF instead, as listed) | met |
 | chip static IR drop, power | 2.0% top | 0.39% on VDD, 0.30% on VSS; 29.26 mW on the workload at the typical corner (sign-off's power_mw, the partition's 0.73 mW included) | met |
 | chip DRC, LVS, antennas | clean | the kit's DRC deck (863 rules and density), routing (the router's rules, no open or short) and antennas pass; LVS 26 of 26 (280,659 instances, 61,481 nets) and levels pass | met |
-| chip gate-level simulation | all runs, four starts | all 24 items pass (the runs of commit a658751; the mends' bench tests were not run on the netlists), the three-symbol window included, the spare cells in | met |
+| chip gate-level simulation | all runs, four starts | all 24 items pass, the three-symbol window included, the spare cells in, at commit a658751 in the sign-off run and again with the mends' bench tests at commit b6c3c2f (`--only gatesim`, 1,311 s) | met |
 | chip equivalence, RTL match, crossings, structure | pass | pass, with the cloned clock gates and the spare cells | met |
 | spare cells for a fix in metal alone (specification, section Spare cells) | about 1 to 2% of the standard cells, every row position within about 150 um of a cluster, none in the keep-out or a halo | 1,020 in 102 clusters, 1.68% of 60,805 standard cells (`scripts/spare_cells.tcl` on release 1.3's final database); spare inputs tied, outputs open, spare flops out of the chains ([runs/spare_cells.rst](runs/spare_cells.rst), whose map and 150 um figure are release 1.2's) | met |
 | a fix in metal alone on the spares (`make metal-fix-drill`) | only metal and vias change | on release 1.2's layout: 7 nets routed with no marker, every cell and every other net's wiring unchanged, setup and hold unchanged; not run on release 1.3's, and no sign-off run on a drilled layout ([runs/metal_fix_drill.rst](runs/metal_fix_drill.rst)) | met on release 1.2 (drill) |
@@ -268,8 +270,8 @@ Open items and known weaknesses of release 1.3:
   0.812 ns, both from the FFT's result_valid behind two ECO leaf buffers, and the SRAM lead
   window (bank 3 at -0.338 ns). The next measure is to give a far register to the nearest
   clock gate clone when the clones are made.
-- The bench tests of the mends ran at RTL only (`make ci`); the sign-off's gate-level runs
-  are those of commit a658751, and the FRAME_COUNT wrap is too long for them.
+- The mends' bench tests ran on the netlists in a gate-level run of their own, not in the
+  sign-off run, and the FRAME_COUNT wrap runs at RTL alone (`make ci`).
 - `make release` and the metal fix drill have not been run on release 1.3.
 - Detailed routing started at -0.457 ns of setup slack at global route, against the 0.2 ns
   within which it should start. The shift mode's hold session on the global routes cost the
