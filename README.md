@@ -210,8 +210,8 @@ commit 47efb57. `make ci` (`.ci/run`) in clean clones with an empty HOME passed 
 steps at commits e8c4fec and 56584f5 (1,005 s and 1,107 s), on the release 1.2 development
 flow at commits 15d88d6, 1d120cb and ac23afb (1,156 s, 1,413 s and 1,519 s), at commits
 a6955e6 and 4b30861 (1,454 s and 1,343 s), and 12 of 12 steps, the FRAME_COUNT wrap added,
-at commits 5ef6b94 and 590d7a3 (1,538 s beside the release 1.3 sign-off run, and 1,743 s beside
-its gate-level run; the later commit changes only documents and run records). Release 1.2's figures are
+at commits 5ef6b94 and 590d7a3 (1,538 s beside the release 1.3 sign-off run, and 1,743 s; the
+later commit changes only documents and run records). Release 1.2's figures are
 in the history of this file at commit 3808b52, release 1.1's at d5af62c.
 
 | target | limit | measured | state |
