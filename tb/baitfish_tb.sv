@@ -1287,6 +1287,122 @@ module baitfish_tb;
     expect_counters();
     $display("bench: %0d of the 4 frames at the end of the soft reset were taken", monitor.frames_done - done_before - 4);
     check_irq(8'h00, 8'h0F);
+
+    soft_reset_meets_memtest_read();
+  endtask
+
+  // SOFT RESET MEETS A WAITING MEMORY-TEST READ
+  // Reception goes off in the FFT of a frame's block 1, since a memory test
+  // runs only then, and the front stage runs on into its equalizer pass. A
+  // memory-test read started just after the FFT waits for that pass to give
+  // up the equalizer's crossbar port. A soft reset then comes while the read waits, in the cycles around
+  // its grant, or after it ended. Every time the read must end with the word
+  // at its address, and a later frame must decode. The word is an estimate
+  // word of channel 6 (tone 41, bank 1, row 74), which no frame here uses.
+  localparam int MemtestChannel = 2;
+  localparam int MemtestCheckChannel = 4;      // one-symbol MCS3 frame of 11 octets
+  localparam int MemtestBank = 1;
+  localparam logic [8:0] MemtestAddress = 9'(128 * 3 + 64 + 10);
+  localparam realtime MemtestOffTime = 1000.0;
+  localparam realtime MemtestReadStart = 4650.0;   // FFT until about 4,390 ns, equalizer pass from about 4,400 ns
+  localparam realtime MemtestReadEnd = 7200.0;     // with no soft reset
+
+  realtime irq_rise_time;
+
+  always @(posedge irq) irq_rise_time = $realtime;
+
+  // Offsets count from the time at which block 1's last sample is due at the
+  // pins, and place the 16th SCLK rising edge of the soft reset's write
+  task automatic memtest_read_with_soft_reset(input int point, input realtime offset, output realtime read_end);
+    int unsigned sof_index;
+    int unsigned errors_before;
+    realtime block_end;
+    logic [31:0] word;
+    logic [31:0] read_word;
+    logic [7:0] data;
+    string label;
+
+    errors_before = errors + monitor.errors;
+    label = $sformatf("soft reset at T+%0.0f ns", offset);
+    word = 32'h5EC7_3A10 + 32'(point) * 32'h0103_0507;
+
+    // Known word, then its complement in the data registers
+    write_register(RegControl, 8'h00);
+    write_register(RegMemtestAddressLow, MemtestAddress[7:0]);
+    write_register(RegMemtestAddressHigh, 8'(MemtestAddress[8]));
+    for (int part = 0; part < 4; part++) write_register(RegMemtestData + 7'(part), word[8 * part +: 8]);
+    memtest_access(MemtestBank, 1'b1);
+    for (int part = 0; part < 4; part++) write_register(RegMemtestData + 7'(part), ~word[8 * part +: 8]);
+    write_register(RegIrqStatus, IrqMemtestDone);
+    write_register(RegControl, ControlRxEnable);
+
+    // MCS3 frame cut after the 10th sample of block 2
+    sof_index = driver.samples_queued[MemtestChannel];
+    send_cut("workload", MemtestChannel, MemtestChannel, 2 * BlockSamples + 10, 0);
+    driver.lead = '{MemtestChannel};
+    wait_sample(MemtestChannel, sof_index + 2 * BlockSamples - 4, block_end);
+    block_end += 3 * 750.0;
+
+    write_register_at(RegControl, 8'h00, block_end + MemtestOffTime);
+    write_register_at(RegMemtestControl, 8'(MemtestBank << 4) | 8'h01, block_end + MemtestReadStart);
+    write_register_at(RegControl, ControlSoftReset, block_end + offset);
+    cut_all_frames();
+    driver.lead.delete();
+
+    wait_until(block_end + offset + 5000.0);
+    read_end = irq_rise_time > block_end ? irq_rise_time - block_end : -1.0;
+    read_register(RegMemtestControl, data);
+    if (data[0]) fail($sformatf("%s: MEMTEST_CONTROL START still 1", label));
+    read_register(RegIrqStatus, data);
+    if (!data[5]) fail($sformatf("%s: IRQ_STATUS %02h, MEMTEST_DONE not set", label, data));
+    for (int part = 0; part < 4; part++) begin
+      read_register(RegMemtestData + 7'(part), data);
+      read_word[8 * part +: 8] = data;
+    end
+    if (read_word !== word) fail($sformatf("%s: MEMTEST_DATA reads %08h, expected %08h", label, read_word, word));
+    expect_register(RegControl, 8'h03, 8'h00);
+    if (read_end < 0.0) $display("bench: %s, no MEMTEST_DONE, MEMTEST_DATA %08h", label, read_word);
+    else $display("bench: %s, MEMTEST_DONE at T+%0.0f ns, MEMTEST_DATA %08h", label, read_end, read_word);
+
+    // Next frame on another channel
+    write_register(RegIrqStatus, IrqMemtestDone);
+    write_register(RegControl, ControlRxEnable);
+    push_noise(MemtestCheckChannel, $urandom_range(20));
+    send_short(MemtestCheckChannel, 1'b0);
+    wait_channels(8'(1 << MemtestCheckChannel), 8 * SymbolPeriod, $sformatf("%s, frame on channel %0d", label, MemtestCheckChannel));
+
+    // A hang outlasts a soft reset, so rst_n clears it before the next point
+    if (errors + monitor.errors == errors_before) return;
+    $display("bench: chip reset after a failed point");
+    driver.truncate(MemtestChannel, 0);
+    driver.truncate(MemtestCheckChannel, 0);
+    chip_reset(200.0, 7.0);
+    #(100.0);
+    expect_register(RegId, 8'hFF, 8'hB5);
+    write_register(RegIrqEnable, IrqMemtestDone);
+  endtask
+
+  // The first point places the soft reset 1.5 us after the read's usual end
+  // and measures the end on irq. Eight points then cover the window from 580
+  // to 70 ns before that end, and the last comes 40 ns after it.
+  task automatic soft_reset_meets_memtest_read();
+    realtime read_end;
+    realtime window_start;
+    realtime ignored;
+
+    watchdog_limit = $realtime + 20_000_000.0;
+    write_register(RegIrqEnable, IrqMemtestDone);
+
+    memtest_read_with_soft_reset(0, MemtestReadEnd + 1500.0, read_end);
+    if (read_end < 0.0) begin
+      fail($sformatf("memory-test read with a late soft reset: irq did not rise, T+%0.0f ns taken as its end", MemtestReadEnd));
+      read_end = MemtestReadEnd;
+    end
+    window_start = read_end - 580.0;
+    for (int point = 0; point < 8; point++) begin
+      memtest_read_with_soft_reset(point + 1, window_start + point * 510.0 / 7.0, ignored);
+    end
+    memtest_read_with_soft_reset(9, read_end + 40.0, ignored);
   endtask
 
   // SPI PORT
