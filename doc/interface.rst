@@ -303,6 +303,7 @@ Registers are eight bits wide. Addresses not listed read 0 and ignore writes.
 A memory test access runs only while RX_ENABLE is 0. A START written while RX_ENABLE is 1 is
 ignored, so START reads 0, no bank is accessed and MEMTEST_DONE stays clear. An access goes
 through the equalizer's crossbar port and takes the bank after every other requester.
+A memory-test access that a soft reset meets is carried out after the soft reset.
 
 Shared resources
 ----------------

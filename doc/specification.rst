@@ -402,7 +402,8 @@ Resets
      - receiver datapath in clk_core (sample writer, sequencer, FFT, equalizer, tracker,
        Viterbi, crossbar and output path). The sample FIFO, its pointers, SPI and the
        registers stay as they are. During the soft reset the sample writer pops and discards
-       words, and afterwards each channel restarts at its next smp_sof.
+       words, and afterwards each channel restarts at its next smp_sof. The crossbar grants
+       no port from the cycle before the soft reset to the cycle after it.
      - self-timed, 32 clk_core cycles
    * - spi_cs_n high
      - SPI shifter and bit counter, asynchronously. The command holding register and the

@@ -48,6 +48,7 @@ module baitfish_core (
   logic       rst_n_spi;
   logic       soft_reset;
   logic       soft_reset_request;
+  logic       datapath_ready;
 
   clock_reset u_clock_reset (
     .clk_core           (clk_core),
@@ -68,7 +69,8 @@ module baitfish_core (
     .rst_n_smp          (rst_n_smp),
     .rst_n_div4         (rst_n_div4),
     .rst_n_spi          (rst_n_spi),
-    .soft_reset         (soft_reset)
+    .soft_reset         (soft_reset),
+    .datapath_ready     (datapath_ready)
   );
 
   // CROSSBAR PORTS
@@ -85,6 +87,7 @@ module baitfish_core (
   bank_crossbar u_crossbar (
     .clk       (clk),
     .rst_n     (rst_n_datapath),
+    .ready     (datapath_ready),
     .scan_en   (scan_en),
     .req_valid (req_valid),
     .req_write (req_write),

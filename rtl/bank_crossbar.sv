@@ -2,6 +2,7 @@
 module bank_crossbar (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             ready,          // low while the banks' pipeline is or is about to be in reset
   input  logic             scan_en,
   input  logic [7:0]       req_valid,
   input  logic [7:0]       req_write,
@@ -32,10 +33,12 @@ module bank_crossbar (
   logic [7:0][31:0] return_data;
 
   // BANK DECODE
+  // No port is granted while ready is low. A grant taken while the bank
+  // registers are held in reset would never return its data.
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
       for (int port = 0; port < 8; port++) begin
-        request[bank][port] = req_valid[port] & (req_bank[port] == 3'(bank));
+        request[bank][port] = ready & req_valid[port] & (req_bank[port] == 3'(bank));
       end
     end
   end
@@ -139,6 +142,8 @@ module bank_crossbar (
   end
 
   // CHECKS
+  no_grant_in_reset: assert property (@(posedge clk) !rst_n |-> req_grant == 8'd0);
+
   for (genvar index = 0; index < 8; index++) begin : checks
     logic [7:0] granted;
     logic [3:0] fft_requests;

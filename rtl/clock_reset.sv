@@ -18,7 +18,8 @@ module clock_reset (
   output logic       rst_n_smp,
   output logic       rst_n_div4,
   output logic       rst_n_spi,
-  output logic       soft_reset
+  output logic       soft_reset,
+  output logic       datapath_ready
 );
 
   localparam int SOFT_RESET_CYCLES = 32;
@@ -28,6 +29,7 @@ module clock_reset (
   logic       soft_reset_reg;
   logic [4:0] soft_reset_count_reg;
   logic       datapath_reset_n_reg;
+  logic       datapath_ready_reg;
   logic       soft_reset_clk;
 
   assign clk_core_root = clk_core;
@@ -129,6 +131,19 @@ module clock_reset (
       datapath_reset_n_reg <= ~soft_reset_reg;
     end
   end
+
+  // DATAPATH READY
+  // Low from the cycle before a soft reset clears the crossbar's pipeline until
+  // the cycle after it releases it, so that every granted write reaches its SRAM.
+  always_ff @(posedge clk_core or negedge rst_n_core) begin
+    if (!rst_n_core) begin
+      datapath_ready_reg <= 1'b0;
+    end else begin
+      datapath_ready_reg <= datapath_reset_n_reg & ~soft_reset_reg & ~soft_reset_request;
+    end
+  end
+
+  assign datapath_ready = datapath_ready_reg;
 
   clock_mux u_datapath_reset_bypass (
     .clk0    (datapath_reset_n_reg),

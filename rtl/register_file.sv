@@ -289,6 +289,11 @@ module register_file (
         memtest_busy_reg <= 1'b0;
         memtest_waiting_reg <= 1'b0;
         memtest_latency_reg <= memtest_count_reg + 8'd1;
+      end else if (memtest_waiting_reg && soft_reset) begin
+        // A soft reset clears the bank's pipeline with the read data in it, so
+        // the read is requested again and granted once the crossbar is ready.
+        memtest_request_reg <= 1'b1;
+        memtest_waiting_reg <= 1'b0;
       end else if (memtest_waiting_reg && memtest_count_reg != 8'hFF) begin
         memtest_count_reg <= memtest_count_reg + 8'd1;
       end
