@@ -94,7 +94,7 @@ place-baitfish_rx: global-place-baitfish_rx
 
 # The flow's tree and repair see the functional mode. A session of the shift
 # mode's constraints then repairs hold on the chain's links between domains.
-BAITFISH_RX_CTS_SCRIPTS = $(foreach hook,pre_cts post_cts clock_balance clock_gate_drive clock_fanout clock_leaves clock_gate_clones layer_rc shift_hold,flow/baitfish_rx/$(hook).tcl)
+BAITFISH_RX_CTS_SCRIPTS = $(foreach hook,pre_cts post_cts clock_balance clock_gate_drive clock_fanout clock_leaves clock_gate_clones clock_sram_taps layer_rc shift_hold,flow/baitfish_rx/$(hook).tcl)
 
 cts-baitfish_rx: place-baitfish_rx
 	@$(STAGE) $(BAITFISH_RX_BUILD)/cts.stamp $(BAITFISH_RX_BUILD)/place.stamp \

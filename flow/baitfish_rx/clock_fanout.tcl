@@ -1,9 +1,11 @@
 # CLOCK FANOUT
 # With a buffer every 200 um, the tree builder gives a clone's tree no level
 # below its first buffer, which then drove 16 to 32 leaf buffers against the
-# fanout limit of 8. Such loads are split into groups of at most 8 by location,
-# each behind a buffer of its own, ahead of the balance.
+# fanout limit of 8. Such loads are split into groups of at most 7 by location,
+# each behind a buffer of its own, ahead of the balance. The free place lets
+# clock_sram_taps.tcl hang an SRAM on the net within the limit.
 set fanout_limit 8
+set fanout_group 7
 set fanout_buffer sg13g2_buf_16
 
 set crowded {}
@@ -24,7 +26,7 @@ foreach net [[ord::get_db_block] getNets] {
 
 foreach item $crowded {
   lassign $item net loads
-  foreach group [split_sinks $loads $fanout_limit] {
+  foreach group [split_sinks $loads $fanout_group] {
     set pins {}
     set x 0
     set y 0

@@ -16,7 +16,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$pin eq "NULL" || [get_property $pin slew_max] <= $leaf_slew_bound} {
       continue
     }
-    dict lappend far_pins [[$iterm getNet] getName] [list $pin $inst]
+    # An SRAM's clock pin lies on its edge, far from the macro's origin.
+    if {[[$inst getMaster] isBlock]} {
+      set box [$iterm getBBox]
+      set point [list [$box xMin] [$box yMin]]
+    } else {
+      set point [$inst getLocation]
+    }
+    dict lappend far_pins [[$iterm getNet] getName] [list $pin $point]
   }
 }
 
@@ -26,9 +33,9 @@ dict for {net_name sinks} $far_pins {
   set x_sum 0
   set y_sum 0
   foreach sink $sinks {
-    lassign $sink pin inst
+    lassign $sink pin point
     lappend pins $pin
-    lassign [$inst getLocation] x y
+    lassign $point x y
     incr x_sum $x
     incr y_sum $y
   }

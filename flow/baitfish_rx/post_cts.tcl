@@ -10,6 +10,7 @@ estimate_parasitics -placement
 uplevel #0 [list source $::env(FLOW_DIR)/baitfish_rx/clock_fanout.tcl]
 estimate_parasitics -placement
 uplevel #0 [list source $::env(FLOW_DIR)/baitfish_rx/clock_balance.tcl]
+uplevel #0 [list source $::env(FLOW_DIR)/baitfish_rx/clock_sram_taps.tcl]
 uplevel #0 [list source $::env(FLOW_DIR)/baitfish_rx/clock_leaves.tcl]
 
 uplevel #0 [list source $::env(FLOW_DIR)/common/post_cts.tcl]
