@@ -90,7 +90,7 @@ place-baitfish_rx: global-place-baitfish_rx
 	@$(STAGE) $(BAITFISH_RX_BUILD)/place.stamp $(BAITFISH_RX_BUILD)/global_place.stamp -- \
 	  $(BAITFISH_RX_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-.PHONY: cts-baitfish_rx grt-baitfish_rx route-baitfish_rx eco-baitfish_rx final-baitfish_rx
+.PHONY: cts-baitfish_rx grt-baitfish_rx route-baitfish_rx eco-baitfish_rx electrical-baitfish_rx final-baitfish_rx
 
 # The flow's tree and repair see the functional mode. A session of the shift
 # mode's constraints then repairs hold on the chain's links between domains.
@@ -135,7 +135,7 @@ route-baitfish_rx: grt-baitfish_rx
 # kept. BAITFISH_RX_ECO=0 gives the final stage the router's database as it is.
 BAITFISH_RX_ECO ?= 1
 BAITFISH_RX_ECO_WORK = $(BAITFISH_RX_BUILD)/eco
-BAITFISH_RX_BEFORE_FINAL = $(if $(filter 1,$(BAITFISH_RX_ECO)),eco,route)
+BAITFISH_RX_BEFORE_FINAL = $(if $(filter 1,$(BAITFISH_RX_ECO)),electrical,route)
 BAITFISH_RX_ECO_SCRIPTS = flow/baitfish_rx/eco.sh \
   $(foreach script,eco_common eco_extract eco_leaves eco_balance eco_sample_balance eco_shift_balance eco_repair eco_route eco_antennas,flow/baitfish_rx/$(script).tcl)
 
@@ -144,6 +144,15 @@ eco-baitfish_rx: route-baitfish_rx
 	  flow/common/fastroute.tcl flow/constraints/baitfish_rx_func.sdc flow/constraints/baitfish_rx_shift.sdc -- \
 	  sh -c 'FLOW_DIR=$(CURDIR)/flow VITERBI_ACS_VIEWS=$(CURDIR)/$(VITERBI_ACS_RESULTS) OR_SEED=7 \
 	    flow/baitfish_rx/eco.sh $(BAITFISH_RX_RESULTS) $(BAITFISH_RX_ECO_WORK)'
+
+# Slew, capacitance and fanout on the ECO's result, at sign-off's slow scale
+# (eco_electrical.sh).
+electrical-baitfish_rx: eco-baitfish_rx
+	@$(STAGE) $(BAITFISH_RX_BUILD)/electrical.stamp $(BAITFISH_RX_BUILD)/eco.stamp \
+	  flow/baitfish_rx/eco_electrical.sh flow/baitfish_rx/eco_electrical.tcl flow/baitfish_rx/eco_common.tcl \
+	  flow/baitfish_rx/eco_route.tcl flow/baitfish_rx/eco_antennas.tcl flow/baitfish_rx/eco_extract.tcl -- \
+	  sh -c 'FLOW_DIR=$(CURDIR)/flow VITERBI_ACS_VIEWS=$(CURDIR)/$(VITERBI_ACS_RESULTS) OR_SEED=7 \
+	    flow/baitfish_rx/eco_electrical.sh $(BAITFISH_RX_RESULTS) $(BAITFISH_RX_ECO_WORK)'
 
 # The GDS merge takes the routed partition's layout along with the pads' and
 # the SRAMs'.

@@ -1,0 +1,74 @@
+#!/bin/sh
+# ECO ON THE ROUTED CHIP: ELECTRICAL LIMITS
+# usage: eco_electrical.sh RESULTS_DIR WORK_DIR
+# Runs after eco.sh on RESULTS_DIR/5_route.odb, which it rewrites, and keeps
+# its lists in WORK_DIR beside eco.sh's for scripts/eco_wires_check.sh:
+#   1. eco_electrical.tcl repairs slew, capacitance and fanout on the layout
+#      extracted at sign-off's slow scale, and eco_route.tcl routes the nets
+#      that it changed;
+#   2. eco_antennas.tcl puts diodes on any net that then breaks the antenna
+#      rule, and eco_route.tcl routes them.
+# Every other wire is kept. Needs FLOW_DIR, VITERBI_ACS_VIEWS and OR_SEED.
+set -e
+results=$1
+work=$2
+if [ -z "$results" ] || [ -z "$work" ]; then
+  echo "usage: eco_electrical.sh RESULTS_DIR WORK_DIR" >&2
+  exit 2
+fi
+threads=8
+export ECO_WORK="$work" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
+cp "$results/5_route.odb" "$work/electrical_input.odb"
+
+session() {
+  if ! openroad -no_splash -threads $threads -exit "$FLOW_DIR/baitfish_rx/$2" > "$work/$1.log" 2>&1; then
+    tail -20 "$work/$1.log"
+    echo "eco_electrical.sh: $2 failed, see $work/$1.log" >&2
+    exit 1
+  fi
+}
+
+# route INPUT OUTPUT NETS NAME UNCHANGED, as in eco.sh
+route() {
+  cp "$3" "$work/$4_nets.txt"
+  if [ ! -s "$3" ]; then
+    cp "$5" "$2"
+    return 0
+  fi
+  attempt=1
+  while [ $attempt -le 6 ]; do
+    status=0
+    ECO_INPUT="$1" ECO_OUTPUT="$2" ECO_NETS="$work/$4_nets.txt" ECO_RELEASE="$work/$4_release_$attempt.txt" \
+      openroad -no_splash -threads $threads -exit "$FLOW_DIR/baitfish_rx/eco_route.tcl" \
+      > "$work/$4_$attempt.log" 2>&1 || status=$?
+    if [ $status -eq 0 ]; then
+      return 0
+    fi
+    if [ $status -ne 3 ]; then
+      tail -20 "$work/$4_$attempt.log"
+      echo "eco_electrical.sh: eco_route.tcl failed, see $work/$4_$attempt.log" >&2
+      exit 1
+    fi
+    cat "$work/$4_release_$attempt.txt" >> "$work/$4_nets.txt"
+    attempt=$((attempt + 1))
+  done
+  echo "eco_electrical.sh: routing markers left after 6 attempts ($4)" >&2
+  exit 1
+}
+
+# 1. Electrical repair
+ECO_INPUT="$work/electrical_input.odb" ECO_SDC="$results/5_route.sdc" ECO_NETS="$work/electrical_repair.txt" \
+  ECO_OUTPUT="$work/electrical.odb" session electrical eco_electrical.tcl
+cp "$work/electrical_repair.txt.removed" "$work/electrical_nets.txt.removed"
+route "$work/electrical.odb" "$work/electrical_routed.odb" "$work/electrical_repair.txt" electrical_route \
+  "$work/electrical_input.odb"
+
+# 2. Antenna diodes on the nets routed again
+ECO_SESSION=electrical_antennas ECO_INPUT="$work/electrical_routed.odb" ECO_NETS="$work/electrical_antennas_repair.txt" \
+  ECO_OUTPUT="$work/electrical_antennas.odb" session electrical_antennas eco_antennas.tcl
+cp "$work/electrical_antennas_repair.txt.removed" "$work/electrical_antennas_nets.txt.removed"
+route "$work/electrical_antennas.odb" "$work/electrical_antennas_routed.odb" "$work/electrical_antennas_repair.txt" \
+  electrical_antennas_route "$work/electrical_routed.odb"
+cp "$work/electrical_antennas_routed.odb" "$results/5_route.odb"
+echo "eco_electrical.sh: $(sort -u "$work/electrical_route_nets.txt" | wc -l) repaired nets and" \
+  "$(sort -u "$work/electrical_antennas_route_nets.txt" | wc -l) antenna nets routed"
