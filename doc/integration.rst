@@ -9,8 +9,10 @@ Baitfish-RX pad list, and every timing figure is taken at the chip's pins, so th
 the package and the traces belong to the board's budget.
 
 These notes are those of release 1.3, the layout of commit 5ae5609 signed off at commit
-a658751. Both levels are signed off. The clock tree misses three of the specification's own
-tree targets (section Open items).
+a658751, the last layout signed off at both levels. Release 1.4 (commits 23e2a73 and
+4293590) mends a hang of the memory test after a soft reset (Baitfish-RX interface, section
+Registers), and its chip sign-off had not passed when these notes were written (section
+Open items). Its figures replace these once it passes.
 
 Supplies
 --------
@@ -374,24 +376,25 @@ chip metal fix drill record, which lists what the drill does not show).
 Open items
 ----------
 
+Release 1.3 has a hang that release 1.4 mends: a soft reset while a memory-test read waits
+for crossbar port 7 leaves MEMTEST_CONTROL.START at 1 and stops every later frame until
+rst_n. With release 1.3, the host must not write CONTROL.SOFT_RESET while START reads
+1.
+
 Every sign-off check of both levels passed in ``make signoff`` at commit a658751 (release
-1.3), and so did the project's own checks but one: the clock tree's own targets, with the
-clk_core trunk built before the tree, are missed in three of their figures (signoff/pending,
-the receiver mends layout record).
+1.3), and so did the project's own checks but one: the clock tree's own targets are missed
+(signoff/pending, the receiver mends layout record).
 
 - clk_core's insertion is 3.534 ns at the slow corner against 3.0 ns, and its skew between
-  communicating registers 0.812 ns (0.760 ns in scan shift) against 0.3 ns. One register
-  sets both, the FFT's result_valid, which is clocked 0.76 ns after the rest of the FFT
-  through two of the ECO's far-leaf buffers. Timing is met on its paths (setup +0.202 ns and
-  hold +0.030 ns over the chip), so the miss is of the tree's own target, not of a path.
+  communicating registers 0.812 ns (0.760 ns in scan shift) against 0.3 ns. Timing is met
+  on every path (setup +0.202 ns and hold +0.030 ns over the chip), so the miss is of the
+  tree's own target, not of a path.
 - Two SRAMs of 11 lead their request registers outside 0 to 0.5 ns at the slow corner (bank
   3 at -0.338 ns at worst), five at the typical and fast corners. Every SRAM path meets
   setup and hold, bank 3's return path with +0.202 ns.
-- smp_clk's skew (0.276 ns against 0.3 ns) is met. The clock pins' slew is at most 127.8 ps
-  at the typical corner against 150 ps.
+- Release 1.4's tree misses the same targets (clk_core insertion 3.474 ns, skew 0.750 ns,
+  smp_clk skew 0.347 ns, 3 of 11 SRAM leads outside at the slow corner), on the first
+  sign-off of its layout (the clock tree regrouping record).
 
-Release 1.1 (commit e8c4fec), whose trunk is built in the ECO, meets every tree target and
-rebuilds from its commit; it has no spare cells.
-
-Every timing, electrical and board margin is met, in both modes and at every corner.
-
+Every timing, electrical and board margin of release 1.3 is met, in both modes and at every
+corner.

@@ -432,6 +432,36 @@ reach is left empty.
      - clean (kit's deck)
      - 2,211,746
      - 5ae5609, a658751
+   * - baitfish_rx
+     - clock_tree_regroup: release 1.4, the chip from the tree on with the refined clone groups and SRAM taps (``make signoff`` in a clean checkout of commit 23e2a73, empty HOME), at global route
+     - global route, no overflow; worst endpoints the Viterbi control's cloned gate enables behind a sg13g2_buf_1 fanout tree
+     - -1.036
+     - -11.812
+     - -0.039 (fast)
+     - 0
+     -
+     -
+     - 23e2a73
+   * - baitfish_rx and viterbi_acs
+     - release 1.4 (clock_tree_regroup): the same ``make signoff`` on to the sign-offs
+     - finished GDS; viterbi_acs SIGNOFF PASS (27 checks); baitfish_rx electrical failed on one pin (313.5 fF against 300 fF), every other check that had ended passed; tree check failing (insertion 3.474 ns, skew 0.750 ns, smp_clk 0.347 ns, 3 of 11 SRAM leads)
+     - 0 (slack check passed)
+     - 0
+     - slack check passed
+     - 0 (routed)
+     - not ended
+     -
+     - 23e2a73
+   * - baitfish_rx
+     - release 1.4 (clock_tree_regroup): the electrical ECO stage on the same build, then ``make signoff`` in a clean checkout of commit 4293590
+     - running
+     -
+     -
+     -
+     -
+     -
+     -
+     - 4293590
 
 A WNS of 0 is followed by the worst slack in parentheses. The partition's hold
 after the tree is the tree step's report, read before the hook that repairs it
