@@ -9,10 +9,10 @@ Baitfish-RX pad list, and every timing figure is taken at the chip's pins, so th
 the package and the traces belong to the board's budget.
 
 These notes are those of release 1.3, the layout of commit 5ae5609 signed off at commit
-a658751, the last layout signed off at both levels. Release 1.4 (commits 23e2a73 and
-4293590) mends a hang of the memory test after a soft reset (Baitfish-RX interface, section
-Registers), and its chip sign-off had not passed when these notes were written (section
-Open items). Its figures replace these once it passes.
+a658751, the last layout signed off at both levels. Release 1.4 (commit
+23e2a73) mends a hang of the memory test after a soft reset (Baitfish-RX interface, section
+Registers), and its chip sign-off fails on one pin's capacitance (section Open items). Its
+figures replace these once it passes.
 
 Supplies
 --------
@@ -248,8 +248,8 @@ Constraints. The record formats are in the Baitfish-RX interface, sections Sampl
 Output bus.
 
 The sheet's section Measured at the pins gives every pin's margin at the three corners, on the
-extracted layout of the last sign-off run (release 1.3, ``make signoff`` in a clean checkout
-at commit a658751). Every pin meets its
+extracted layout of the last sign-off run (release 1.4, ``make signoff`` in a clean checkout
+at commit 23e2a73); the margins below are release 1.3's. Every pin meets its
 requirement in both modes. The worst margins over the three corners in the functional mode
 are:
 

@@ -120,19 +120,33 @@ sessions took setup to a pass at sign-off. The ECO's branch balance closed the
 branch means from 2.723 to 3.489 ns to 2.856 to 2.959 ns (derated arrivals).
 
 The partition's sign-off passed (27 checks). The chip's failed its electrical
-check on one pin and passed every other check that had ended when this was
-written (lvs, slack, clocks, bench, power and IR among them):
+check on one pin and passed the other 29 checks (lvs, drc, slack, clocks,
+bench, gatesim, equivalence, mutants, power and IR among them), with setup
++0.131 ns, hold +0.030 ns and 29.41 mW:
 
 ::
 
     FAIL  electrical   17 of 19 items passed, 581 s
             fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core.u_sample_writer.head_chan[2]$_DFFE_PN0P_/Q 313.5 fF (at most 300)
+    SIGNOFF FAIL baitfish_rx (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, faults, record
 
-The ECO repairs timing only, so the stage ``eco_electrical.sh`` (commit
-4293590) now repairs slew, capacitance and fanout on the ECO's result at
-sign-off's slow scale: 1 capacitance and 20 fanout repairs (the resizer counts
-antenna diodes as fanout, where sign-off does not), 30 buffers on 21 nets, and
-only those nets routed again. Its sign-off had not ended when this was written.
+The ECO repairs timing only, so a stage ``eco_electrical.sh`` (commit
+4293590) was added to repair slew, capacitance and fanout on the ECO's result
+at sign-off's slow scale: 1 capacitance and 20 fanout repairs (the resizer
+counts antenna diodes as fanout, where sign-off does not), 30 buffers on 21
+nets, and only those nets routed again. Its ``make signoff`` in a clean
+checkout of that commit on the same build failed worse:
+
+::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core.u_sample_writer.head_chan[2]$_DFFE_PN0P_/Q 313.1 fF (at most 300)
+    fail setup/func/slow_1p08V_125C: -0.77193 ns (at least 0), u_core.u_clock_reset.datapath_reset_n_reg$_DFF_PN0_/Q to u_core.u_viterbi_control.gate.u_cell_clone13/GATE; 6 of 14381 endpoints miss, by 4.353 ns in all
+
+The stage's repair saw the net under the limit once buffered at its own
+extraction, but the routed net still loads the pin at sign-off, and the
+fanout buffers landed on the datapath reset's tree into the gate enables. The
+stage is kept outside the build (``make electrical-baitfish_rx``), and
+release 1.4 is the layout of commit 23e2a73.
 
 Tree check
 ----------
@@ -183,6 +197,6 @@ root net of crossbar clone 1, and the tree stage's leaf step then gave their
 pins a buffer of their own for slew, a stage the tap's choice had not counted
 (2.883 ns against their registers' 2.79 to 3.10 ns). Bank 4's request
 registers include some 0.605 ns after its SRAM. The tree therefore misses
-release 1.2's figures, and the item stays open. Not run: ``make release``, the
-own checks on release 1.4's sign-off, and the metal fix drill.
+release 1.2's figures, and the item stays open. Every other own check passed.
+Not run: ``make release`` and the metal fix drill.
 

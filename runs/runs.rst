@@ -444,21 +444,21 @@ reach is left empty.
      - 23e2a73
    * - baitfish_rx and viterbi_acs
      - release 1.4 (clock_tree_regroup): the same ``make signoff`` on to the sign-offs
-     - finished GDS; viterbi_acs SIGNOFF PASS (27 checks); baitfish_rx electrical failed on one pin (313.5 fF against 300 fF), every other check that had ended passed; tree check failing (insertion 3.474 ns, skew 0.750 ns, smp_clk 0.347 ns, 3 of 11 SRAM leads)
-     - 0 (slack check passed)
+     - finished GDS; viterbi_acs SIGNOFF PASS (27 checks); baitfish_rx SIGNOFF FAIL, 29 checks passed, electrical failed on one pin (313.5 fF against 300 fF); own checks all passing but the tree check (insertion 3.474 ns, skew 0.750 ns, smp_clk 0.347 ns, 3 of 11 SRAM leads)
+     - 0 (+0.131)
      - 0
-     - slack check passed
+     - +0.030
      - 0 (routed)
-     - not ended
+     - clean (kit's deck)
      -
      - 23e2a73
    * - baitfish_rx
      - release 1.4 (clock_tree_regroup): the electrical ECO stage on the same build, then ``make signoff`` in a clean checkout of commit 4293590
-     - running
+     - finished GDS; SIGNOFF FAIL: the capacitance miss left (313.1 fF) and setup -0.772 ns on the Viterbi control's gate enables (6 endpoints); not taken
+     - -0.772
+     - -4.353
      -
-     -
-     -
-     -
+     - 0 (routed)
      -
      -
      - 4293590

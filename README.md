@@ -16,38 +16,37 @@ are in [doc/interface.rst](doc/interface.rst), the review findings with their te
 board and testing it are in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 [runs/](runs/runs.rst).
 
-**State: release 1.4 is not yet signed off.** Its layout carries the memory-test mend of
-commit 083b4d3 (a soft reset that met a memory-test read waiting for crossbar port 7 hung the
-receiver) and a clock tree whose clone groups and SRAM clocks follow the registers' own
-locations (commit 23e2a73), finished by an electrical ECO stage (commit 4293590). The
-partition is signed off. The chip's first sign-off, on the layout of commit 23e2a73, failed
-its electrical check on one pin, and the sign-off of the layout with the electrical ECO had
-not ended when this was written. The clock tree misses the specification's tree targets, by
-less than release 1.3 in insertion, skew and the worst SRAM lead, and by more in smp_clk's
-skew and the count of SRAMs outside their window (signoff/pending). Release 1.3 is the last
-layout signed off at both levels, and it has the memory-test hang. `make release` has not
-been run on release 1.4.
+**State: release 1.4 is not signed off.** Its layout (commit 23e2a73) carries the
+memory-test mend of commit 083b4d3 (a soft reset that met a memory-test read waiting for
+crossbar port 7 hung the receiver) and a clock tree whose clone groups and SRAM clocks follow
+the registers' own locations. The partition is signed off. The chip's sign-off fails on one
+pin's capacitance, and the clock tree misses the specification's tree targets, by less than
+release 1.3 in insertion, skew and the worst SRAM lead and by more in smp_clk's skew and the
+count of SRAMs outside their window (signoff/pending). Release 1.3 is the last layout signed
+off at both levels, and it has the memory-test hang. `make release` has not been run on
+release 1.4.
 
 - `make signoff` in a clean checkout of commit 23e2a73 with an empty HOME built the chip
-  from the development build's placement (every stage up to placement matched its stamp,
-  from the same files) through the tree, routing, ECO and GDS in 8,269 s. The partition's
-  sign-off, `signoff run signoff/viterbi_acs.toml -j 8 --record`, gave SIGNOFF PASS (27
-  checks, the lock included, 587 s; setup +0.837 ns, hold +0.138 ns, 0.734 mW).
-- The chip's sign-off on that layout failed electrical: `u_core.u_sample_writer.head_chan[2]`
-  drives 313.5 fF at the slow corner in both modes, against 300 fF. Lock, design, size,
-  structure, crossings, placement, antenna, parasitics, bench (17 of 17), slack (42 of 42),
-  corners, clocks, constrained, sdc, exceptions, grid, routing, power, coverage and IR
-  passed in it before this was written.
-- The ECO's repair sessions repair timing only, at sign-off's capacitance scale. The stage
-  of commit 4293590 (`flow/baitfish_rx/eco_electrical.sh`) repairs slew, capacitance and
-  fanout on the ECO's result at sign-off's slow scale, and routes only the nets that it
-  changes (one capacitance and 20 fanout repairs, 30 buffers). `make signoff` in a clean
-  checkout of that commit runs on the same build.
-- `scripts/clock_tree_check.sh` on the first sign-off's netlist and parasitics: clk_core
-  insertion 3.474 ns (3.534 ns in release 1.3), skew 0.750 ns (0.690 ns in scan shift;
-  release 1.3 0.812 ns), smp_clk skew 0.347 ns (0.276 ns), SRAM leads -0.096 to 0.605 ns at
-  the slow corner with 3 of 11 outside 0 to 0.5 ns (release 1.3 2 of 11, -0.338 ns at
-  worst), 2 of 11 at the typical and fast corners, -0.150 ns at worst.
+  from a copy of the development build, whose stages up to placement matched their stamps
+  (the same RTL and flow files), through the tree, routing, ECO and GDS in 8,269 s, and ran
+  24 of 25 steps' worth of sign-off and own checks.
+- `signoff run signoff/viterbi_acs.toml -j 8 --record`: SIGNOFF PASS (27 checks, the lock
+  included, 587 s; setup +0.837 ns, hold +0.138 ns, 0.734 mW).
+- `signoff run signoff/baitfish_rx.toml -j 8 --record`: SIGNOFF FAIL (7,423 s), 29 checks
+  passed (lock, lvs, levels, drc, slack, clocks, bench, gatesim, equivalence, crossings,
+  mutants, power and IR among them) and electrical failed: `u_core.u_sample_writer.head_chan[2]`
+  drives 313.5 fF at the slow corner in both modes, against 300 fF. Setup +0.131 ns, hold
+  +0.030 ns, 29.41 mW (runs/signoff.csv).
+- The own checks: every step passes but the clock tree check, each bad input failing as it
+  must: clk_core insertion 3.474 ns (release 1.3 3.534 ns), skew 0.750 ns (0.690 ns in scan
+  shift; release 1.3 0.812 ns), smp_clk skew 0.347 ns (0.276 ns), SRAM leads -0.096 to
+  0.605 ns at the slow corner with 3 of 11 outside 0 to 0.5 ns (release 1.3 2 of 11, -0.338 ns
+  at worst), 2 of 11 at the typical and fast corners, -0.150 ns at worst.
+- An ECO stage for the capacitance miss (`flow/baitfish_rx/eco_electrical.sh`, commit
+  4293590, `make signoff` in a clean checkout of that commit on the same build) repaired it at
+  its own extraction but left it at sign-off (313.1 fF), and its fanout buffers broke setup
+  (-0.772 ns on the Viterbi control's gate enables). The stage is kept outside the build, and
+  the layout of 23e2a73 stands.
 
 The clock tree is built in three places:
 
@@ -67,7 +66,7 @@ The clock tree is built in three places:
 
 | release | layout | sign-off | `make release` | tree targets | record |
 |---|---|---|---|---|---|
-| 1.4 | commits 23e2a73 and 4293590 | partition PASS; chip FAIL (electrical, one pin) on 23e2a73, on 4293590 running | not run | missed: insertion 3.474 ns, skew 0.750 ns, smp_clk skew 0.347 ns, 3 of 11 SRAM leads (0.605 ns) | [clock_tree_regroup](runs/clock_tree_regroup.rst) |
+| 1.4 | commit 23e2a73 | partition PASS; chip FAIL (electrical, one pin at 313.5 fF) | not run | missed: insertion 3.474 ns, skew 0.750 ns, smp_clk skew 0.347 ns, 3 of 11 SRAM leads (0.605 ns) | [clock_tree_regroup](runs/clock_tree_regroup.rst) |
 | 1.3 | commit 5ae5609 | PASS at commit a658751 | not run | missed: insertion 3.534 ns, skew 0.812 ns, 2 of 11 SRAM leads (bank 3 at -0.338 ns) | [receiver_mends](runs/receiver_mends.rst) |
 | 1.2 | commit 1c75b7e | PASS | PASS at commit 043736b | missed: skew 0.330 ns, 1 of 11 SRAM leads at -0.032 ns | [clock_trunk](runs/clock_trunk.rst) |
 | 1.1 | commit e8c4fec | PASS | PASS at commit d5af62c | met (trunk in the ECO) | [clock_tree_eco](runs/clock_tree_eco.rst) |
@@ -83,8 +82,9 @@ releases 1.1 and 1.0 have no spare cells.
 `metal_fix_timing.tcl`) takes the steps of a fix in metal alone on the finished chip, with no
 change of function. It is outside the build and CI. It ran at commit 043736b on release
 1.2's layout and has not been run on release 1.3's or 1.4's. Every ECO script runs in the
-build (`flow/baitfish_rx/eco.sh`, then `flow/baitfish_rx/eco_electrical.sh`), and none is
-kept for an older layout.
+build (`flow/baitfish_rx/eco.sh`) but `flow/baitfish_rx/eco_electrical.sh` with
+`eco_electrical.tcl` (`make electrical-baitfish_rx`), which ran at commit 4293590 and is
+outside the build since its result failed sign-off.
 
 ## RTL freeze
 
@@ -98,11 +98,10 @@ uncertainty. A row that names release 1.4 gives its figure: the partition's sign
 chip's first sign-off in `make signoff` in a clean checkout of commit 23e2a73, the tree check
 on that sign-off's netlist and parasitics, and `make ci` (`.ci/run`) in clean clones with an
 empty HOME, which passed 12 of 12 steps at commits 083b4d3 and 23e2a73 (1,853 s and 1,804 s
-of steps). Every other chip figure is release 1.3's: the sign-off runs of `make signoff` in a
+of steps), and the chip's setup and hold rows. Every other chip figure is release 1.3's: the sign-off runs of `make signoff` in a
 clean checkout at commit a658751 (figures in runs/signoff.csv), on the layout built there
 from synthesis at commit 5ae5609 ([runs/receiver_mends.rst](runs/receiver_mends.rst)), with
-its own checks. Release 1.4's chip sign-off on the layout with the electrical ECO had not
-ended when this table was written, and its own checks have not run. Placement figures are
+its own checks. Placement figures are
 from the runs in [runs/runs.rst](runs/runs.rst) on commit 47efb57. Release 1.2's figures are
 in the history of this file at commit 3808b52, release 1.1's at d5af62c.
 
@@ -124,9 +123,9 @@ in the history of this file at commit 3808b52, release 1.1's at d5af62c.
 | scan chains | four, balanced, every chain shifts | four of 1,880 flops each as `scripts/scan_shift_check.sh` counts them, the spare flops left out, each shifting through the final netlist (3,915 cycles shifted) | met |
 | no control output unknown after reset | four-state check | passes on both final netlists | met |
 | viterbi_acs full sign-off on its routed GDS | SIGNOFF PASS | release 1.4: PASS in `make signoff` at 23e2a73, 27 checks, the lock included (setup +0.837 ns, hold +0.138 ns, 0.734 mW); `make release` not run on release 1.4 | met |
-| baitfish_rx full sign-off on its finished GDS | SIGNOFF PASS | release 1.4: the first sign-off (layout of 23e2a73) fails electrical on one pin (313.5 fF against 300 fF), the sign-off of the layout with the electrical ECO (4293590) had not ended; release 1.3: PASS, 30 checks | open |
-| chip setup, func, slow corner, extracted | slack at least 0 | +0.202 ns (sign-off and flat timing) | met |
-| chip hold, func, all corners | slack at least 0 | +0.036 ns (fast), +0.077 ns (typical), +0.131 ns (slow) | met |
+| baitfish_rx full sign-off on its finished GDS | SIGNOFF PASS | release 1.4: FAIL, 29 checks passed, electrical failed on one pin (313.5 fF against 300 fF); release 1.3: PASS, 30 checks | missed |
+| chip setup, func, slow corner, extracted | slack at least 0 | release 1.4: +0.131 ns (sign-off); release 1.3: +0.202 ns | met |
+| chip hold, func, all corners | slack at least 0 | release 1.4: +0.030 ns at worst over both modes (sign-off); release 1.3: +0.036 ns (fast), +0.077 ns (typical), +0.131 ns (slow) | met |
 | chip hold, shift, all corners | slack at least 0 | +0.030 ns (fast), +0.077 ns (typical), +0.045 ns (slow), recovery and removal met | met |
 | per-bank slack, slow corner, extracted (`scripts/bank_slack.sh`) | request and return at least 0 | request +4.36 to +6.09 ns, return +0.202 (bank 3) to +1.12 ns; table below | met |
 | board timing sheet, every signal pin, both modes, three corners ([doc/board_timing.rst](doc/board_timing.rst), `scripts/board_timing.sh`) | margin at least 0 | met at every pin: sample bus +4.197 ns setup, +1.125 ns hold; output bus +5.19 ns, +6.35 ns; spi_miso +26.5 ns; closest in scan shift the sample bus +0.045 ns and spi_mosi +0.988 ns of hold | met |
@@ -134,7 +133,7 @@ in the history of this file at commit 3808b52, release 1.1's at d5af62c.
 | ECO on the routed chip routes only the nets that it changed (`scripts/eco_wires_check.sh`) | every other net's wiring unchanged, every changed net routed | 59,491 of 59,491 other nets unchanged as written in the DEF, 103,627 patches included; 350 of 350 changed nets routed, 70 of 70 removed nets gone | met |
 | port register skew, shift | 1.2 ns | 1.197 ns (slow), the SPI unit's falling-edge `miso_shift_reg[7]` | met |
 | clock pin slew, typical | 150 ps | 127.8 ps worst (0 of 6,619 pins over) | met |
-| slew, capacitance, fanout | Liberty limits | release 1.4: one pin over on the layout of 23e2a73 (u_core.u_sample_writer.head_chan[2], 313.5 fF against 300 fF), repaired by the electrical ECO stage of 4293590, whose sign-off had not ended; release 1.3 met (the output pads' bond-pad pins are held to the board's 10 pF instead, as listed) | open |
+| slew, capacitance, fanout | Liberty limits | release 1.4: one pin over (u_core.u_sample_writer.head_chan[2], 313.5 fF against 300 fF, the ECO stage of 4293590 did not mend it); release 1.3 met (the output pads' bond-pad pins are held to the board's 10 pF instead, as listed) | missed |
 | chip static IR drop, power | 2.0% top | 0.39% on VDD, 0.30% on VSS; 29.26 mW on the workload at the typical corner (sign-off's power_mw, the partition's 0.73 mW included) | met |
 | chip DRC, LVS, antennas | clean | the kit's DRC deck (863 rules and density), routing (the router's rules, no open or short) and antennas pass; LVS 26 of 26 (280,659 instances, 61,481 nets) and levels pass | met |
 | chip gate-level simulation | all runs, four starts | all 24 items pass, the three-symbol window included, the spare cells in, at commit a658751 in the sign-off run and again with the mends' bench tests at commit b6c3c2f (`--only gatesim`, 1,311 s) | met |
@@ -159,9 +158,10 @@ enable pins; return: the worst path through its read data to the register that t
 
 Open items and known weaknesses of release 1.4:
 
-- The chip is not signed off until the sign-off of the layout with the electrical ECO
-  (commit 4293590) gives SIGNOFF PASS. `make release` and the own checks have not run on
-  release 1.4.
+- The chip is not signed off: one pin over its capacitance limit at sign-off's slow
+  extraction (313.5 fF against 300 fF). The next measure is a repair of that net alone (a
+  stronger driver or a buffer off the critical enables), not a general repair_design, whose
+  fanout buffers broke setup. `make release` has not run on release 1.4.
 - The clock tree's own targets (signoff/pending). The clone groups and SRAM taps took the
   longest tree path from a clock gate to a register from 1,577 to 831 um, but the ECO's far
   leaf step still reaches some registers through buffers in series, one of them placed at a
