@@ -135,7 +135,7 @@ route-baitfish_rx: grt-baitfish_rx
 # kept. BAITFISH_RX_ECO=0 gives the final stage the router's database as it is.
 BAITFISH_RX_ECO ?= 1
 BAITFISH_RX_ECO_WORK = $(BAITFISH_RX_BUILD)/eco
-BAITFISH_RX_BEFORE_FINAL = $(if $(filter 1,$(BAITFISH_RX_ECO)),eco,route)
+BAITFISH_RX_BEFORE_FINAL = $(if $(filter 1,$(BAITFISH_RX_ECO)),electrical,route)
 BAITFISH_RX_ECO_SCRIPTS = flow/baitfish_rx/eco.sh \
   $(foreach script,eco_common eco_extract eco_leaves eco_balance eco_sample_balance eco_shift_balance eco_repair eco_route eco_antennas,flow/baitfish_rx/$(script).tcl)
 
@@ -145,9 +145,8 @@ eco-baitfish_rx: route-baitfish_rx
 	  sh -c 'FLOW_DIR=$(CURDIR)/flow VITERBI_ACS_VIEWS=$(CURDIR)/$(VITERBI_ACS_RESULTS) OR_SEED=7 \
 	    flow/baitfish_rx/eco.sh $(BAITFISH_RX_RESULTS) $(BAITFISH_RX_ECO_WORK)'
 
-# Slew, capacitance and fanout on the ECO's result, at sign-off's slow scale
-# (eco_electrical.sh). Outside the build: its one run (commit 4293590) left the
-# capacitance miss and broke setup, so the final stage starts from the ECO.
+# Capacitance on the ECO's result at sign-off's slow scale: cells over 90% of
+# their limit are resized (eco_electrical.sh).
 electrical-baitfish_rx: eco-baitfish_rx
 	@$(STAGE) $(BAITFISH_RX_BUILD)/electrical.stamp $(BAITFISH_RX_BUILD)/eco.stamp \
 	  flow/baitfish_rx/eco_electrical.sh flow/baitfish_rx/eco_electrical.tcl flow/baitfish_rx/eco_common.tcl \

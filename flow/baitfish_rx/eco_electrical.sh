@@ -1,11 +1,12 @@
 #!/bin/sh
-# ECO ON THE ROUTED CHIP: ELECTRICAL LIMITS
+# ECO ON THE ROUTED CHIP: CAPACITANCE
 # usage: eco_electrical.sh RESULTS_DIR WORK_DIR
-# Runs after eco.sh on RESULTS_DIR/5_route.odb, which it rewrites, and keeps
-# its lists in WORK_DIR beside eco.sh's for scripts/eco_wires_check.sh:
-#   1. eco_electrical.tcl repairs slew, capacitance and fanout on the layout
-#      extracted at sign-off's slow scale, and eco_route.tcl routes the nets
-#      that it changed;
+# Runs after eco.sh on the ECO's result, RESULTS_DIR/5_route.odb, which it
+# rewrites, and keeps its lists in WORK_DIR beside eco.sh's for
+# scripts/eco_wires_check.sh:
+#   1. eco_electrical.tcl resizes the cells whose load on the layout extracted
+#      at sign-off's slow scale is over 90% of their limit, and eco_route.tcl
+#      routes the nets on them;
 #   2. eco_antennas.tcl puts diodes on any net that then breaks the antenna
 #      rule, and eco_route.tcl routes them.
 # Every other wire is kept. Needs FLOW_DIR, VITERBI_ACS_VIEWS and OR_SEED.
@@ -18,7 +19,12 @@ if [ -z "$results" ] || [ -z "$work" ]; then
 fi
 threads=8
 export ECO_WORK="$work" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
-cp "$results/5_route.odb" "$work/electrical_input.odb"
+# eco.sh empties WORK_DIR, so the ECO's result is saved there on this stage's
+# first run after it, and a later run of this stage alone starts from it again.
+if [ ! -e "$work/eco_result.odb" ]; then
+  cp "$results/5_route.odb" "$work/eco_result.odb"
+fi
+cp "$work/eco_result.odb" "$work/electrical_input.odb"
 
 session() {
   if ! openroad -no_splash -threads $threads -exit "$FLOW_DIR/baitfish_rx/$2" > "$work/$1.log" 2>&1; then
@@ -56,7 +62,7 @@ route() {
   exit 1
 }
 
-# 1. Electrical repair
+# 1. Resized cells
 ECO_INPUT="$work/electrical_input.odb" ECO_SDC="$results/5_route.sdc" ECO_NETS="$work/electrical_repair.txt" \
   ECO_OUTPUT="$work/electrical.odb" session electrical eco_electrical.tcl
 cp "$work/electrical_repair.txt.removed" "$work/electrical_nets.txt.removed"
@@ -70,5 +76,5 @@ cp "$work/electrical_antennas_repair.txt.removed" "$work/electrical_antennas_net
 route "$work/electrical_antennas.odb" "$work/electrical_antennas_routed.odb" "$work/electrical_antennas_repair.txt" \
   electrical_antennas_route "$work/electrical_routed.odb"
 cp "$work/electrical_antennas_routed.odb" "$results/5_route.odb"
-echo "eco_electrical.sh: $(sort -u "$work/electrical_route_nets.txt" | wc -l) repaired nets and" \
+echo "eco_electrical.sh: $(sort -u "$work/electrical_route_nets.txt" | wc -l) resized cells' nets and" \
   "$(sort -u "$work/electrical_antennas_route_nets.txt" | wc -l) antenna nets routed"
