@@ -137,7 +137,7 @@ BAITFISH_RX_ECO ?= 1
 BAITFISH_RX_ECO_WORK = $(BAITFISH_RX_BUILD)/eco
 BAITFISH_RX_BEFORE_FINAL = $(if $(filter 1,$(BAITFISH_RX_ECO)),electrical,route)
 BAITFISH_RX_ECO_SCRIPTS = flow/baitfish_rx/eco.sh \
-  $(foreach script,eco_common eco_extract eco_leaves eco_balance eco_sample_balance eco_shift_balance eco_repair eco_route eco_antennas,flow/baitfish_rx/$(script).tcl)
+  $(foreach script,eco_common eco_extract eco_leaves eco_tree eco_balance eco_sample_balance eco_shift_balance eco_sram_taps eco_repair eco_route eco_antennas,flow/baitfish_rx/$(script).tcl)
 
 eco-baitfish_rx: route-baitfish_rx
 	@$(STAGE) $(BAITFISH_RX_BUILD)/eco.stamp $(BAITFISH_RX_BUILD)/route.stamp $(BAITFISH_RX_ECO_SCRIPTS) \

@@ -11,18 +11,27 @@
 #                             result of the one before, take the pins still
 #                             over the bound (or strengthen the earlier
 #                             round's buffer that drives them all);
-#   2. eco_balance.tcl        moves clk_core's gate branches towards the median
+#   2. eco_tree.tcl           moves clock gates that stand away from their
+#                             clock and loads, takes out clock buffers in
+#                             series, and moves registers clocked far from
+#                             their root's median to a leaf near them (or a
+#                             leaf buffer of their own); a second round on the
+#                             routed result takes what the first left;
+#   3. eco_balance.tcl        moves clk_core's gate branches towards the median
 #                             branch on the extracted layout, within setup;
-#   3. eco_sample_balance.tcl chains smp_clk's early registers towards its
+#   4. eco_sample_balance.tcl chains smp_clk's early registers towards its
 #                             gated registers;
-#   4. eco_shift_balance.tcl  moves the test clock multiplexers' branches
+#   5. eco_shift_balance.tcl  moves the test clock multiplexers' branches
 #                             towards clk_core's median in scan shift, within
 #                             the port register bound;
-#   5. eco_repair.tcl         repairs hold in the functional and shift modes at
+#   6. eco_sram_taps.tcl      takes each SRAM whose lead is outside its window
+#                             to the net of its registers' tree that centres
+#                             it;
+#   7. eco_repair.tcl         repairs hold in the functional and shift modes at
 #                             the fast corner, in shift at the slow corner,
 #                             then setup and hold in the functional mode at
 #                             the slow corner, each on the extracted layout;
-#   6. eco_antennas.tcl       puts diodes on the nets that break the antenna
+#   8. eco_antennas.tcl       puts diodes on the nets that break the antenna
 #                             rule.
 # Every other wire is kept. Needs FLOW_DIR, VITERBI_ACS_VIEWS and OR_SEED.
 set -e
@@ -118,11 +127,28 @@ for round in 2 3 4; do
   done
 done
 
-# 2 to 4. Clock branch balance, each step on the routed result of the one
+# 2. Clock tree depth and stray registers, two rounds, the second on the
+# routed result of the first; a round that changes nothing ends them.
+tree_routed="$leaves_routed"
+for round in 1 2; do
+  ECO_SESSION=tree_$round ECO_INPUT="$tree_routed" ECO_SDC="$FLOW_DIR/constraints/baitfish_rx_func.sdc" \
+    ECO_NETS="$work/tree_${round}_nets.txt" ECO_OUTPUT="$work/tree_$round.odb" session tree_$round eco_tree.tcl
+  route "$work/tree_$round.odb" "$work/tree_${round}_routed.odb" "$work/tree_${round}_nets.txt" \
+    tree_${round}_route "$tree_routed"
+  tree_routed="$work/tree_${round}_routed.odb"
+  if [ ! -s "$work/tree_${round}_nets.txt" ]; then
+    break
+  fi
+done
+for list in tree_2_nets.txt tree_2_route_nets.txt tree_2_nets.txt.removed; do
+  [ -e "$work/$list" ] || : > "$work/$list"
+done
+
+# 3 to 5. Clock branch balance, each step on the routed result of the one
 # before it
-ECO_INPUT="$leaves_routed" ECO_SDC="$FLOW_DIR/constraints/baitfish_rx_func.sdc" \
+ECO_INPUT="$tree_routed" ECO_SDC="$FLOW_DIR/constraints/baitfish_rx_func.sdc" \
   ECO_NETS="$work/balance_nets.txt" ECO_OUTPUT="$work/balance.odb" session balance eco_balance.tcl
-route "$work/balance.odb" "$work/balance_routed.odb" "$work/balance_nets.txt" balance_route "$leaves_routed"
+route "$work/balance.odb" "$work/balance_routed.odb" "$work/balance_nets.txt" balance_route "$tree_routed"
 ECO_INPUT="$work/balance_routed.odb" ECO_SDC="$FLOW_DIR/constraints/baitfish_rx_func.sdc" \
   ECO_NETS="$work/sample_nets.txt" ECO_OUTPUT="$work/sample.odb" session sample eco_sample_balance.tcl
 route "$work/sample.odb" "$work/sample_routed.odb" "$work/sample_nets.txt" sample_route "$work/balance_routed.odb"
@@ -130,20 +156,25 @@ ECO_INPUT="$work/sample_routed.odb" ECO_SDC="$FLOW_DIR/constraints/baitfish_rx_s
   ECO_NETS="$work/shift_nets.txt" ECO_OUTPUT="$work/shift.odb" session shift eco_shift_balance.tcl
 route "$work/shift.odb" "$work/shift_routed.odb" "$work/shift_nets.txt" shift_route "$work/sample_routed.odb"
 
-# 5. Timing repair, one mode and corner a session
+# 6. SRAM clock taps
+ECO_INPUT="$work/shift_routed.odb" ECO_SDC="$FLOW_DIR/constraints/baitfish_rx_func.sdc" \
+  ECO_NETS="$work/sram_taps_nets.txt" ECO_OUTPUT="$work/sram_taps.odb" session sram_taps eco_sram_taps.tcl
+route "$work/sram_taps.odb" "$work/sram_taps_routed.odb" "$work/sram_taps_nets.txt" sram_taps_route "$work/shift_routed.odb"
+
+# 7. Timing repair, one mode and corner a session
 export ECO_NETS="$work/repair_nets.txt" ECO_HOLD_MARGIN=0.03 ECO_SETUP_MARGIN=0.02
 : > "$ECO_NETS"
 ECO_SESSION=func_fast ECO_CORNER=fast ECO_SDC="$results/5_route.sdc" \
-  ECO_INPUT="$work/shift_routed.odb" ECO_OUTPUT="$work/func_fast.odb" session func_fast eco_repair.tcl
+  ECO_INPUT="$work/sram_taps_routed.odb" ECO_OUTPUT="$work/func_fast.odb" session func_fast eco_repair.tcl
 ECO_SESSION=shift_fast ECO_CORNER=fast ECO_SDC="$FLOW_DIR/constraints/baitfish_rx_shift.sdc" \
   ECO_INPUT="$work/func_fast.odb" ECO_OUTPUT="$work/shift_fast.odb" session shift_fast eco_repair.tcl
 ECO_SESSION=shift_slow ECO_CORNER=slow ECO_SDC="$FLOW_DIR/constraints/baitfish_rx_shift.sdc" \
   ECO_INPUT="$work/shift_fast.odb" ECO_OUTPUT="$work/shift_slow.odb" session shift_slow eco_repair.tcl
 ECO_SESSION=func_slow ECO_CORNER=slow ECO_SETUP=1 ECO_SDC="$results/5_route.sdc" \
   ECO_INPUT="$work/shift_slow.odb" ECO_OUTPUT="$work/func_slow.odb" session func_slow eco_repair.tcl
-route "$work/func_slow.odb" "$work/repair_routed.odb" "$ECO_NETS" repair_route "$work/shift_routed.odb"
+route "$work/func_slow.odb" "$work/repair_routed.odb" "$ECO_NETS" repair_route "$work/sram_taps_routed.odb"
 
-# 6. Antenna diodes on the routed result, up to three rounds. The nets that
+# 8. Antenna diodes on the routed result, up to three rounds. The nets that
 # each round routed (its held nets released included) join
 # antennas_route_nets.txt, and its removed nets antennas_nets.txt.removed,
 # which scripts/eco_wires_check.sh reads.
@@ -169,4 +200,4 @@ while :; do
   round=$((round + 1))
 done
 cp "$routed" "$results/5_route.odb"
-echo "eco.sh: $(cat "$work"/leaves_nets.txt "$work"/leaves_[234]_nets.txt "$work"/balance_nets.txt "$work"/sample_nets.txt "$work"/shift_nets.txt | sort -u | wc -l) clock nets and $(sort -u "$ECO_NETS" | wc -l) repaired nets routed"
+echo "eco.sh: $(cat "$work"/leaves_nets.txt "$work"/leaves_[234]_nets.txt "$work"/tree_[12]_nets.txt "$work"/balance_nets.txt "$work"/sample_nets.txt "$work"/shift_nets.txt "$work"/sram_taps_nets.txt | sort -u | wc -l) clock nets and $(sort -u "$ECO_NETS" | wc -l) repaired nets routed"

@@ -55,7 +55,7 @@ proc eco_place {} {
       continue
     }
     lassign [dict get $::eco_cells [$inst getName]] master location orient
-    if {[[$inst getMaster] getName] eq $master} {
+    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -306,6 +306,127 @@ proc below {net} {
     }
   }
   return $found
+}
+
+# A clock net's root: the first cell above it that is not a buffer. Clock
+# gates are the same root when their enable and test enable nets are the
+# same (a gate and its clones); every other root by its name.
+proc root_key {net} {
+  set seen 0
+  while {$net ne "NULL" && $seen < 40} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set net [[$driver findITerm A] getNet]
+      incr seen
+      continue
+    }
+    if {[string match sg13g2_*lgcp* $master]} {
+      set key gate
+      foreach pin {GATE SCE} {
+        set iterm [$driver findITerm $pin]
+        lappend key [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}]
+      }
+      return [list {*}$key [root_key [[$driver findITerm CLK] getNet]]]
+    }
+    return [list root [$driver getName]]
+  }
+  return ""
+}
+
+# MACRO DETOURS
+# The macros block Metal2 to Metal4, and Metal5 runs east and west, so a
+# route can cross a macro from side to side but not from top to bottom. A
+# route between two points that a macro (with a 5 um margin) cuts across from
+# west to east goes round the macro's nearest corner. route_length gives the
+# Manhattan length with the longest such detour added.
+# macro_setup sets ::macro_boxes and ::keepout_boxes (macros and placement
+# blockages) for route_length and detour_point.
+proc macro_setup {} {
+  set block [ord::get_db_block]
+  set macro_margin [ord::microns_to_dbu 5.0]
+  set ::macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend ::macro_boxes [list [expr {[$box xMin] - $macro_margin}] [expr {[$box yMin] - $macro_margin}] \
+        [expr {[$box xMax] + $macro_margin}] [expr {[$box yMax] + $macro_margin}]]
+    }
+  }
+  set ::keepout_boxes $::macro_boxes
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend ::keepout_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc inside_keepout {x y} {
+  foreach box $::keepout_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc manhattan {ax ay bx by} {
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc route_length {ax ay bx by} {
+  set direct [manhattan $ax $ay $bx $by]
+  set low_x [expr {min($ax, $bx)}]
+  set high_x [expr {max($ax, $bx)}]
+  set low_y [expr {min($ay, $by)}]
+  set high_y [expr {max($ay, $by)}]
+  set extra 0
+  foreach box $::macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x2 <= $low_x || $x1 >= $high_x || $y2 <= $low_y || $y1 >= $high_y} {
+      continue
+    }
+    if {!($x1 <= $low_x && $x2 >= $high_x)} {
+      continue
+    }
+    set around {}
+    foreach {corner_x corner_y} [list $x1 $y1 $x1 $y2 $x2 $y1 $x2 $y2] {
+      lappend around [expr {[manhattan $ax $ay $corner_x $corner_y] + [manhattan $corner_x $corner_y $bx $by]}]
+    }
+    set extra [expr {max($extra, [tcl::mathfunc::min {*}$around] - $direct)}]
+  }
+  return [expr {$direct + $extra}]
+}
+
+# The point of the core outside every macro and placement blockage, on a
+# 10 um grid within 500 um of the two ends, whose longer half is shortest.
+proc detour_point {driver_x driver_y centre_x centre_y} {
+  set step [ord::microns_to_dbu 10.0]
+  set reach [ord::microns_to_dbu 500.0]
+  set core [$::block getCoreArea]
+  set x_from [expr {max([$core xMin], min($driver_x, $centre_x) - $reach)}]
+  set x_to [expr {min([$core xMax], max($driver_x, $centre_x) + $reach)}]
+  set y_from [expr {max([$core yMin], min($driver_y, $centre_y) - $reach)}]
+  set y_to [expr {min([$core yMax], max($driver_y, $centre_y) + $reach)}]
+  set best {}
+  for {set x $x_from} {$x <= $x_to} {incr x $step} {
+    for {set y $y_from} {$y <= $y_to} {incr y $step} {
+      if {[inside_keepout $x $y]} {
+        continue
+      }
+      set first [route_length $driver_x $driver_y $x $y]
+      set second [route_length $x $y $centre_x $centre_y]
+      set cost [list [expr {max($first, $second)}] [expr {$first + $second}]]
+      if {$best eq "" || [lindex $cost 0] < [lindex $best 0]
+          || ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
+        set best [list {*}$cost $x $y]
+      }
+    }
+  }
+  return [lrange $best 2 3]
 }
 
 # A stage out of its chain: its loads move to its input net.
