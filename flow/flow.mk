@@ -146,11 +146,13 @@ eco-baitfish_rx: route-baitfish_rx
 	    flow/baitfish_rx/eco.sh $(BAITFISH_RX_RESULTS) $(BAITFISH_RX_ECO_WORK)'
 
 # Capacitance on the ECO's result at sign-off's slow scale: cells over 90% of
-# their limit are resized (eco_electrical.sh).
+# their limit are resized; then hold is repaired at the fast corner in both
+# modes, last (eco_electrical.sh).
 electrical-baitfish_rx: eco-baitfish_rx
 	@$(STAGE) $(BAITFISH_RX_BUILD)/electrical.stamp $(BAITFISH_RX_BUILD)/eco.stamp \
 	  flow/baitfish_rx/eco_electrical.sh flow/baitfish_rx/eco_electrical.tcl flow/baitfish_rx/eco_common.tcl \
-	  flow/baitfish_rx/eco_route.tcl flow/baitfish_rx/eco_antennas.tcl flow/baitfish_rx/eco_extract.tcl -- \
+	  flow/baitfish_rx/eco_route.tcl flow/baitfish_rx/eco_antennas.tcl flow/baitfish_rx/eco_extract.tcl \
+	  flow/baitfish_rx/eco_repair.tcl flow/constraints/baitfish_rx_shift.sdc -- \
 	  sh -c 'FLOW_DIR=$(CURDIR)/flow VITERBI_ACS_VIEWS=$(CURDIR)/$(VITERBI_ACS_RESULTS) OR_SEED=7 \
 	    flow/baitfish_rx/eco_electrical.sh $(BAITFISH_RX_RESULTS) $(BAITFISH_RX_ECO_WORK)'
 

@@ -14,7 +14,7 @@ eco=build/baitfish_rx/eco
 reports=${ECO_WIRES_REPORTS:-build/eco_wires}
 nets=${ECO_WIRES_NETS:-"$(printf "$eco/%s_route_nets.txt $eco/%s_nets.txt.removed " \
   leaves leaves leaves_2 leaves_2 leaves_3 leaves_3 leaves_4 leaves_4 tree_1 tree_1 tree_2 tree_2 balance balance sample sample shift shift sram_taps sram_taps repair repair antennas antennas \
-  electrical electrical electrical_antennas electrical_antennas)"}
+  electrical electrical final_hold final_hold electrical_antennas electrical_antennas)"}
 nets="$nets ${ECO_WIRES_EXTRA:-}"
 mkdir -p "$reports"
 for input in $results/5_3_fillcell.odb $results/5_route.odb $nets; do

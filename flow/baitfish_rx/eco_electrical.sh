@@ -1,5 +1,5 @@
 #!/bin/sh
-# ECO ON THE ROUTED CHIP: CAPACITANCE
+# ECO ON THE ROUTED CHIP: CAPACITANCE AND THE LAST HOLD REPAIR
 # usage: eco_electrical.sh RESULTS_DIR WORK_DIR
 # Runs after eco.sh on the ECO's result, RESULTS_DIR/5_route.odb, which it
 # rewrites, and keeps its lists in WORK_DIR beside eco.sh's for
@@ -7,7 +7,9 @@
 #   1. eco_electrical.tcl resizes the cells whose load on the layout extracted
 #      at sign-off's slow scale is over 90% of their limit, and eco_route.tcl
 #      routes the nets on them;
-#   2. eco_antennas.tcl puts diodes on any net that then breaks the antenna
+#   2. eco_repair.tcl repairs hold at the fast corner in the functional and
+#      shift modes, and eco_route.tcl routes the nets that it changed;
+#   3. eco_antennas.tcl puts diodes on any net that then breaks the antenna
 #      rule, and eco_route.tcl routes them.
 # Every other wire is kept. Needs FLOW_DIR, VITERBI_ACS_VIEWS and OR_SEED.
 set -e
@@ -69,12 +71,28 @@ cp "$work/electrical_repair.txt.removed" "$work/electrical_nets.txt.removed"
 route "$work/electrical.odb" "$work/electrical_routed.odb" "$work/electrical_repair.txt" electrical_route \
   "$work/electrical_input.odb"
 
-# 2. Antenna diodes on the nets routed again
-ECO_SESSION=electrical_antennas ECO_INPUT="$work/electrical_routed.odb" ECO_NETS="$work/electrical_antennas_repair.txt" \
+# 2. Hold at the fast corner in both modes, last: the ECO's hold sessions
+# come before its setup session and the routing of its changes, and release
+# 1.5's first sign-off found a scan link at -0.026 ns in scan shift that the
+# ECO's shift session had left at +0.030 ns.
+: > "$work/final_hold_repair.txt"
+ECO_SESSION=final_func_fast ECO_CORNER=fast ECO_HOLD_MARGIN=0.03 ECO_SDC="$results/5_route.sdc" \
+  ECO_INPUT="$work/electrical_routed.odb" ECO_OUTPUT="$work/final_func_fast.odb" \
+  ECO_NETS="$work/final_hold_repair.txt" session final_func_fast eco_repair.tcl
+ECO_SESSION=final_shift_fast ECO_CORNER=fast ECO_HOLD_MARGIN=0.03 ECO_SDC="$FLOW_DIR/constraints/baitfish_rx_shift.sdc" \
+  ECO_INPUT="$work/final_func_fast.odb" ECO_OUTPUT="$work/final_shift_fast.odb" \
+  ECO_NETS="$work/final_hold_repair.txt" session final_shift_fast eco_repair.tcl
+cp "$work/final_hold_repair.txt.removed" "$work/final_hold_nets.txt.removed"
+route "$work/final_shift_fast.odb" "$work/final_hold_routed.odb" "$work/final_hold_repair.txt" final_hold_route \
+  "$work/electrical_routed.odb"
+
+# 3. Antenna diodes on the nets routed again
+ECO_SESSION=electrical_antennas ECO_INPUT="$work/final_hold_routed.odb" ECO_NETS="$work/electrical_antennas_repair.txt" \
   ECO_OUTPUT="$work/electrical_antennas.odb" session electrical_antennas eco_antennas.tcl
 cp "$work/electrical_antennas_repair.txt.removed" "$work/electrical_antennas_nets.txt.removed"
 route "$work/electrical_antennas.odb" "$work/electrical_antennas_routed.odb" "$work/electrical_antennas_repair.txt" \
-  electrical_antennas_route "$work/electrical_routed.odb"
+  electrical_antennas_route "$work/final_hold_routed.odb"
 cp "$work/electrical_antennas_routed.odb" "$results/5_route.odb"
-echo "eco_electrical.sh: $(sort -u "$work/electrical_route_nets.txt" | wc -l) resized cells' nets and" \
+echo "eco_electrical.sh: $(sort -u "$work/electrical_route_nets.txt" | wc -l) resized cells' nets," \
+  "$(sort -u "$work/final_hold_route_nets.txt" | wc -l) hold repair nets and" \
   "$(sort -u "$work/electrical_antennas_route_nets.txt" | wc -l) antenna nets routed"
