@@ -462,6 +462,36 @@ reach is left empty.
      -
      -
      - 4293590
+   * - baitfish_rx
+     - release 1.5 (clock_tree_mends): the capacitance resize stage on release 1.4's ECO result, ``make signoff`` in a clean checkout of commit dfc497a
+     - finished GDS; the pin at 313.5 fF resized, none over its limit; SIGNOFF FAIL, 29 checks passed, electrical failed only on the two capacitance rows of signoff/pending, under which nothing failed any more; not taken (release 1.4's tree)
+     - 0 (+0.130)
+     - 0
+     - +0.030
+     - 0 (routed)
+     - clean (kit's deck)
+     -
+     - dfc497a
+   * - baitfish_rx
+     - release 1.5 (clock_tree_mends): the ECO with the tree steps and the SRAM taps on release 1.4's routed chip, ``make signoff`` in a clean checkout of commit 3849e7e, the chip's sign-off stopped and run again at 93912de
+     - finished GDS; viterbi_acs SIGNOFF PASS (27 checks); chip sign-off stopped on one hold miss in scan shift at the fast corner (-0.026 ns, flat timing, board timing and the sign-off's hold report); tree check insertion 3.367 ns, skew 0.603 ns, SRAM leads inside at the slow corner
+     -
+     -
+     - -0.026
+     - 0 (routed)
+     -
+     -
+     - 3849e7e
+   * - baitfish_rx
+     - release 1.5 (clock_tree_mends): the resize stage with the last hold repair, ``make gds-baitfish_rx``, the chip's sign-off and ``make signoff-checks`` in a clean checkout of commit b0b17cf
+     - finished GDS; own checks all passing but the tree check; chip sign-off running
+     -
+     - 0
+     - +0.031 (flat timing)
+     - 0 (routed)
+     -
+     -
+     - b0b17cf
 
 A WNS of 0 is followed by the worst slack in parentheses. The partition's hold
 after the tree is the tree step's report, read before the hook that repairs it
@@ -476,7 +506,7 @@ those that each record describes.
 Pictures of the placed levels: ``baitfish_rx_place.png`` and
 ``viterbi_acs_place.png`` (``make pictures``); of the routed levels:
 ``baitfish_rx_route.png`` (``make route-picture``, on the final database of
-release 1.3's sign-off run, commit a658751; release 1.2's is in the history at
+release 1.5, commit b0b17cf; release 1.2's is in the history at
 commit 4b30861 and release 1.1's at d5af62c) and ``viterbi_acs_route.png``. ``signoff.csv`` is
 written by ``signoff run --record`` and holds the figures that the record check
 compares.

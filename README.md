@@ -16,37 +16,36 @@ are in [doc/interface.rst](doc/interface.rst), the review findings with their te
 board and testing it are in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 [runs/](runs/runs.rst).
 
-**State: release 1.4 is not signed off.** Its layout (commit 23e2a73) carries the
-memory-test mend of commit 083b4d3 (a soft reset that met a memory-test read waiting for
-crossbar port 7 hung the receiver) and a clock tree whose clone groups and SRAM clocks follow
-the registers' own locations. The partition is signed off. The chip's sign-off fails on one
-pin's capacitance, and the clock tree misses the specification's tree targets, by less than
-release 1.3 in insertion, skew and the worst SRAM lead and by more in smp_clk's skew and the
-count of SRAMs outside their window (signoff/pending). Release 1.3 is the last layout signed
-off at both levels, and it has the memory-test hang. `make release` has not been run on
-release 1.4.
+**State: release 1.5; the chip's sign-off run on it had not ended when this was written.** Its layout (commit b0b17cf) is release 1.4's routed
+chip with the ECO run again with new clock tree steps (clock gates moved to their tree,
+clock buffers in series taken out, stray registers re-hooked, SRAM clocks re-tapped on the
+extracted layout) and a stage after it that resizes each cell over 90% of its capacitance
+limit at sign-off's slow extraction and then repairs hold at the fast corner in both modes.
+It carries the memory-test mend of commit 083b4d3 (a soft reset that met a memory-test read
+waiting for crossbar port 7 hung the receiver). The clock tree misses the specification's
+tree targets, by less than release 1.4 in insertion, skew and the slow corner's SRAM leads,
+and by more in smp_clk's skew and the fast corner's SRAM leads; release 1.2's figures are
+not reached (signoff/pending). `make release` has not been run on release 1.5: the chip's
+sign-off run takes about an hour and a half, and the release run, which compares against
+the committed figures of a sign-off run, could not follow it in this working session.
 
-- `make signoff` in a clean checkout of commit 23e2a73 with an empty HOME built the chip
-  from a copy of the development build, whose stages up to placement matched their stamps
-  (the same RTL and flow files), through the tree, routing, ECO and GDS in 8,269 s, and ran
-  24 of 25 steps' worth of sign-off and own checks.
-- `signoff run signoff/viterbi_acs.toml -j 8 --record`: SIGNOFF PASS (27 checks, the lock
-  included, 587 s; setup +0.837 ns, hold +0.138 ns, 0.734 mW).
-- `signoff run signoff/baitfish_rx.toml -j 8 --record`: SIGNOFF FAIL (7,423 s), 29 checks
-  passed (lock, lvs, levels, drc, slack, clocks, bench, gatesim, equivalence, crossings,
-  mutants, power and IR among them) and electrical failed: `u_core.u_sample_writer.head_chan[2]`
-  drives 313.5 fF at the slow corner in both modes, against 300 fF. Setup +0.131 ns, hold
-  +0.030 ns, 29.41 mW (runs/signoff.csv).
-- The own checks: every step passes but the clock tree check, each bad input failing as it
-  must: clk_core insertion 3.474 ns (release 1.3 3.534 ns), skew 0.750 ns (0.690 ns in scan
-  shift; release 1.3 0.812 ns), smp_clk skew 0.347 ns (0.276 ns), SRAM leads -0.096 to
-  0.605 ns at the slow corner with 3 of 11 outside 0 to 0.5 ns (release 1.3 2 of 11, -0.338 ns
-  at worst), 2 of 11 at the typical and fast corners, -0.150 ns at worst.
-- An ECO stage for the capacitance miss (`flow/baitfish_rx/eco_electrical.sh`, commit
-  4293590, `make signoff` in a clean checkout of that commit on the same build) repaired it at
-  its own extraction but left it at sign-off (313.1 fF), and its fanout buffers broke setup
-  (-0.772 ns on the Viterbi control's gate enables). The stage is kept outside the build, and
-  the layout of 23e2a73 stands.
+- `make signoff` in a clean checkout of commit 3849e7e with an empty HOME, on a copy of
+  release 1.4's build whose stages up to routing matched their stamps, ran the ECO, the
+  resize stage, the final stage and the GDS in 6,683 s, and the partition's sign-off:
+  `signoff run signoff/viterbi_acs.toml -j 8 --record`, SIGNOFF PASS (27 checks, the lock
+  included, 527 s; setup +0.837 ns, hold +0.138 ns, 0.734 mW). The partition is the same
+  at every later commit.
+- Its chip sign-off was stopped, since the chip sign-off of the layout of commit dfc497a
+  (release 1.4's ECO result with the resize alone) had failed on nothing but the two
+  capacitance rows of signoff/pending, under which nothing failed any more; commit 93912de
+  takes them out. The chip sign-off at 93912de was stopped in turn when its own checks
+  (flat timing, board timing) and its hold report showed one hold miss in scan shift at the
+  fast corner, -0.026 ns on a scan link into the tracker, which commit b0b17cf mends with a
+  last hold repair in the resize stage.
+- In a clean checkout of commit b0b17cf on the same build, `make gds-baitfish_rx` ran the
+  resize stage again, the final stage and the GDS (973 s), and
+  `signoff run signoff/baitfish_rx.toml -j 14 --record` was running: its figures and verdict are not in this file yet.
+- The own checks (`make signoff-checks` on that run's files): every step passes but the clock tree check, each bad input failing as it must (21 of 22 steps; tree figures below and in signoff/pending).
 
 The clock tree is built in three places:
 
@@ -59,20 +58,28 @@ The clock tree is built in three places:
   seven, the branches are balanced by chains at each gate on the placement estimate, and
   each SRAM is hung on the net of its registers' tree that leaves the widest margin to the
   0 to 0.5 ns lead window, through a buffer of its own where that net is full.
-- In the ECO on the routed chip, far leaves get buffers halfway along their routes, the
-  branches are balanced again on the extracted layout, and hold is repaired in both modes.
+- In the ECO on the routed chip, on the extracted layout: far leaves get buffers halfway
+  along their routes; a clock gate that stands away from its tree goes, with its chain and
+  drive buffer, to the point that shortens its route from the tree and on to its loads;
+  clock buffers in series that drive one clock cell alone nearby are taken out; a register
+  clocked far from its gate's (or the free tree's) median moves to a leaf near it, or gets
+  a leaf buffer or balance stages of its own; the branches are balanced again; each SRAM
+  whose lead is outside its window is tapped again on its own gate's tree; and hold is
+  repaired in both modes.
 
 ### Releases
 
 | release | layout | sign-off | `make release` | tree targets | record |
 |---|---|---|---|---|---|
+| 1.5 | commit b0b17cf | partition PASS at 3849e7e; chip run not ended | not run | missed: insertion 3.367 ns, skew 0.603 ns, smp_clk skew 0.373 ns, SRAM leads inside at the slow corner, 2 and 4 of 11 outside at the typical and fast corners (-0.089 ns) | [clock_tree_mends](runs/clock_tree_mends.rst) |
 | 1.4 | commit 23e2a73 | partition PASS; chip FAIL (electrical, one pin at 313.5 fF) | not run | missed: insertion 3.474 ns, skew 0.750 ns, smp_clk skew 0.347 ns, 3 of 11 SRAM leads (0.605 ns) | [clock_tree_regroup](runs/clock_tree_regroup.rst) |
 | 1.3 | commit 5ae5609 | PASS at commit a658751 | not run | missed: insertion 3.534 ns, skew 0.812 ns, 2 of 11 SRAM leads (bank 3 at -0.338 ns) | [receiver_mends](runs/receiver_mends.rst) |
 | 1.2 | commit 1c75b7e | PASS | PASS at commit 043736b | missed: skew 0.330 ns, 1 of 11 SRAM leads at -0.032 ns | [clock_trunk](runs/clock_trunk.rst) |
 | 1.1 | commit e8c4fec | PASS | PASS at commit d5af62c | met (trunk in the ECO) | [clock_tree_eco](runs/clock_tree_eco.rst) |
 | 1.0 | commit 8564dec | PASS | not run | missed | [chip_signoff](runs/chip_signoff.rst) |
 
-Each release rebuilds from its commit. Release 1.3's RTL has the memory-test hang that
+Each release rebuilds from its commit. Releases 1.5 and 1.4 share the RTL and every stage up
+to routing. Release 1.3's RTL has the memory-test hang that
 release 1.4 mends, the releases before it lack release 1.3's four receiver mends, and
 releases 1.1 and 1.0 have no spare cells.
 
@@ -81,10 +88,9 @@ releases 1.1 and 1.0 have no spare cells.
 `make metal-fix-drill` (`flow/baitfish_rx/metal_fix_drill.sh`, `metal_fix_drill.tcl` and
 `metal_fix_timing.tcl`) takes the steps of a fix in metal alone on the finished chip, with no
 change of function. It is outside the build and CI. It ran at commit 043736b on release
-1.2's layout and has not been run on release 1.3's or 1.4's. Every ECO script runs in the
-build (`flow/baitfish_rx/eco.sh`) but `flow/baitfish_rx/eco_electrical.sh` with
-`eco_electrical.tcl` (`make electrical-baitfish_rx`), which ran at commit 4293590 and is
-outside the build since its result failed sign-off.
+1.2's layout and has not been run on the layouts of releases 1.3 to 1.5. Every ECO script
+runs in the build: `flow/baitfish_rx/eco.sh` and, after it, `eco_electrical.sh`, whose
+repair_design version of commit 4293590 (which failed sign-off) it replaces.
 
 ## RTL freeze
 
@@ -94,16 +100,17 @@ review finding or a failing test, and its commit names it.
 ## Targets and measured results
 
 Figures at 8.333 ns and the slow corner (1.08 V, 125 C) with 5% derates and 250 ps of setup
-uncertainty. A row that names release 1.4 gives its figure: the partition's sign-off and the
-chip's first sign-off in `make signoff` in a clean checkout of commit 23e2a73, the tree check
-on that sign-off's netlist and parasitics, and `make ci` (`.ci/run`) in clean clones with an
-empty HOME, which passed 12 of 12 steps at commits 083b4d3 and 23e2a73 (1,853 s and 1,804 s
-of steps), and the chip's setup and hold rows. Every other chip figure is release 1.3's: the sign-off runs of `make signoff` in a
-clean checkout at commit a658751 (figures in runs/signoff.csv), on the layout built there
-from synthesis at commit 5ae5609 ([runs/receiver_mends.rst](runs/receiver_mends.rst)), with
-its own checks. Placement figures are
-from the runs in [runs/runs.rst](runs/runs.rst) on commit 47efb57. Release 1.2's figures are
-in the history of this file at commit 3808b52, release 1.1's at d5af62c.
+uncertainty. A row that names release 1.5 gives its figure: the partition's sign-off in
+`make signoff` in a clean checkout of commit 3849e7e, the chip's sign-off
+(`signoff run signoff/baitfish_rx.toml -j 14 --record`) and `make signoff-checks` in a clean
+checkout of commit b0b17cf, on the build described under State. The RTL is release 1.4's,
+whose `make ci` (`.ci/run`) in clean clones with an empty HOME passed 12 of 12 steps at
+commits 083b4d3 and 23e2a73 (1,853 s and 1,804 s of steps). Every other chip figure is
+release 1.3's: the sign-off runs of `make signoff` in a clean checkout at commit a658751, on
+the layout built there from synthesis at commit 5ae5609
+([runs/receiver_mends.rst](runs/receiver_mends.rst)), with its own checks. Placement figures
+are from the runs in [runs/runs.rst](runs/runs.rst) on commit 47efb57. Release 1.2's figures
+are in the history of this file at commit 3808b52, release 1.1's at d5af62c.
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -111,26 +118,26 @@ in the history of this file at commit 3808b52, release 1.1's at d5af62c.
 | sequencer overruns (bench_overruns) | 0 | 0 | met |
 | three symbol periods, all eight channels mid-frame (bench_window_symbols, bench_window_slot_cycles) | 43,200 cycles, every channel-symbol's stages at most 1,800 cycles, no overrun | 24 of 24 channel-symbols checked in 43,200 cycles, STAGE_MAX 1,287, OVERRUN_COUNT 0, at RTL and on both netlists ([runs/symbol_window.rst](runs/symbol_window.rst)) | met |
 | read latency, every bank (bench_read_latency) | at most 6 cycles, equal for all banks | 4 on all eight banks | met |
-| mutants caught, baitfish_rx | 26 of 30, 14 of 20 in control | release 1.4: 26 of 30, 15 of 20 (`make ci` at 23e2a73); release 1.3: 27 of 30, 15 of 20 | met |
+| mutants caught, baitfish_rx | 26 of 30, 14 of 20 in control | releases 1.4 and 1.5 (the same RTL): 26 of 30, 15 of 20 (`make ci` at 23e2a73); release 1.3: 27 of 30, 15 of 20 | met |
 | mutants caught, viterbi_acs | 26 of 30, 14 of 20 in control | 29 of 30, 15 of 20 | met |
-| coverage, both levels, in CI | 90% of lines and branches | release 1.4: chip 98.97% lines, 98.06% branches (`make ci` at 23e2a73); partition 100% | met |
+| coverage, both levels, in CI | 90% of lines and branches | releases 1.4 and 1.5 (the same RTL): chip 98.97% lines, 98.06% branches (`make ci` at 23e2a73); partition 100% | met |
 | synthesized cells, baitfish_rx | at most 1.5 x 49,000 | 98,440 with Yosys buffers, 46,373 without | met (size check) |
 | synthesized cells, viterbi_acs | at most 1.5 x 15,000 | 9,430 at ACS_UNITS 32 | met (size check) |
 | die outline (die_area_um2) | at most 6,932,700 um2 | 2,633 x 2,633 um | met |
 | core utilization at floorplan | 53% | 52.7% (core 1,905 um, die 2,633 um) | met |
 | northeast 300 x 300 um keep-out | free of cells, macros, Metal1 to Metal5 | free in the routed database and the finished GDS (`scripts/chip_targets.sh`) | met |
 | signal layers | Metal1 to Metal5 | no signal wire above Metal5, every port shape above it on a bond pad (`scripts/chip_targets.sh`, which stands in for the chip) | met |
-| scan chains | four, balanced, every chain shifts | four of 1,880 flops each as `scripts/scan_shift_check.sh` counts them, the spare flops left out, each shifting through the final netlist (3,915 cycles shifted) | met |
-| no control output unknown after reset | four-state check | passes on both final netlists | met |
-| viterbi_acs full sign-off on its routed GDS | SIGNOFF PASS | release 1.4: PASS in `make signoff` at 23e2a73, 27 checks, the lock included (setup +0.837 ns, hold +0.138 ns, 0.734 mW); `make release` not run on release 1.4 | met |
+| scan chains | four, balanced, every chain shifts | release 1.5: 1,880, 1,880, 1,880 and 1,881 flops as `scripts/scan_shift_check.sh` counts them, the spare flops left out, each shifting through the final netlist (3,916 cycles shifted) | met |
+| no control output unknown after reset | four-state check | release 1.5: passes on both final netlists | met |
+| viterbi_acs full sign-off on its routed GDS | SIGNOFF PASS | release 1.5: PASS in `make signoff` at 3849e7e, 27 checks, the lock included (setup +0.837 ns, hold +0.138 ns, 0.734 mW); `make release` not run on release 1.5 | met |
 | baitfish_rx full sign-off on its finished GDS | SIGNOFF PASS | release 1.4: FAIL, 29 checks passed, electrical failed on one pin (313.5 fF against 300 fF); release 1.3: PASS, 30 checks | missed |
 | chip setup, func, slow corner, extracted | slack at least 0 | release 1.4: +0.131 ns (sign-off); release 1.3: +0.202 ns | met |
 | chip hold, func, all corners | slack at least 0 | release 1.4: +0.030 ns at worst over both modes (sign-off); release 1.3: +0.036 ns (fast), +0.077 ns (typical), +0.131 ns (slow) | met |
 | chip hold, shift, all corners | slack at least 0 | +0.030 ns (fast), +0.077 ns (typical), +0.045 ns (slow), recovery and removal met | met |
-| per-bank slack, slow corner, extracted (`scripts/bank_slack.sh`) | request and return at least 0 | request +4.36 to +6.09 ns, return +0.202 (bank 3) to +1.12 ns; table below | met |
-| board timing sheet, every signal pin, both modes, three corners ([doc/board_timing.rst](doc/board_timing.rst), `scripts/board_timing.sh`) | margin at least 0 | met at every pin: sample bus +4.197 ns setup, +1.125 ns hold; output bus +5.19 ns, +6.35 ns; spi_miso +26.5 ns; closest in scan shift the sample bus +0.045 ns and spi_mosi +0.988 ns of hold | met |
-| clock tree (`scripts/clock_tree_check.sh`, specification's tree targets, no derates) | clk_core insertion 3.0 ns (slow), 0.3 ns skew between communicating registers, SRAM lead 0 to 0.5 ns, smp_clk skew 0.3 ns | release 1.4 (first sign-off's netlist and parasitics): insertion 3.474 ns (3.474 ns in shift), skew 0.750 ns (0.690 ns in shift; 0.684 and 0.571 ns at the typical and fast corners), smp_clk 1.627 ns and 0.347 ns against 2.5 and 0.3 ns, SRAM leads -0.096 to 0.605 ns at the slow corner with 3 of 11 outside (2 at the typical and fast corners, -0.150 ns at worst), all missed but smp_clk's insertion. Release 1.3: 3.534 ns, 0.812 ns, smp_clk 0.276 ns, 2 of 11 at -0.338 ns; release 1.2: 2.783 ns, 0.330 ns, 1 of 11 at -0.032 ns ([runs/clock_tree_regroup.rst](runs/clock_tree_regroup.rst)) | missed, in signoff/pending |
-| ECO on the routed chip routes only the nets that it changed (`scripts/eco_wires_check.sh`) | every other net's wiring unchanged, every changed net routed | 59,491 of 59,491 other nets unchanged as written in the DEF, 103,627 patches included; 350 of 350 changed nets routed, 70 of 70 removed nets gone | met |
+| per-bank slack, slow corner, extracted (`scripts/bank_slack.sh`) | request and return at least 0 | release 1.5: request +5.08 to +5.98 ns, return +0.334 (bank 3) to +1.14 ns; table below | met |
+| board timing sheet, every signal pin, both modes, three corners ([doc/board_timing.rst](doc/board_timing.rst), `scripts/board_timing.sh`) | margin at least 0 | release 1.5: met at every pin: sample bus +3.817 ns setup, +1.591 ns hold; output bus +4.918 ns, +6.347 ns; spi_miso +25.9 ns; closest in scan shift the sample bus +0.189 ns and spi_mosi +0.474 ns of hold | met |
+| clock tree (`scripts/clock_tree_check.sh`, specification's tree targets, no derates) | clk_core insertion 3.0 ns (slow), 0.3 ns skew between communicating registers, SRAM lead 0 to 0.5 ns, smp_clk skew 0.3 ns | release 1.5: insertion 3.367 ns (3.367 ns in shift), skew 0.603 ns (0.621 ns in shift; 0.545 and 0.466 ns at the typical and fast corners), smp_clk 1.653 ns and 0.373 ns against 2.5 and 0.3 ns, SRAM leads 0.049 to 0.369 ns at the slow corner with none outside, 2 of 11 outside at the typical corner and 4 at the fast one (-0.089 ns at worst), all missed but smp_clk's insertion and the slow corner's leads. Release 1.4: 3.474 ns, 0.750 ns, smp_clk 0.347 ns, 3 of 11 at the slow corner (0.605 ns); release 1.2: 2.783 ns, 0.330 ns, 1 of 11 at -0.032 ns ([runs/clock_tree_mends.rst](runs/clock_tree_mends.rst)) | missed, in signoff/pending |
+| ECO on the routed chip routes only the nets that it changed (`scripts/eco_wires_check.sh`) | every other net's wiring unchanged, every changed net routed | release 1.5 (the ECO and the resize stage): 58,423 of 58,423 other nets unchanged as written in the DEF, 103,548 patches included; 492 of 492 changed nets routed, 59 of 59 removed nets gone | met |
 | port register skew, shift | 1.2 ns | 1.197 ns (slow), the SPI unit's falling-edge `miso_shift_reg[7]` | met |
 | clock pin slew, typical | 150 ps | 127.8 ps worst (0 of 6,619 pins over) | met |
 | slew, capacitance, fanout | Liberty limits | release 1.4: one pin over (u_core.u_sample_writer.head_chan[2], 313.5 fF against 300 fF, the ECO stage of 4293590 did not mend it); release 1.3 met (the output pads' bond-pad pins are held to the board's 10 pF instead, as listed) | missed |
@@ -141,35 +148,39 @@ in the history of this file at commit 3808b52, release 1.1's at d5af62c.
 | spare cells for a fix in metal alone (specification, section Spare cells) | about 1 to 2% of the standard cells, every row position within about 150 um of a cluster, none in the keep-out or a halo | 1,020 in 102 clusters, 1.68% of 60,805 standard cells (`scripts/spare_cells.tcl` on release 1.3's final database); spare inputs tied, outputs open, spare flops out of the chains ([runs/spare_cells.rst](runs/spare_cells.rst), whose map and 150 um figure are release 1.2's) | met |
 | a fix in metal alone on the spares (`make metal-fix-drill`) | only metal and vias change | on release 1.2's layout: 7 nets routed with no marker, every cell and every other net's wiring unchanged, setup and hold unchanged; not run on release 1.3's, and no sign-off run on a drilled layout ([runs/metal_fix_drill.rst](runs/metal_fix_drill.rst)) | met on release 1.2 (drill) |
 
-Per-bank setup slack of the crossbar, slow corner, extracted layout of release 1.3's sign-off run (commit a658751), from
+Per-bank setup slack of the crossbar, slow corner, extracted layout of release 1.5's sign-off run (commit b0b17cf), from
 `scripts/bank_slack.sh` (request: the worst path into the SRAM's address, data, mask and
 enable pins; return: the worst path through its read data to the register that takes it):
 
 | bank | request (ns) | return (ns) |
 |---|---|---|
-| 0 | 5.618 | 0.940 |
-| 1 | 6.089 | 1.119 |
-| 2 | 5.936 | 0.832 |
-| 3 | 4.362 | 0.202 |
-| 4 | 5.797 | 0.974 |
-| 5 | 5.012 | 0.666 |
-| 6 | 5.688 | 1.083 |
-| 7 | 6.012 | 1.065 |
+| 0 | 5.153 | 0.777 |
+| 1 | 5.668 | 1.064 |
+| 2 | 5.077 | 0.974 |
+| 3 | 5.824 | 0.334 |
+| 4 | 5.319 | 0.852 |
+| 5 | 5.976 | 1.008 |
+| 6 | 5.538 | 0.971 |
+| 7 | 5.920 | 1.139 |
 
-Open items and known weaknesses of release 1.4:
+Open items and known weaknesses of release 1.5:
 
-- The chip is not signed off: one pin over its capacitance limit at sign-off's slow
-  extraction (313.5 fF against 300 fF). The next measure is a repair of that net alone (a
-  stronger driver or a buffer off the critical enables), not a general repair_design, whose
-  fanout buffers broke setup. `make release` has not run on release 1.4.
-- The clock tree's own targets (signoff/pending). The clone groups and SRAM taps took the
-  longest tree path from a clock gate to a register from 1,577 to 831 um, but the ECO's far
-  leaf step still reaches some registers through buffers in series, one of them placed at a
-  macro detour 400 um off the direct route (the sample writer's, at 3.474 ns), and the tree
-  stage's leaf step buffered the taps of banks 0 and 2 after they were chosen. The next
-  measures are to choose the tap after that leaf step and to place a far-leaf buffer on the
-  route to the pins, not at a detour.
-- smp_clk's skew, met in release 1.3 (0.276 ns), is 0.347 ns.
+- `make release` has not been run on release 1.5.
+- The clock tree's own targets (signoff/pending, the clock tree mends record). The ECO's
+  tree steps brought the sample writer, bank 0's registers and the early registers into
+  line and every SRAM lead inside its window at the slow corner, but the tracker's gate
+  branch is now the latest: its gate is fed from a trunk leaf across the bank 0 SRAM, and
+  the branch balance judged a removed stage on a net with no wire yet, so the branch swung
+  and ended late. The next measures are a trunk leaf on the gate's own side, the balance's
+  removed stages judged with their net estimated, and SRAM taps chosen over every corner
+  (bank 0's tap, chosen at the slow corner, leads some read registers by -0.089 ns at the
+  fast corner).
+- The ECO's stray register step gave balance stages to the clock divider's two registers,
+  which start clk_div4; the balance leaves such registers alone, and this step should too.
+  clk_div4's registers moved by about 0.2 ns, within every board and timing margin.
+- smp_clk's skew, met in release 1.3 (0.276 ns), is 0.373 ns.
+- The ECO takes 99 minutes and the resize stage with the last hold repair 16; the tree
+  steps' routing rounds are most of the growth over release 1.4's 74 minutes.
 - Detailed routing started at -1.036 ns of setup slack at global route (18 endpoints, the
   Viterbi control's cloned clock gate enables behind a fanout tree of sg13g2_buf_1 from the
   datapath reset), against the 0.2 ns within which it should start. The ECO's repair
@@ -216,7 +227,8 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in
 | `make ci` | the landing checks, as `.ci/run` runs them (test command) |
 | `make place-baitfish_rx` | synthesis and placement of the partition, its views, then the chip |
 | `make gds-baitfish_rx` | both levels to the chip's finished GDS with seal ring and fill |
-| `make eco-baitfish_rx` | the ECO on the routed chip: far clock leaves buffered, timing repaired on the extracted layout, only the changed nets routed (on by default; `BAITFISH_RX_ECO=0` skips it; see the chip ECO record) |
+| `make eco-baitfish_rx` | the ECO on the routed chip: the clock tree's leaves, gates, stray registers, branch balance and SRAM taps mended and timing repaired on the extracted layout, only the changed nets routed (on by default; `BAITFISH_RX_ECO=0` skips it and the next stage; see the chip ECO record) |
+| `make electrical-baitfish_rx` | after the ECO: each cell whose load at the slow extraction is over 90% of its Liberty capacitance limit resized, its nets routed |
 | `make route-picture` | the routed chip's picture in runs/ |
 | `make signoff` | every level to GDS, the sign-off command on each with `--record` (the partition first, then the chip; it rewrites runs/signoff.csv), and the own checks (hours) |
 | `make release` | `signoff run --release` on each level, the partition first, against the figures that `make signoff` recorded and that are committed (about 30 minutes) |
