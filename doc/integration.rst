@@ -8,7 +8,7 @@ are for the team that puts the chip on its board and tests it. Pin numbers are t
 Baitfish-RX pad list, and every timing figure is taken at the chip's pins, so the bond wires,
 the package and the traces belong to the board's budget.
 
-These notes are those of release 1.5, the layout of commit b0b17cf, whose chip sign-off run had not ended when these notes were written; the partition is signed off.
+These notes are those of release 1.5, the layout of commit b0b17cf, signed off at both levels (SIGNOFF PASS for the partition at commit 3849e7e and for the chip at commit b0b17cf).
 Release 1.5 mends a hang of the memory test after a soft reset (Baitfish-RX interface,
 section Registers) that release 1.3, the last release before it signed off at both levels,
 has.
@@ -278,17 +278,15 @@ the sample bus at +0.189 ns of hold and spi_mosi at +0.474 ns.
 Power
 -----
 
-The chip takes 29.3 mW (29.26) on the activity of the testbench's sustained workload, with all eight
+The chip takes 29.5 mW (29.50) on the activity of the testbench's sustained workload, with all eight
 channels decoding. The figure is from the final netlist with extracted parasitics, in the
 functional mode at 120 MHz and at the typical corner. Static IR drop with the supply pads as
-sources is 0.39% on VDD and 0.30% on VSS, against 2.0% for the top (3% per rail, less 1.0%
+sources is 0.36% on VDD and 0.30% on VSS, against 2.0% for the top (3% per rail, less 1.0%
 inside viterbi_acs).
 
-The power and IR figures come from release 1.3's chip sign-off run in ``make signoff``
-(``signoff run signoff/baitfish_rx.toml -j 8 --record``) from a clean checkout at commit
-a658751, on the layout that the same checkout built from synthesis at commit 5ae5609;
-release 1.5's run had not ended when these notes were written. The board margins and the
-per-bank slack are release 1.5's.
+The power and IR figures and the other figures of these notes come from release 1.5's chip
+sign-off run (``signoff run signoff/baitfish_rx.toml -j 14 --record``) and its own checks
+(``make signoff-checks``) in a clean checkout at commit b0b17cf.
 
 Memory timing
 -------------
@@ -380,11 +378,13 @@ waits for crossbar port 7 leaves MEMTEST_CONTROL.START at 1 and stops every late
 until rst_n. With release 1.3, the host must not write CONTROL.SOFT_RESET while START reads
 1.
 
-The chip's own checks on release 1.5 pass but one: the clock tree's own targets are missed (signoff/pending, the clock tree mends record).
+Every sign-off check of both levels passes on release 1.5, and so do the project's own
+checks but one: the clock tree's own targets are missed (signoff/pending, the clock tree mends
+record).
 
 - clk_core's insertion is 3.367 ns at the slow corner against 3.0 ns, and its skew between
   communicating registers 0.603 ns (0.621 ns in scan shift) against 0.3 ns; smp_clk's skew
-  is 0.373 ns against 0.3 ns. Timing is met on every path (flat timing over both levels: setup +0.086 ns and hold +0.031 ns over both modes and three corners), so the miss is of
+  is 0.373 ns against 0.3 ns. Timing is met on every path (setup +0.086 ns and hold +0.031 ns over both modes and three corners at sign-off, and the same in flat timing over both levels), so the miss is of
   the tree's own target, not of a path.
 - Every SRAM leads its registers within 0 to 0.5 ns at the slow corner; two of 11 are
   outside at the typical corner and four at the fast one, bank 0 at -0.089 ns at worst.

@@ -129,8 +129,16 @@ to the resize stage: it read the link at -0.026 ns, as sign-off had, and left
 Results
 -------
 
-``scripts/clock_tree_check.sh`` on the sign-off netlist and parasitics
-(no derates):
+In a clean checkout of commit b0b17cf on the same build, ``make gds-baitfish_rx``
+ran the resize stage with the last hold repair, the final stage and the GDS
+(973 s), and ``signoff run signoff/baitfish_rx.toml -j 14 --record`` gave
+SIGNOFF PASS (30 checks, 5,808 s; setup +0.086 ns, hold +0.031 ns, 29.50 mW).
+The partition's sign-off in ``make signoff`` at commit 3849e7e gave SIGNOFF
+PASS (27 checks). ``make signoff-checks`` passed every step but the clock tree
+check. ``make release`` was not run.
+
+``scripts/clock_tree_check.sh`` on the sign-off netlist and parasitics of
+commit b0b17cf (no derates; the same figures on the layout of 3849e7e):
 
 .. list-table::
    :header-rows: 1

@@ -484,12 +484,12 @@ reach is left empty.
      - 3849e7e
    * - baitfish_rx
      - release 1.5 (clock_tree_mends): the resize stage with the last hold repair, ``make gds-baitfish_rx``, the chip's sign-off and ``make signoff-checks`` in a clean checkout of commit b0b17cf
-     - finished GDS; own checks all passing but the tree check; chip sign-off running
-     -
+     - finished GDS; baitfish_rx SIGNOFF PASS (30 checks, 5,808 s); own checks all passing but the tree check (insertion 3.367 ns, skew 0.603 ns, smp_clk 0.373 ns, SRAM leads inside at the slow corner)
+     - 0 (+0.086)
      - 0
-     - +0.031 (flat timing)
+     - +0.031
      - 0 (routed)
-     -
+     - clean (kit's deck)
      -
      - b0b17cf
 

@@ -5,19 +5,19 @@ baitfish_rx,bench_slot_cycles,1287
 baitfish_rx,bench_window_cycles,43200
 baitfish_rx,bench_window_slot_cycles,1287
 baitfish_rx,bench_window_symbols,24
-baitfish_rx,cell_area_um2,981335
+baitfish_rx,cell_area_um2,982053
 baitfish_rx,core_area_um2,3.62948e+06
 baitfish_rx,die_area_um2,6.93269e+06
 baitfish_rx,excepted_endpoints,13991
 baitfish_rx,exceptions,20
-baitfish_rx,hold_slack_ns,0.030019
+baitfish_rx,hold_slack_ns,0.030648
 baitfish_rx,max_delays_ns,36.666
 baitfish_rx,period_ns,8.333
-baitfish_rx,power_mw,29.4136
-baitfish_rx,setup_slack_ns,0.130551
+baitfish_rx,power_mw,29.5027
+baitfish_rx,setup_slack_ns,0.086395
 baitfish_rx,synth_cells,97781
 baitfish_rx,timed_endpoints,42033
-baitfish_rx,wire_length_um,3.76181e+06
+baitfish_rx,wire_length_um,3.76062e+06
 viterbi_acs,bench_overruns,0
 viterbi_acs,bench_read_latency,4
 viterbi_acs,bench_slot_cycles,1287

@@ -16,7 +16,7 @@ are in [doc/interface.rst](doc/interface.rst), the review findings with their te
 board and testing it are in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 [runs/](runs/runs.rst).
 
-**State: release 1.5; the chip's sign-off run on it had not ended when this was written.** Its layout (commit b0b17cf) is release 1.4's routed
+**State: release 1.5 is signed off at both levels; `make release` has not been run on it.** Its layout (commit b0b17cf) is release 1.4's routed
 chip with the ECO run again with new clock tree steps (clock gates moved to their tree,
 clock buffers in series taken out, stray registers re-hooked, SRAM clocks re-tapped on the
 extracted layout) and a stage after it that resizes each cell over 90% of its capacitance
@@ -44,7 +44,7 @@ the committed figures of a sign-off run, could not follow it in this working ses
   last hold repair in the resize stage.
 - In a clean checkout of commit b0b17cf on the same build, `make gds-baitfish_rx` ran the
   resize stage again, the final stage and the GDS (973 s), and
-  `signoff run signoff/baitfish_rx.toml -j 14 --record` was running: its figures and verdict are not in this file yet.
+  `signoff run signoff/baitfish_rx.toml -j 14 --record` gave SIGNOFF PASS (30 checks passed, the lock, electrical, slack, lvs, drc, gatesim, equivalence, crossings, mutants, power and IR among them; 5,808 s): setup +0.086 ns, hold +0.031 ns, 29.50 mW (runs/signoff.csv).
 - The own checks (`make signoff-checks` on that run's files): every step passes but the clock tree check, each bad input failing as it must (21 of 22 steps; tree figures below and in signoff/pending).
 
 The clock tree is built in three places:
@@ -71,7 +71,7 @@ The clock tree is built in three places:
 
 | release | layout | sign-off | `make release` | tree targets | record |
 |---|---|---|---|---|---|
-| 1.5 | commit b0b17cf | partition PASS at 3849e7e; chip run not ended | not run | missed: insertion 3.367 ns, skew 0.603 ns, smp_clk skew 0.373 ns, SRAM leads inside at the slow corner, 2 and 4 of 11 outside at the typical and fast corners (-0.089 ns) | [clock_tree_mends](runs/clock_tree_mends.rst) |
+| 1.5 | commit b0b17cf | partition PASS at 3849e7e; chip PASS at b0b17cf | not run | missed: insertion 3.367 ns, skew 0.603 ns, smp_clk skew 0.373 ns, SRAM leads inside at the slow corner, 2 and 4 of 11 outside at the typical and fast corners (-0.089 ns) | [clock_tree_mends](runs/clock_tree_mends.rst) |
 | 1.4 | commit 23e2a73 | partition PASS; chip FAIL (electrical, one pin at 313.5 fF) | not run | missed: insertion 3.474 ns, skew 0.750 ns, smp_clk skew 0.347 ns, 3 of 11 SRAM leads (0.605 ns) | [clock_tree_regroup](runs/clock_tree_regroup.rst) |
 | 1.3 | commit 5ae5609 | PASS at commit a658751 | not run | missed: insertion 3.534 ns, skew 0.812 ns, 2 of 11 SRAM leads (bank 3 at -0.338 ns) | [receiver_mends](runs/receiver_mends.rst) |
 | 1.2 | commit 1c75b7e | PASS | PASS at commit 043736b | missed: skew 0.330 ns, 1 of 11 SRAM leads at -0.032 ns | [clock_trunk](runs/clock_trunk.rst) |
@@ -130,23 +130,23 @@ are in the history of this file at commit 3808b52, release 1.1's at d5af62c.
 | scan chains | four, balanced, every chain shifts | release 1.5: 1,880, 1,880, 1,880 and 1,881 flops as `scripts/scan_shift_check.sh` counts them, the spare flops left out, each shifting through the final netlist (3,916 cycles shifted) | met |
 | no control output unknown after reset | four-state check | release 1.5: passes on both final netlists | met |
 | viterbi_acs full sign-off on its routed GDS | SIGNOFF PASS | release 1.5: PASS in `make signoff` at 3849e7e, 27 checks, the lock included (setup +0.837 ns, hold +0.138 ns, 0.734 mW); `make release` not run on release 1.5 | met |
-| baitfish_rx full sign-off on its finished GDS | SIGNOFF PASS | release 1.4: FAIL, 29 checks passed, electrical failed on one pin (313.5 fF against 300 fF); release 1.3: PASS, 30 checks | missed |
-| chip setup, func, slow corner, extracted | slack at least 0 | release 1.4: +0.131 ns (sign-off); release 1.3: +0.202 ns | met |
-| chip hold, func, all corners | slack at least 0 | release 1.4: +0.030 ns at worst over both modes (sign-off); release 1.3: +0.036 ns (fast), +0.077 ns (typical), +0.131 ns (slow) | met |
-| chip hold, shift, all corners | slack at least 0 | +0.030 ns (fast), +0.077 ns (typical), +0.045 ns (slow), recovery and removal met | met |
+| baitfish_rx full sign-off on its finished GDS | SIGNOFF PASS | release 1.5: PASS, 30 checks, the lock included (`make release` not run); release 1.4: FAIL on one pin's capacitance | met |
+| chip setup, func, slow corner, extracted | slack at least 0 | release 1.5: +0.086 ns (sign-off); release 1.4: +0.131 ns | met |
+| chip hold, func, all corners | slack at least 0 | release 1.5: +0.031 ns (fast), +0.062 ns (typical), +0.104 ns (slow) (sign-off) | met |
+| chip hold, shift, all corners | slack at least 0 | release 1.5: +0.031 ns (fast), +0.062 ns (typical), +0.123 ns (slow) (sign-off), recovery and removal met | met |
 | per-bank slack, slow corner, extracted (`scripts/bank_slack.sh`) | request and return at least 0 | release 1.5: request +5.08 to +5.98 ns, return +0.334 (bank 3) to +1.14 ns; table below | met |
 | board timing sheet, every signal pin, both modes, three corners ([doc/board_timing.rst](doc/board_timing.rst), `scripts/board_timing.sh`) | margin at least 0 | release 1.5: met at every pin: sample bus +3.817 ns setup, +1.591 ns hold; output bus +4.918 ns, +6.347 ns; spi_miso +25.9 ns; closest in scan shift the sample bus +0.189 ns and spi_mosi +0.474 ns of hold | met |
 | clock tree (`scripts/clock_tree_check.sh`, specification's tree targets, no derates) | clk_core insertion 3.0 ns (slow), 0.3 ns skew between communicating registers, SRAM lead 0 to 0.5 ns, smp_clk skew 0.3 ns | release 1.5: insertion 3.367 ns (3.367 ns in shift), skew 0.603 ns (0.621 ns in shift; 0.545 and 0.466 ns at the typical and fast corners), smp_clk 1.653 ns and 0.373 ns against 2.5 and 0.3 ns, SRAM leads 0.049 to 0.369 ns at the slow corner with none outside, 2 of 11 outside at the typical corner and 4 at the fast one (-0.089 ns at worst), all missed but smp_clk's insertion and the slow corner's leads. Release 1.4: 3.474 ns, 0.750 ns, smp_clk 0.347 ns, 3 of 11 at the slow corner (0.605 ns); release 1.2: 2.783 ns, 0.330 ns, 1 of 11 at -0.032 ns ([runs/clock_tree_mends.rst](runs/clock_tree_mends.rst)) | missed, in signoff/pending |
 | ECO on the routed chip routes only the nets that it changed (`scripts/eco_wires_check.sh`) | every other net's wiring unchanged, every changed net routed | release 1.5 (the ECO and the resize stage): 58,423 of 58,423 other nets unchanged as written in the DEF, 103,548 patches included; 492 of 492 changed nets routed, 59 of 59 removed nets gone | met |
-| port register skew, shift | 1.2 ns | 1.197 ns (slow), the SPI unit's falling-edge `miso_shift_reg[7]` | met |
-| clock pin slew, typical | 150 ps | 127.8 ps worst (0 of 6,619 pins over) | met |
-| slew, capacitance, fanout | Liberty limits | release 1.4: one pin over (u_core.u_sample_writer.head_chan[2], 313.5 fF against 300 fF, the ECO stage of 4293590 did not mend it); release 1.3 met (the output pads' bond-pad pins are held to the board's 10 pF instead, as listed) | missed |
-| chip static IR drop, power | 2.0% top | 0.39% on VDD, 0.30% on VSS; 29.26 mW on the workload at the typical corner (sign-off's power_mw, the partition's 0.73 mW included) | met |
-| chip DRC, LVS, antennas | clean | the kit's DRC deck (863 rules and density), routing (the router's rules, no open or short) and antennas pass; LVS 26 of 26 (280,659 instances, 61,481 nets) and levels pass | met |
-| chip gate-level simulation | all runs, four starts | all 24 items pass, the three-symbol window included, the spare cells in, at commit a658751 in the sign-off run and again with the mends' bench tests at commit b6c3c2f (`--only gatesim`, 1,311 s) | met |
-| chip equivalence, RTL match, crossings, structure | pass | pass, with the cloned clock gates and the spare cells | met |
+| port register skew, shift | 1.2 ns | release 1.5: 1.152 ns (sign-off's port_skew_ns) | met |
+| clock pin slew, typical | 150 ps | release 1.5: 128.6 ps worst (sign-off's clock_slew_ps) | met |
+| slew, capacitance, fanout | Liberty limits | release 1.5: met (electrical, 19 of 19 items; the output pads' bond-pad pins are held to the board's 10 pF instead, as listed); release 1.4 had one pin at 313.5 fF against 300 fF | met |
+| chip static IR drop, power | 2.0% top | release 1.5: 0.36% on VDD, 0.30% on VSS; 29.50 mW on the workload at the typical corner (sign-off's power_mw, the partition's 0.73 mW included) | met |
+| chip DRC, LVS, antennas | clean | release 1.5: the kit's DRC deck and density, routing (the router's rules, no open or short) and antennas pass; LVS 26 of 26 and levels pass | met |
+| chip gate-level simulation | all runs, four starts | release 1.5: all 24 items pass in the sign-off run, the three-symbol window and the memory-test test included, the spare cells in | met |
+| chip equivalence, RTL match, crossings, structure | pass | release 1.5: pass, with the cloned clock gates, the moved and re-tapped clock cells and the spare cells | met |
 | spare cells for a fix in metal alone (specification, section Spare cells) | about 1 to 2% of the standard cells, every row position within about 150 um of a cluster, none in the keep-out or a halo | 1,020 in 102 clusters, 1.68% of 60,805 standard cells (`scripts/spare_cells.tcl` on release 1.3's final database); spare inputs tied, outputs open, spare flops out of the chains ([runs/spare_cells.rst](runs/spare_cells.rst), whose map and 150 um figure are release 1.2's) | met |
-| a fix in metal alone on the spares (`make metal-fix-drill`) | only metal and vias change | on release 1.2's layout: 7 nets routed with no marker, every cell and every other net's wiring unchanged, setup and hold unchanged; not run on release 1.3's, and no sign-off run on a drilled layout ([runs/metal_fix_drill.rst](runs/metal_fix_drill.rst)) | met on release 1.2 (drill) |
+| a fix in metal alone on the spares (`make metal-fix-drill`) | only metal and vias change | on release 1.2's layout: 7 nets routed with no marker, every cell and every other net's wiring unchanged, setup and hold unchanged; not run on the layouts of releases 1.3 to 1.5, and no sign-off run on a drilled layout ([runs/metal_fix_drill.rst](runs/metal_fix_drill.rst)) | met on release 1.2 (drill) |
 
 Per-bank setup slack of the crossbar, slow corner, extracted layout of release 1.5's sign-off run (commit b0b17cf), from
 `scripts/bank_slack.sh` (request: the worst path into the SRAM's address, data, mask and
@@ -179,7 +179,7 @@ Open items and known weaknesses of release 1.5:
   which start clk_div4; the balance leaves such registers alone, and this step should too.
   clk_div4's registers moved by about 0.2 ns, within every board and timing margin.
 - smp_clk's skew, met in release 1.3 (0.276 ns), is 0.373 ns.
-- The ECO takes 99 minutes and the resize stage with the last hold repair 16; the tree
+- The ECO takes 99 minutes and the resize stage with the last hold repair 8.5; the tree
   steps' routing rounds are most of the growth over release 1.4's 74 minutes.
 - Detailed routing started at -1.036 ns of setup slack at global route (18 endpoints, the
   Viterbi control's cloned clock gate enables behind a fanout tree of sg13g2_buf_1 from the
