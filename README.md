@@ -25,9 +25,9 @@ It carries the memory-test mend of commit 083b4d3 (a soft reset that met a memor
 waiting for crossbar port 7 hung the receiver). The clock tree misses the specification's
 tree targets, by less than release 1.4 in insertion, skew and the slow corner's SRAM leads,
 and by more in smp_clk's skew and the fast corner's SRAM leads; release 1.2's figures are
-not reached (signoff/pending). `make release` has not been run on release 1.5: the chip's
-sign-off run takes about an hour and a half, and the release run, which compares against
-the committed figures of a sign-off run, could not follow it in this working session.
+not reached (signoff/pending). The release run was not started: the chip's sign-off run
+takes about an hour and a half, and the release run, which compares against the committed
+figures of a sign-off run, could not follow it in this working session.
 
 - `make signoff` in a clean checkout of commit 3849e7e with an empty HOME, on a copy of
   release 1.4's build whose stages up to routing matched their stamps, ran the ECO, the
@@ -44,8 +44,15 @@ the committed figures of a sign-off run, could not follow it in this working ses
   last hold repair in the resize stage.
 - In a clean checkout of commit b0b17cf on the same build, `make gds-baitfish_rx` ran the
   resize stage again, the final stage and the GDS (973 s), and
-  `signoff run signoff/baitfish_rx.toml -j 14 --record` gave SIGNOFF PASS (30 checks passed, the lock, electrical, slack, lvs, drc, gatesim, equivalence, crossings, mutants, power and IR among them; 5,808 s): setup +0.086 ns, hold +0.031 ns, 29.50 mW (runs/signoff.csv).
-- The own checks (`make signoff-checks` on that run's files): every step passes but the clock tree check, each bad input failing as it must (21 of 22 steps; tree figures below and in signoff/pending).
+  `signoff run signoff/baitfish_rx.toml -j 14 --record` gave SIGNOFF PASS (30 checks
+  passed, the lock, electrical, slack, lvs, drc, gatesim, equivalence, crossings, mutants,
+  power and IR among them; 5,808 s): setup +0.086 ns, hold +0.031 ns, 29.50 mW
+  (runs/signoff.csv).
+- The own checks (`make signoff-checks` on that run's files): every step passes but the
+  clock tree check, each bad input failing as it must (21 of 22 steps; tree figures below
+  and in signoff/pending).
+- `make ci` (`.ci/run`) in a clean clone of commit b0b17cf with an empty HOME passed 12 of
+  12 steps (1,592 s of steps).
 
 The clock tree is built in three places:
 
@@ -105,7 +112,7 @@ uncertainty. A row that names release 1.5 gives its figure: the partition's sign
 (`signoff run signoff/baitfish_rx.toml -j 14 --record`) and `make signoff-checks` in a clean
 checkout of commit b0b17cf, on the build described under State. The RTL is release 1.4's,
 whose `make ci` (`.ci/run`) in clean clones with an empty HOME passed 12 of 12 steps at
-commits 083b4d3 and 23e2a73 (1,853 s and 1,804 s of steps). Every other chip figure is
+commits 083b4d3 and 23e2a73 (1,853 s and 1,804 s of steps), and again at b0b17cf (1,592 s). Every other chip figure is
 release 1.3's: the sign-off runs of `make signoff` in a clean checkout at commit a658751, on
 the layout built there from synthesis at commit 5ae5609
 ([runs/receiver_mends.rst](runs/receiver_mends.rst)), with its own checks. Placement figures
